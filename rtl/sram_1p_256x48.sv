@@ -1,0 +1,40 @@
+// Single-port 256x48 SRAM wrapper
+
+module sram_1p_256x48 (
+    input  logic          clk,
+    input  logic          en,
+    input  logic          wr,
+    input  logic [7:0]  addr,
+    input  logic [47:0] wr_data,
+    output logic [47:0] rd_data
+);
+
+    logic [47:0] macro_dout;
+
+    // BIST off, masks open, DLY tied high as the datasheet requires
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (en & wr),
+        .A_REN       (en & ~wr),
+        .A_ADDR      (addr),
+        .A_DIN       (wr_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        ({48{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR ('0),
+        .A_BIST_DIN  ('0),
+        .A_BIST_BM   ('0)
+    );
+
+    // capture read data beside the macro pins, with no logic in between
+    always_ff @(posedge clk) begin
+        rd_data <= macro_dout;
+    end
+
+endmodule
