@@ -1,0 +1,24 @@
+// Shared types and sizes
+
+package mtr_pkg;
+
+    localparam int FRAME_WORDS   = 512;
+    localparam int BINS          = 256;
+    localparam int TRACK_LATENCY = 20;
+
+    // per-frame decisions, taken at the frame's first word and carried with it
+    typedef struct packed {
+        logic [1:0]  epoch;
+        logic        warm;
+        logic        acquire;
+        logic        accumulate;
+        logic        first;
+        logic        last;
+        logic        ref_lane;
+        logic [3:0]  gain_phase;
+        logic [3:0]  gain_rate;
+        logic [7:0]  fft_scale;
+        logic [15:0] number;
+    } frame_tag_t;
+
+endpackage
