@@ -80,9 +80,15 @@ ignored.
 
 The slave gives ERROR, and performs nothing, while the core is in reset or
 its reset has just ended (the core-down flag in the design specification).
-A transfer already waiting when a core reset comes ends with ERROR. After
+A transfer already waiting when a core reset comes ends with ERROR. The slave
+sees the end of a core reset three to five fabric cycles after ``rst_core_n``
+rises, so a transfer whose address phase comes within two fabric cycles after
+the rise gets ERROR, and one that comes six or more fabric cycles after it
+completes normally. After
 its own reset ends, the slave holds ``ahb_hreadyout`` low until its internal
-reset has ended, and then gives one two-cycle ERROR response. That ends any
+reset has ended (two or three fabric cycles), and then gives one two-cycle
+ERROR response. A transfer whose address phase comes in the first fabric cycle
+after ``rst_fabric_n`` rises therefore ends with ERROR. That ends any
 transfer whose address phase came while the slave was in reset. A master
 that had no transfer waiting ignores it, because ``ahb_hresp`` is only read
 in a data phase of this slave.
