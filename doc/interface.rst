@@ -102,24 +102,24 @@ Registers
 
 .. table:: Register map
 
-   =======  ===============  ====  =========  =================================================
-   offset   name             type  reset      fields
-   =======  ===============  ====  =========  =================================================
-   0x000    ``ID``           RO    0x4D545201  identification
-   0x004    ``CTRL``         RW    0x0        0 ``START`` (write 1, reads 0), 1 ``CONTINUOUS``, 2 ``CORRECT``
-   0x008    ``STATUS``       RO    0x0        0 ``BUSY``, 1 ``ALIGNED``, 2 ``WARM``, 3 ``READOUT``
-   0x00C    ``FAULT``        W1C   0x0        0 ``GAP``, 1 ``STROBE``, 2 ``STEP``
-   0x010    ``REFSEL``       RW    0x0        0 active reference, 0 for R1, 1 for R2
-   0x014    ``FRAMES``       RW    0x1        15:0 frames averaged ``N``
-   0x018    ``GAIN``         RW    0x0401     3:0 ``GAIN_PHASE``, 11:8 ``GAIN_RATE``
-   0x01C    ``FFT_SCALE``    RW    0xFF       7:0 bit ``s`` halves FFT step ``s``
-   0x020    ``SETTLE``       RW    0x0        3:0 settle frames
-   0x024    ``IRQ_ENABLE``   RW    0x0        0 ``PACKET``, 1 ``FAULT``
-   0x028    ``IRQ_STATUS``   W1C   0x0        0 ``PACKET``, 1 ``FAULT``
-   0x02C    ``MEAS_COUNT``   RO    0x0        15:0 packets sent since the core reset
-   0x030    ``FRAME_COUNT``  RO    0x0        15:0 frames begun since the core reset
-   0x034    ``STAGING``      RW    0x0        low half of the next 64-bit memory word
-   =======  ===============  ====  =========  =================================================
+   ======  ===============  ====  ==========  ===============================================================
+   offset  name             type  reset       fields
+   ======  ===============  ====  ==========  ===============================================================
+   0x000   ``ID``           RO    0x4D545201  identification
+   0x004   ``CTRL``         RW    0x0         0 ``START`` (write 1, reads 0), 1 ``CONTINUOUS``, 2 ``CORRECT``
+   0x008   ``STATUS``       RO    0x0         0 ``BUSY``, 1 ``ALIGNED``, 2 ``WARM``, 3 ``READOUT``
+   0x00C   ``FAULT``        W1C   0x0         0 ``GAP``, 1 ``STROBE``, 2 ``STEP``
+   0x010   ``REFSEL``       RW    0x0         0 active reference, 0 for R1, 1 for R2
+   0x014   ``FRAMES``       RW    0x1         15:0 frames averaged ``N``
+   0x018   ``GAIN``         RW    0x0401      3:0 ``GAIN_PHASE``, 11:8 ``GAIN_RATE``
+   0x01C   ``FFT_SCALE``    RW    0xFF        7:0 bit ``s`` halves FFT step ``s``
+   0x020   ``SETTLE``       RW    0x0         3:0 settle frames
+   0x024   ``IRQ_ENABLE``   RW    0x0         0 ``PACKET``, 1 ``FAULT``
+   0x028   ``IRQ_STATUS``   W1C   0x0         0 ``PACKET``, 1 ``FAULT``
+   0x02C   ``MEAS_COUNT``   RO    0x0         15:0 packets sent since the core reset
+   0x030   ``FRAME_COUNT``  RO    0x0         15:0 frames begun since the core reset
+   0x034   ``STAGING``      RW    0x0         low half of the next 64-bit memory word
+   ======  ===============  ====  ==========  ===============================================================
 
 ``IRQ_STATUS.PACKET`` is set when the last beat of a packet is taken, and
 ``IRQ_STATUS.FAULT`` when any ``FAULT`` bit is set. The registers sit in the

@@ -503,16 +503,16 @@ SRAMs
 
 .. table:: Memories
 
-   =============  ========================================  =====  =====================
-   role           macro (wrapper)                           count  port use
-   =============  ========================================  =====  =====================
-   tap history    RM_IHPSG13_2P_512x32 (``sram_2p_512x32``)  6     write A, read B
-   accumulators   RM_IHPSG13_2P_512x32 (``sram_2p_512x32``)  4     write A, read B
-   FFT delays     RM_IHPSG13_2P_256x32 (``sram_2p_256x32``)  6     write A, read B
-   coefficients   RM_IHPSG13_1P_256x64 (``sram_1p_256x64``)  1     filter, bus
-   tracker state  RM_IHPSG13_1P_256x48 (``sram_1p_256x48``)  1     tracker
-   corrections    RM_IHPSG13_1P_512x64 (``sram_1p_512x64``)  2     readout, bus
-   =============  ========================================  =====  =====================
+   =============  =========================================  =====  ===============
+   role           macro (wrapper)                            count  port use
+   =============  =========================================  =====  ===============
+   tap history    RM_IHPSG13_2P_512x32 (``sram_2p_512x32``)  6      write A, read B
+   accumulators   RM_IHPSG13_2P_512x32 (``sram_2p_512x32``)  4      write A, read B
+   FFT delays     RM_IHPSG13_2P_256x32 (``sram_2p_256x32``)  6      write A, read B
+   coefficients   RM_IHPSG13_1P_256x64 (``sram_1p_256x64``)  1      filter, bus
+   tracker state  RM_IHPSG13_1P_256x48 (``sram_1p_256x48``)  1      tracker
+   corrections    RM_IHPSG13_1P_512x64 (``sram_1p_512x64``)  2      readout, bus
+   =============  =========================================  =====  ===============
 
 Every wrapper captures the macro's read data in a flip-flop beside the pins,
 with no logic in between, so read data is valid two cycles after the address.
