@@ -158,7 +158,9 @@ output position ``q`` holds bin ``bitreverse8(q)``.
 
 ``scale(a, s)`` acts on re and im separately, on the 17-bit sum or
 difference of two 16-bit values. If bit ``s`` of the frame's scaling
-schedule is 1 it gives ``rshift_round(a, 1)``, otherwise ``sat(a, 16)``.
+schedule is 1 it gives ``sat(rshift_round(a, 1), 16)``, otherwise ``sat(a, 16)``.
+The halved form clips only for a difference of 65535, which rounds up to
+32768.
 The product with a twiddle is
 
 .. code-block:: text
