@@ -1,0 +1,121 @@
+# Bandaisan-MTR build
+
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+BUILD := build
+THREADS ?= 8
+include $(DESIGN_CONFIG)
+include tools/tools.mk
+
+# RTL as the design description lists it
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+NETLIST = $(BUILD)/synth/netlist/$(DESIGN_NAME).v
+RESULTS = results/$(PLATFORM)/$(DESIGN_NAME)/base
+FLOORPLAN_DB = $(BUILD)/floorplan/$(RESULTS)/2_floorplan.odb
+PLACE_DB = $(BUILD)/place/$(RESULTS)/3_place.odb
+PLACE_DEF = $(BUILD)/place/$(RESULTS)/3_place.def
+CTS_DB = $(BUILD)/cts/$(RESULTS)/4_cts.odb
+ROUTE_DB = $(BUILD)/route/$(RESULTS)/5_route.odb
+GDS = $(BUILD)/gds/$(RESULTS)/6_final.gds
+FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk constraints/bandaisan_mtr.sdc
+
+# Run the stock flow's steps in one stage's own folder
+define flow_steps
+$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+    NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(2)
+endef
+
+# Seed a stage's folder with the previous stage's database and constraints
+define seed
+mkdir -p $(BUILD)/$(1)/$(RESULTS)
+cp $(2) $(BUILD)/$(1)/$(RESULTS)/
+cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
+endef
+
+.PHONY: synth floorplan place cts route gds equiv check check-bad early picture clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DEF)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+gds: $(GDS)
+
+# Redo a stage only when the content of its inputs changes
+.SECONDEXPANSION:
+$(BUILD)/stamps/%.sha: FORCE $$(STAGE_INPUTS_$$*)
+	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
+
+STAGE_INPUTS_synth = $(RTL_FILES) constraints/bandaisan_mtr.sdc tools/synth.tcl tools/tools.mk
+$(NETLIST): $(BUILD)/stamps/synth.sha
+	mkdir -p $(BUILD)/synth
+	DESIGN_TOP=$(DESIGN_NAME) SYNTH_OUT=$(BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    THREADS=$(THREADS) SDC_FILE=constraints/bandaisan_mtr.sdc RTL_FILES="$(RTL_FILES)" \
+	    $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth/synth.log
+	mkdir -p $(BUILD)/synth/reference
+	$(EQUIV_REFERENCE) $(RTL_FILES) > $(BUILD)/synth/reference.log 2>&1
+
+STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SCRIPTS)
+$(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
+	rm -rf $(BUILD)/floorplan
+	mkdir -p $(BUILD)/floorplan/$(RESULTS)
+	cp $(NETLIST) $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.v
+	cp constraints/bandaisan_mtr.sdc $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.sdc
+	$(call flow_steps,floorplan,do-1_synth do-floorplan)
+
+STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SCRIPTS)
+$(PLACE_DEF): $(BUILD)/stamps/place.sha
+	rm -rf $(BUILD)/place
+	$(call seed,place,$(FLOORPLAN_DB))
+	$(call flow_steps,place,do-place)
+	LAYOUT_DB=$(PLACE_DB) LAYOUT_DEF=$@ $(PNR_EXE) -exit scripts/write_def.tcl > $(BUILD)/place/write_def.log 2>&1
+
+STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SCRIPTS)
+$(CTS_DB): $(BUILD)/stamps/cts.sha
+	rm -rf $(BUILD)/cts
+	$(call seed,cts,$(PLACE_DB))
+	$(call flow_steps,cts,do-cts)
+
+STAGE_INPUTS_route = $(CTS_DB) $(FLOW_SCRIPTS)
+$(ROUTE_DB): $(BUILD)/stamps/route.sha
+	rm -rf $(BUILD)/route
+	$(call seed,route,$(CTS_DB))
+	$(call flow_steps,route,do-route)
+
+STAGE_INPUTS_gds = $(ROUTE_DB) $(FLOW_SCRIPTS)
+$(GDS): $(BUILD)/stamps/gds.sha
+	rm -rf $(BUILD)/gds
+	$(call seed,gds,$(ROUTE_DB))
+	$(call flow_steps,gds,do-finish)
+
+# Prove the netlist against the RTL
+equiv: $(NETLIST)
+	cd $(realpath $(BUILD)/synth) && $(EQUIV_CHECK) equiv.yaml
+
+# Hold the placed design to the floorplan and scan targets
+check: $(PLACE_DB)
+	CHECK_LAYOUT=$(PLACE_DB) CHECK_UTILIZATION_CEILING=0.70 $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# Show that the check catches a deliberately broken floorplan
+check-bad: $(PLACE_DB)
+	CHECK_LAYOUT=$(PLACE_DB) CHECK_UTILIZATION_CEILING=0.70 CHECK_EDIT=tests/cases/bad_floorplan.tcl \
+	    $(PNR_EXE) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_bad.log 2>&1 || true
+	@for name in macro_orientation pin_sides scan_chains signal_layers; do \
+	    grep -q "^FAIL $$name" $(BUILD)/place/check_bad.log || { echo "check-bad: $$name not caught"; exit 1; }; \
+	done
+	@echo "check-bad: every planted fault was caught"
+
+# Constraints and taps of the placed design against the sign-off limits
+early: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
+
+# Picture of the placed layout
+picture: $(PLACE_DEF)
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) PICTURE=$(CURDIR)/runs/placed.png \
+	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/gds $(BUILD)/stamps

@@ -1,0 +1,68 @@
+# Bandaisan-MTR layout settings
+
+export DESIGN_NAME = bandaisan_mtr
+export DESIGN_NICKNAME = bandaisan_mtr
+export PLATFORM = ihp-sg13g2
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bandaisan_mtr.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/bandaisan_mtr.sdc
+export CONSTRAINT_MODE = layout
+
+# Corners, with every macro's views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACRO_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_ASPECT = 4
+export FLOORPLAN_MARGIN = 9.6 11.34
+
+# Scan flops, swapped right after the floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+    sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# Macro rows, west to east, each macro with the side its pins face
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROW_SOUTH = u_lane0/u_pfb/u_tap1:N u_lane0/u_pfb/u_tap2:N u_lane0/u_pfb/u_tap3:N gap \
+    u_coef/u_ram:N gap \
+    u_lane1/u_pfb/u_tap3:N u_lane1/u_pfb/u_tap2:N u_lane1/u_pfb/u_tap1:N
+export MACRO_ROW_MIDDLE = u_lane0/u_fft/u_delay64:S u_lane0/u_fft/u_delay128:S u_lane0/u_fft/u_delay256:S gap \
+    u_tracker/u_state_ram:N gap \
+    u_lane1/u_fft/u_delay256:S u_lane1/u_fft/u_delay128:S u_lane1/u_fft/u_delay64:S
+export MACRO_ROW_NORTH = u_lane0/u_accumulator/u_sum_i:S u_lane0/u_accumulator/u_sum_q:S u_readout/u_corr0:S gap \
+    u_readout/u_corr1:S u_lane1/u_accumulator/u_sum_q:S u_lane1/u_accumulator/u_sum_i:S
+export MACRO_GAP = 40
+export MACRO_HALO = 10
+export MACRO_CHANNEL_SPLIT = 0.4
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+
+# Placement, with the chains stitched after the first global placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_COLUMN_WIDTH = 40
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TAIL_EXCLUDE = *stage1*
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,71 @@
+# Strip outline
+
+source [file join [file dirname [info script]] lookup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# Sum cell and macro area, flops counted as their scan twins
+set scan_twin [dict create {*}[string map {: " "} $::env(SCAN_FLOP_MAP)]]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Find the widest macro row with its gaps
+set gap $::env(MACRO_GAP)
+set row_width 0.0
+foreach row {MACRO_ROW_SOUTH MACRO_ROW_MIDDLE MACRO_ROW_NORTH} {
+    set width [expr {2 * $gap}]
+    foreach entry $::env($row) {
+        if {$entry eq "gap"} {
+            set width [expr {$width + $gap}]
+            continue
+        }
+        set inst [find_macro [lindex [split $entry :] 0]]
+        set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+    set row_width [expr {max($row_width, $width)}]
+}
+
+# Size the strip both ways and take the larger
+set aspect $::env(FLOORPLAN_ASPECT)
+lassign $::env(FLOORPLAN_MARGIN) margin_x margin_y
+set core_need [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
+set a [expr {double($aspect)}]
+set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
+set height_by_area [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set height_by_row [expr {($row_width + 2 * $margin_x) / $aspect}]
+set height [expr {max($height_by_area, $height_by_row)}]
+
+set core_width [snap [expr {$aspect * $height - 2 * $margin_x}] $site_width]
+set core_height [snap [expr {$height - 2 * $margin_y}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, widest macro row %.1f um" $cell_area $macro_area $row_width]
+puts [format "floorplan: strip height %.1f um by utilization, %.1f um by the macro row" $height_by_area $height_by_row]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -1,0 +1,4 @@
+# Layout database to DEF
+
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
