@@ -103,7 +103,7 @@ module accumulator
         stage[2] <= stage[1];
     end
 
-    // read port: own reads first, the readout otherwise
+    // share the read port, own reads first
     logic       own_read;
     logic       port_rd_en;
     logic [8:0] port_rd_addr;

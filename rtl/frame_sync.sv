@@ -48,8 +48,8 @@ module frame_sync (
     assign frame_number = frame_count;
     assign frame_warm   = sop & locked & (history == 2'd3);
 
-    // keep the lane clock running during reset, so that the lanes' own
-    // synchronous resets take effect, and for 4 cycles after alignment is lost
+    // Keep the lane clock running during reset, so that the synchronous resets
+    // of the lanes take effect, and for 4 cycles after alignment is lost.
     assign lane_clock_en = ~rst_n | aligned | (hold != 3'd0);
 
     // track alignment and the word counter
@@ -67,7 +67,7 @@ module frame_sync (
         end
     end
 
-    // count frames and clean history
+    // count frames and the clean history
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_count <= 16'd0;
