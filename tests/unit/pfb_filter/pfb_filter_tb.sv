@@ -89,7 +89,7 @@ module pfb_filter_tb;
     string       folder;
 
     function automatic frame_tag_t tag_of(int frame);
-        return frame_tag_t'({26'(frame * 1234567 + 89), 16'(frame)});
+        return frame_tag_t'({24'(frame * 1234567 + 89), 16'(frame)});
     endfunction
 
     task automatic check(bit ok, string what);
