@@ -75,8 +75,9 @@ cycles. The lanes are *aligned* once a pair of strobes (both buses, valid,
 same cycle) has been seen, and then expect a pair of strobes exactly every
 512 cycles.
 
-A fault is any of the following while aligned. Each sets a sticky bit in
-``FAULT``:
+A fault is any of the following while aligned. Each bit is set by its own
+condition, so one cycle can set several, and a strobe with ``valid`` low is
+not a strobe. Each sets a sticky bit in ``FAULT``:
 
 .. table:: Sample faults
 
@@ -294,7 +295,8 @@ phasor ``(pc, ps)``:
 The accumulator keeps for every lane, receiver and bin a 32-bit sum of re
 and im, at address ``2 k + r`` of its I and Q macros. The first accumulated
 frame of a measurement writes ``d`` without reading, and each later one
-writes ``sat(S + d, 32)``. A clipped sum sets the header's accumulator flag.
+writes ``S + d``. A sum of at most 65,535 frames of 16-bit values lies
+within 32 bits, so the sums never clip.
 
 Measurement sequence
 --------------------
@@ -315,10 +317,13 @@ number of frames:
    ==========  ==================================================================
 
 The settings ``REFSEL``, ``FRAMES``, ``GAIN``, ``FFT_SCALE``, ``SETTLE`` and
-``CTRL.CORRECT`` are latched when the measurement starts, and a write to them takes effect at the
-next start. The start takes effect at the first frame that begins after the
-core has seen the write. That frame, or the first warm frame after it,
-acquires.
+``CTRL.CORRECT`` are latched in the cycle in which the core sees the
+``START`` write, and ``STATUS.BUSY`` rises then. A write to a setting takes
+effect at the next start. The measurement's first frame is the first frame
+that begins after the start. That frame, or the first warm frame after it,
+acquires. Write the settings before ``START``, because a setting written
+between the start and the measurement's first frame belongs to the next
+measurement.
 
 In continuous mode (``CTRL.CONTINUOUS``) the next measurement starts as soon
 as the readout has read the last sums, and latches the settings again. Its
@@ -371,7 +376,7 @@ Header
    15:12    zero
    11       ``ACQUIRED``: the measurement began with an acquire
    10       ``RESTARTED``: a sample fault restarted the measurement
-   9        ``ACC_SAT``: a sum clipped
+   9        zero
    8        ``FFT_SAT``: an accumulated frame saturated in either lane
    7:2      zero
    1        ``CORRECT`` as latched: the corrections were applied
@@ -404,7 +409,7 @@ and ``N`` cancels in a ratio, so the readout works on the sums:
    exp    = e_T - e_R
 
 The ratio is ``(q.re + j q.im) * 2^(exp - 22)``. ``q`` fits 25 signed bits
-and ``exp`` lies in -35 to 35, which covers ratios from well below -100 dB to
+and ``exp`` lies in -34 to 34, which covers ratios from well below -100 dB to
 well above +60 dB with 17 significant bits. For a zero reference (``V_Ra`` =
 (0, 0)) the beat has ``q`` = (0, 0), ``exp`` = 0 and the ``ZERO_REF`` flag.
 
@@ -416,8 +421,7 @@ well above +60 dB with 17 significant bits. For a zero reference (``V_Ra`` =
    63:39    ``q.re``, 25-bit signed
    38:14    ``q.im``, 25-bit signed
    13:6     ``exp``, 8-bit signed
-   5:2      zero
-   1        ``SAT``: ``S_T`` or ``S_Ra`` of this tone is 0x7FFFFFFF or 0x80000000
+   5:1      zero
    0        ``ZERO_REF``
    =======  ================================================================
 
