@@ -89,8 +89,9 @@ not a strobe. Each sets a sticky bit in ``FAULT``:
    2      ``STEP``     a strobe on one bus only, or ``valid`` on one bus only
    =====  ===========  =====================================================================
 
-A fault makes the lanes unaligned at once. Every frame whose capture had
-begun is then discarded, the warm count is cleared, and any measurement that
+A fault makes the lanes unaligned at once. Every frame still in the
+pipeline is discarded (none of its remaining bins is tracked or summed), the
+warm count is cleared, and any measurement that
 has not begun its readout restarts (see Measurement sequence). While
 unaligned, ``valid`` and lone strobes are ignored, and the next strobe pair
 realigns both lanes and starts a new frame. The strobe that showed the fault
