@@ -78,7 +78,6 @@ module measure_ctrl
     logic [15:0] first_frame;
     logic        flag_acquired;
     logic        flag_restarted;
-    logic        flag_acc_sat;
     logic        flag_fft_sat;
 
     // find a fault and its restart
@@ -98,6 +97,14 @@ module measure_ctrl
 
     assign phase_now = restart ? P_ACQUIRE : phase;
 
+    // Latch the settings when the core sees START, and again when a
+    // continuous run begins its next measurement.
+    logic start_accept;
+    logic continue_now;
+
+    assign start_accept = start && !busy;
+    assign continue_now = (phase == P_READ) && reading_done && !readout_pending && continuous;
+
     // decide the frame whose first word is now
     logic        begin_start;
     logic        gap_open;
@@ -109,12 +116,11 @@ module measure_ctrl
     logic        first_now;
     logic        last_now;
 
-    assign begin_start = sop && phase_now == P_IDLE && !readout_active
-                         && (start_pending || start);
+    assign begin_start = sop && phase_now == P_IDLE && (start_pending || start_accept);
     assign gap_open    = sop && phase_now == P_GAP && gap_count >= 3'd4;
 
-    assign use_ref     = begin_start ? ref_sel : lat_ref;
-    assign use_settle  = begin_start ? settle : lat_settle;
+    assign use_ref     = start_accept ? ref_sel : lat_ref;
+    assign use_settle  = start_accept ? settle : lat_settle;
     assign last_index  = (lat_frames == 16'd0) ? 16'd0 : lat_frames - 16'd1;
 
     assign meas_acquire   = sop && frame_warm
@@ -134,9 +140,9 @@ module measure_ctrl
         tag.first      = first_now;
         tag.last       = last_now;
         tag.ref_lane   = use_ref;
-        tag.gain_phase = begin_start ? gain_phase : lat_gain_phase;
-        tag.gain_rate  = begin_start ? gain_rate : lat_gain_rate;
-        tag.fft_scale  = begin_start ? fft_scale : lat_fft_scale;
+        tag.gain_phase = start_accept ? gain_phase : lat_gain_phase;
+        tag.gain_rate  = start_accept ? gain_rate : lat_gain_rate;
+        tag.fft_scale  = start_accept ? fft_scale : lat_fft_scale;
         tag.number     = frame_number;
     end
 
@@ -168,7 +174,6 @@ module measure_ctrl
             first_frame     <= 16'd0;
             flag_acquired   <= 1'b0;
             flag_restarted  <= 1'b0;
-            flag_acc_sat    <= 1'b0;
             flag_fft_sat    <= 1'b0;
         end else begin
             epoch_seen <= epoch;
@@ -187,20 +192,25 @@ module measure_ctrl
                 accum_count    <= 16'd0;
                 flag_acquired  <= 1'b0;
                 flag_restarted <= 1'b1;
-                flag_acc_sat   <= 1'b0;
                 flag_fft_sat   <= 1'b0;
             end else if (phase == P_ACCUMULATE || phase == P_DONE) begin
                 if (frame_sat) begin
                     flag_fft_sat <= 1'b1;
                 end
-                if (sum_sat) begin
-                    flag_acc_sat <= 1'b1;
-                end
             end
 
             // take a start that arrives between frames
-            if (start && !busy && !sop) begin
+            if (start_accept && !sop) begin
                 start_pending <= 1'b1;
+            end
+            if (start_accept || continue_now) begin
+                lat_ref        <= ref_sel;
+                lat_frames     <= frames;
+                lat_gain_phase <= gain_phase;
+                lat_gain_rate  <= gain_rate;
+                lat_fft_scale  <= fft_scale;
+                lat_settle     <= settle;
+                lat_correct    <= correct;
             end
 
             // count frames after the last accumulated one
@@ -216,21 +226,13 @@ module measure_ctrl
                 align_pending <= 1'b0;
             end
 
-            // latch the settings when a start takes effect
+            // begin a started measurement at its first frame
             if (begin_start) begin
                 start_pending  <= 1'b0;
                 start_faulted  <= 1'b0;
-                lat_ref        <= ref_sel;
-                lat_frames     <= frames;
-                lat_gain_phase <= gain_phase;
-                lat_gain_rate  <= gain_rate;
-                lat_fft_scale  <= fft_scale;
-                lat_settle     <= settle;
-                lat_correct    <= correct;
                 accum_count    <= 16'd0;
                 flag_acquired  <= 1'b0;
                 flag_restarted <= start_faulted || (epoch_changed && start_pending);
-                flag_acc_sat   <= 1'b0;
                 flag_fft_sat   <= 1'b0;
                 phase          <= P_ACQUIRE;
             end
@@ -265,26 +267,18 @@ module measure_ctrl
                 readout_pending <= 1'b0;
             end
 
-            // begin the next measurement when the last sums have been read
-            // A fault during the readout needs no acquire of its own here: the
-            // first warm frame after it acquires anyway, and a first frame
-            // that is not warm waits for warm-up.
+            // Begin the next measurement when the last sums have been read.
+            // A fault during the readout needs no acquire of its own here,
+            // because the first warm frame after it acquires anyway and a
+            // first frame that is not warm waits for warm-up.
             if (phase == P_READ && reading_done && !readout_pending) begin
                 if (continuous) begin
                     phase          <= P_GAP;
                     need_full      <= (ref_sel != lat_ref);
-                    lat_ref        <= ref_sel;
-                    lat_frames     <= frames;
-                    lat_gain_phase <= gain_phase;
-                    lat_gain_rate  <= gain_rate;
-                    lat_fft_scale  <= fft_scale;
-                    lat_settle     <= settle;
-                    lat_correct    <= correct;
                     accum_count    <= 16'd0;
                     flag_acquired  <= 1'b0;
                     flag_restarted <= 1'b0;
-                    flag_acc_sat   <= 1'b0;
-                    flag_fft_sat   <= 1'b0;
+                        flag_fft_sat   <= 1'b0;
                 end else begin
                     phase <= P_IDLE;
                 end
@@ -310,7 +304,7 @@ module measure_ctrl
                 hdr_frames      <= (lat_frames == 16'd0) ? 16'd1 : lat_frames;
                 hdr_first_frame <= first_frame;
                 hdr_flags       <= {flag_acquired, flag_restarted,
-                                    flag_acc_sat || (done_now && sum_sat),
+                                    1'b0,
                                     flag_fft_sat || (done_now && frame_sat)};
                 hdr_correct     <= lat_correct;
                 hdr_ref         <= lat_ref;
@@ -322,6 +316,11 @@ module measure_ctrl
     end
 
     assign correct_active = hdr_correct;
+
+    // Sums never clip, so the header's accumulator flag stays zero.
+    logic unused_sum_sat;
+
+    assign unused_sum_sat = sum_sat;
 
     // run the accumulate clock from the first summed frame to the end of the readout
     always_ff @(posedge clk) begin
