@@ -59,6 +59,7 @@ module measure_ctrl
     // latched settings
     logic        lat_ref;
     logic [15:0] lat_frames;
+    logic [15:0] last_index;
     logic [3:0]  lat_gain_phase;
     logic [3:0]  lat_gain_rate;
     logic [7:0]  lat_fft_scale;
@@ -109,7 +110,6 @@ module measure_ctrl
     logic        begin_start;
     logic        gap_open;
     logic        use_ref;
-    logic [15:0] last_index;
     logic [3:0]  use_settle;
     logic        meas_acquire;
     logic        accumulate_now;
@@ -121,15 +121,13 @@ module measure_ctrl
 
     assign use_ref     = start_accept ? ref_sel : lat_ref;
     assign use_settle  = start_accept ? settle : lat_settle;
-    assign last_index  = (lat_frames == 16'd0) ? 16'd0 : lat_frames - 16'd1;
 
     assign meas_acquire   = sop && frame_warm
                             && (begin_start || phase_now == P_ACQUIRE || (gap_open && need_full));
     assign accumulate_now = sop && frame_warm
                             && (phase_now == P_ACCUMULATE || (gap_open && !need_full));
-    assign first_now      = accumulate_now && (gap_open || accum_count == 16'd0);
-    assign last_now       = accumulate_now
-                            && ((gap_open ? 16'd0 : accum_count) == last_index);
+    assign first_now      = accumulate_now && (accum_count == 16'd0);
+    assign last_now       = accumulate_now && (accum_count == last_index);
 
     always_comb begin
         tag            = '0;
@@ -157,6 +155,7 @@ module measure_ctrl
             phase           <= P_IDLE;
             lat_ref         <= 1'b0;
             lat_frames      <= 16'd1;
+            last_index      <= 16'd0;
             lat_gain_phase  <= 4'd1;
             lat_gain_rate   <= 4'd4;
             lat_fft_scale   <= 8'hFF;
@@ -206,6 +205,7 @@ module measure_ctrl
             if (start_accept || continue_now) begin
                 lat_ref        <= ref_sel;
                 lat_frames     <= frames;
+                last_index     <= (frames == 16'd0) ? 16'd0 : frames - 16'd1;
                 lat_gain_phase <= gain_phase;
                 lat_gain_rate  <= gain_rate;
                 lat_fft_scale  <= fft_scale;
@@ -250,7 +250,7 @@ module measure_ctrl
                     phase <= P_ACCUMULATE;
                 end
             end else if (accumulate_now) begin
-                accum_count <= (gap_open ? 16'd0 : accum_count) + 16'd1;
+                accum_count <= accum_count + 16'd1;
                 if (first_now) begin
                     first_frame <= frame_number;
                 end
