@@ -1,0 +1,98 @@
+# Bandaisan-MTR sign-off configuration
+
+include = "signoff/bandaisan_mtr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/netlist/bandaisan_mtr.v"
+def = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final.def"
+gds = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bandaisan_mtr.sdc"]
+vars = { CONSTRAINT_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bandaisan_mtr.sdc"]
+vars = { CONSTRAINT_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after the first global placement, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where chain 0 passes from the fabric clock to the core clock"
+
+# Core reset in the fabric domain: the core-down flag
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_ahb.core_up_stage1", "u_ahb.core_up_sync"]
+reason = "the core reset sets the core-down flag at once and is released through two fabric flops"
+
+# Register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.x_req"]
+reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.x_ack"]
+reason = "four-phase acknowledge back to the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_core"]
+reason = "level interrupt into the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.x_addr", "u_ahb.x_write", "u_ahb.x_wdata"]
+reason = "held while the request is high, and captured once when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.x_rdata"]
+reason = "held while the acknowledge is high, and read when the synchronized acknowledge rises"
+
+# Resets in test mode, listed first for that mode
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so that the reset pins hold the flops out of reset while shifting"
+
+# Resets in functional operation
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "two-flop synchronizer of both edges in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "asserted at once and released through a two-flop synchronizer in the fabric domain"
