@@ -18,7 +18,7 @@ PLACE_DEF = $(BUILD)/place/$(RESULTS)/3_place.def
 CTS_DB = $(BUILD)/cts/$(RESULTS)/4_cts.odb
 ROUTE_DB = $(BUILD)/route/$(RESULTS)/5_route.odb
 GDS = $(BUILD)/gds/$(RESULTS)/6_final.gds
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk constraints/bandaisan_mtr.sdc
+FLOW_SETTINGS = flow/config.mk flow/lookup.tcl constraints/bandaisan_mtr.sdc
 
 # Run the stock flow's steps in one stage's own folder
 define flow_steps
@@ -33,7 +33,7 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts route gds equiv check check-bad early picture clean FORCE
+.PHONY: synth floorplan place cts route gds equiv timing check check-bad early picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -57,7 +57,7 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 	mkdir -p $(BUILD)/synth/reference
 	$(EQUIV_REFERENCE) $(RTL_FILES) > $(BUILD)/synth/reference.log 2>&1
 
-STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SCRIPTS)
+STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	rm -rf $(BUILD)/floorplan
 	mkdir -p $(BUILD)/floorplan/$(RESULTS)
@@ -65,26 +65,26 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	cp constraints/bandaisan_mtr.sdc $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.sdc
 	$(call flow_steps,floorplan,do-1_synth do-floorplan)
 
-STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SCRIPTS)
+STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place.tcl
 $(PLACE_DEF): $(BUILD)/stamps/place.sha
 	rm -rf $(BUILD)/place
 	$(call seed,place,$(FLOORPLAN_DB))
 	$(call flow_steps,place,do-place)
 	LAYOUT_DB=$(PLACE_DB) LAYOUT_DEF=$@ $(PNR_EXE) -exit scripts/write_def.tcl > $(BUILD)/place/write_def.log 2>&1
 
-STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SCRIPTS)
+STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS)
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
 	$(call seed,cts,$(PLACE_DB))
 	$(call flow_steps,cts,do-cts)
 
-STAGE_INPUTS_route = $(CTS_DB) $(FLOW_SCRIPTS)
+STAGE_INPUTS_route = $(CTS_DB) $(FLOW_SETTINGS)
 $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	rm -rf $(BUILD)/route
 	$(call seed,route,$(CTS_DB))
 	$(call flow_steps,route,do-route)
 
-STAGE_INPUTS_gds = $(ROUTE_DB) $(FLOW_SCRIPTS)
+STAGE_INPUTS_gds = $(ROUTE_DB) $(FLOW_SETTINGS)
 $(GDS): $(BUILD)/stamps/gds.sha
 	rm -rf $(BUILD)/gds
 	$(call seed,gds,$(ROUTE_DB))
@@ -93,6 +93,11 @@ $(GDS): $(BUILD)/stamps/gds.sha
 # Prove the netlist against the RTL
 equiv: $(NETLIST)
 	cd $(realpath $(BUILD)/synth) && $(EQUIV_CHECK) equiv.yaml
+
+# Functional timing of the placed design at the slow corner
+timing: $(PLACE_DB)
+	CONSTRAINT_MODE=func LAYOUT_DB=$(PLACE_DB) $(PNR_EXE) -exit scripts/placed_timing.tcl > $(BUILD)/place/timing.txt 2>&1
+	grep -E "^(wns|tns)" $(BUILD)/place/timing.txt
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACE_DB)
@@ -109,7 +114,7 @@ check-bad: $(PLACE_DB)
 
 # Constraints and taps of the placed design against the sign-off limits
 early: $(PLACE_DEF)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/early_place --early $(PLACE_DEF)
 
 # Picture of the placed layout
 picture: $(PLACE_DEF)

@@ -62,6 +62,7 @@ export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

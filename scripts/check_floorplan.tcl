@@ -242,25 +242,26 @@ proc clock_port {net} {
     return ""
 }
 
-# Collect the scan inputs, lockup latches and ports that a net reaches
-# through repeaters, which repair may have put on the chain
+# Collect the scan inputs, lockup latches and scan outputs that a net
+# reaches through the buffers and inverters that repair may have put on it
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found port [$bterm getName] }
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
             if {$pin eq "SCD"} {
-                lappend found flop $inst
-            } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_CELL)} {
-                lappend found latch $inst
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend found [list flop $inst]
+            } elseif {$pin eq "D" && $master eq $::env(SCAN_LOCKUP_CELL)} {
+                lappend found [list latch $inst]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
@@ -282,22 +283,23 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     while {$net ne "NULL"} {
         set loads [scan_loads $net]
         set net "NULL"
-        if {[llength $loads] == 2 && [lindex $loads 0] eq "port"} {
-            set ends_at_port [expr {[lindex $loads 1] eq "scan_out\[$chain\]"}]
-        } elseif {[llength $loads] == 2} {
-            lassign $loads kind inst
-            if {$kind eq "flop"} {
-                incr length
-                dict incr scan_flops [$inst getName]
-                set domain [clock_port [[$inst findITerm CLK] getNet]]
-                if {[lindex $domains end] ne $domain} { lappend domains $domain }
-                set last [$inst getName]
-            } else {
-                incr latches
-            }
-            set net [[$inst findITerm Q] getNet]
-        } elseif {[llength $loads] > 2} {
+        if {[llength $loads] > 1} {
             puts "     chain $chain branches after '$last'"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            set ends_at_port [expr {$target eq "scan_out\[$chain\]"}]
+        } elseif {$kind eq "flop"} {
+            incr length
+            dict incr scan_flops [$target getName]
+            set domain [clock_port [[$target findITerm CLK] getNet]]
+            if {[lindex $domains end] ne $domain} { lappend domains $domain }
+            set last [$target getName]
+            set net [[$target findITerm Q] getNet]
+        } elseif {$kind eq "latch"} {
+            incr latches
+            set net [[$target findITerm Q] getNet]
         }
     }
     lappend lengths $length

@@ -1,0 +1,8 @@
+# Setup repair after detailed placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
