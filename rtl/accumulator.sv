@@ -19,8 +19,7 @@ module accumulator
     output logic [31:0] acc_rd_q,
 
     output logic        frame_done,
-    output logic        frame_sat,
-    output logic        sum_sat
+    output logic        frame_sat
 );
 
     typedef struct packed {
@@ -120,31 +119,15 @@ module accumulator
     assign port_rd_addr = own_read ? stage[0].addr : acc_rd_addr;
 
     // add to the old sums, or start them on the first frame
-    logic signed [31:0] old_i;
-    logic signed [31:0] old_q;
-    logic signed [32:0] total_i;
-    logic signed [32:0] total_q;
-    logic [31:0]        sum_i;
-    logic [31:0]        sum_q;
-    logic               clip_i;
-    logic               clip_q;
+    logic [31:0] old_i;
+    logic [31:0] old_q;
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
 
-    assign old_i   = stage[2].first ? 32'sd0 : acc_rd_i;
-    assign old_q   = stage[2].first ? 32'sd0 : acc_rd_q;
-    assign total_i = 33'(old_i) + 33'(signed'(stage[2].data[15:0]));
-    assign total_q = 33'(old_q) + 33'(signed'(stage[2].data[31:16]));
-
-    saturate #(.IN_WIDTH(33), .OUT_WIDTH(32)) u_clip_i (
-        .value   (total_i),
-        .result  (sum_i),
-        .clipped (clip_i)
-    );
-
-    saturate #(.IN_WIDTH(33), .OUT_WIDTH(32)) u_clip_q (
-        .value   (total_q),
-        .result  (sum_q),
-        .clipped (clip_q)
-    );
+    assign old_i = stage[2].first ? 32'd0 : acc_rd_i;
+    assign old_q = stage[2].first ? 32'd0 : acc_rd_q;
+    assign sum_i = old_i + 32'(signed'(stage[2].data[15:0]));
+    assign sum_q = old_q + 32'(signed'(stage[2].data[31:16]));
 
     // write the sums back
     logic        write_next;
@@ -154,7 +137,6 @@ module accumulator
     logic [31:0] write_q;
     logic        done_next;
     logic        sat_next;
-    logic        clip_next;
 
     // Recheck the epoch so that a fault stops the writes of the frame at once.
     // The address guard only acts on stale words after a clock restart.
@@ -166,12 +148,10 @@ module accumulator
             write_en  <= 1'b0;
             done_next <= 1'b0;
             sat_next  <= 1'b0;
-            clip_next <= 1'b0;
         end else begin
             write_en  <= write_next;
             done_next <= write_next & stage[2].done;
             sat_next  <= write_next & stage[2].sat;
-            clip_next <= write_next & (clip_i | clip_q);
         end
     end
 
@@ -206,11 +186,9 @@ module accumulator
         if (!rst_n) begin
             frame_done <= 1'b0;
             frame_sat  <= 1'b0;
-            sum_sat    <= 1'b0;
         end else begin
             frame_done <= done_next;
             frame_sat  <= sat_next;
-            sum_sat    <= clip_next;
         end
     end
 

@@ -189,7 +189,6 @@ module bandaisan_mtr
     frame_tag_t  fft_tag     [LANES];
     logic        frame_done  [LANES];
     logic        frame_sat   [LANES];
-    logic        sum_sat     [LANES];
     logic        acc_rd_en   [LANES];
     logic [8:0]  acc_rd_addr [LANES];
     logic [31:0] acc_rd_i    [LANES];
@@ -212,7 +211,6 @@ module bandaisan_mtr
         .fft_tag     (fft_tag[0]),
         .frame_done  (frame_done[0]),
         .frame_sat   (frame_sat[0]),
-        .sum_sat     (sum_sat[0]),
         .acc_rd_en   (acc_rd_en[0]),
         .acc_rd_addr (acc_rd_addr[0]),
         .acc_rd_i    (acc_rd_i[0]),
@@ -236,7 +234,6 @@ module bandaisan_mtr
         .fft_tag     (fft_tag[1]),
         .frame_done  (frame_done[1]),
         .frame_sat   (frame_sat[1]),
-        .sum_sat     (sum_sat[1]),
         .acc_rd_en   (acc_rd_en[1]),
         .acc_rd_addr (acc_rd_addr[1]),
         .acc_rd_i    (acc_rd_i[1]),
@@ -303,7 +300,6 @@ module bandaisan_mtr
         .settle           (settle),
         .frame_done       (frame_done[0]),
         .frame_sat        (frame_sat[0] || frame_sat[1]),
-        .sum_sat          (sum_sat[0] || sum_sat[1]),
         .reading_done     (reading_done),
         .packet_done      (packet_done),
         .corr_pending     (corr0_mem_req || corr1_mem_req),

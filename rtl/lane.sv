@@ -22,7 +22,6 @@ module lane
 
     output logic        frame_done,
     output logic        frame_sat,
-    output logic        sum_sat,
 
     input  logic        acc_rd_en,
     input  logic [8:0]  acc_rd_addr,
@@ -117,8 +116,7 @@ module lane
         .acc_rd_i    (acc_rd_i),
         .acc_rd_q    (acc_rd_q),
         .frame_done  (frame_done),
-        .frame_sat   (frame_sat),
-        .sum_sat     (sum_sat)
+        .frame_sat   (frame_sat)
     );
 
 endmodule

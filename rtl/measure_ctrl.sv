@@ -23,7 +23,6 @@ module measure_ctrl
 
     input  logic        frame_done,
     input  logic        frame_sat,
-    input  logic        sum_sat,
     input  logic        reading_done,
     input  logic        packet_done,
     input  logic        corr_pending,
@@ -316,11 +315,6 @@ module measure_ctrl
     end
 
     assign correct_active = hdr_correct;
-
-    // Sums never clip, so the header's accumulator flag stays zero.
-    logic unused_sum_sat;
-
-    assign unused_sum_sat = sum_sat;
 
     // run the accumulate clock from the first summed frame to the end of the readout
     always_ff @(posedge clk) begin

@@ -60,12 +60,10 @@ module readout (
 
     typedef struct packed {
         logic [1:0] kind;
-        logic       sat;
         logic       last;
     } value_tag_t;
 
     typedef struct packed {
-        logic       sat;
         logic       zero;
         logic [7:0] exponent;
         logic       last;
@@ -307,7 +305,6 @@ module readout (
             select_tag.kind = KIND_T2;
             select_tag.last = history_last[4];
         end
-        select_tag.sat = saturated(select_sum[31:0]) || saturated(select_sum[63:32]);
     end
 
     assign operand_correction = correct ? select_correction : UNITY;
@@ -383,7 +380,6 @@ module readout (
     logic signed [17:0] ref_re;
     logic signed [17:0] ref_im;
     logic signed [5:0]  ref_exponent;
-    logic               ref_sat;
 
     assign normal_is_ref = normal_tag.kind == KIND_REF;
 
@@ -392,7 +388,6 @@ module readout (
             ref_re <= normal_re;
             ref_im <= normal_im;
             ref_exponent <= normal_exponent;
-            ref_sat <= normal_tag.sat;
         end
     end
 
@@ -408,7 +403,6 @@ module readout (
 
     always_comb begin
         cross_tag.ratio = !normal_is_ref;
-        cross_tag.info.sat = normal_tag.sat || ref_sat;
         cross_tag.info.zero = ref_exponent == -6'sd17;
         cross_tag.info.exponent = 8'(normal_exponent) - 8'(ref_exponent);
         cross_tag.info.last = normal_tag.last && normal_tag.kind == KIND_T2;
@@ -515,9 +509,9 @@ module readout (
 
     always_comb begin
         if (quotient_tag.info.zero) begin
-            ratio_beat = {25'd0, 25'd0, 8'd0, 4'd0, quotient_tag.info.sat, 1'b1};
+            ratio_beat = {25'd0, 25'd0, 8'd0, 5'd0, 1'b1};
         end else begin
-            ratio_beat = {quotient_re, quotient, quotient_tag.info.exponent, 4'd0, quotient_tag.info.sat, 1'b0};
+            ratio_beat = {quotient_re, quotient, quotient_tag.info.exponent, 5'd0, 1'b0};
         end
     end
 
@@ -547,9 +541,5 @@ module readout (
 
     assign res_tdata = {head[60:3], 4'd0, head[2:1]};
     assign res_tlast = head[0];
-
-    function automatic logic saturated(input logic [31:0] value);
-        return value == 32'h7FFF_FFFF || value == 32'h8000_0000;
-    endfunction
 
 endmodule

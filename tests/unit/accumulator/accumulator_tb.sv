@@ -22,7 +22,6 @@ module accumulator_tb;
     logic [31:0] acc_rd_q;
     logic        frame_done;
     logic        frame_sat;
-    logic        sum_sat;
 
     logic        delay_sop;
     logic [31:0] delay_data;
@@ -77,12 +76,11 @@ module accumulator_tb;
         .acc_rd_i    (acc_rd_i),
         .acc_rd_q    (acc_rd_q),
         .frame_done  (frame_done),
-        .frame_sat   (frame_sat),
-        .sum_sat     (sum_sat)
+        .frame_sat   (frame_sat)
     );
 
     logic [119:0] stimulus [MAX_CYCLES];
-    logic [71:0]  expected [MAX_CYCLES];
+    logic [67:0]  expected [MAX_CYCLES];
     logic [63:0]  preload [512];
     int           lines;
     int           cycles;
@@ -128,7 +126,7 @@ module accumulator_tb;
         $readmemh({folder, "/expected.hex"}, expected);
         $readmemh({folder, "/preload.hex"}, preload);
 
-        // start the sums near their limits
+        // start the sums near their limits, so that some wrap around
         for (int addr = 0; addr < 512; addr++) begin
             dut.u_sum_i.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = preload[addr][63:32];
             dut.u_sum_q.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = preload[addr][31:0];
@@ -138,7 +136,7 @@ module accumulator_tb;
         // drive each cycle at the falling edge and compare shortly after
         for (int cycle = 0; cycle < cycles; cycle++) begin
             automatic logic [119:0] line = cycle < lines ? stimulus[cycle] : '0;
-            automatic logic [71:0]  want = expected[cycle];
+            automatic logic [67:0]  want = expected[cycle];
             @(negedge clk);
             rst_n       = cycle >= reset_cycles;
             in_sop      = line[119];
@@ -152,11 +150,11 @@ module accumulator_tb;
             in_data     = line[31:0];
             #1;
             if (rst_n) begin
-                check({frame_done, frame_sat, sum_sat} === want[66:64], cycle,
-                      $sformatf("pulses done %b frame_sat %b sum_sat %b, expected %b",
-                                frame_done, frame_sat, sum_sat, want[66:64]));
+                check({frame_done, frame_sat} === want[65:64], cycle,
+                      $sformatf("pulses done %b frame_sat %b, expected %b",
+                                frame_done, frame_sat, want[65:64]));
             end
-            if (want[67]) begin
+            if (want[66]) begin
                 check(acc_rd_i === want[63:32] && acc_rd_q === want[31:0], cycle,
                       $sformatf("read %h %h, expected %h %h", acc_rd_i, acc_rd_q, want[63:32], want[31:0]));
             end

@@ -151,7 +151,8 @@ def model(plan, preload):
     sums_i = [signed(v, 32) for v in preload[0]]
     sums_q = [signed(v, 32) for v in preload[1]]
     writes = {}
-    pulses = [[0, 0, 0] for _ in range(total)]
+    pulses = [[0, 0] for _ in range(total)]
+    wraps = 0
 
     # derotate each frame and plan its read-modify-writes
     rmw = {}
@@ -183,10 +184,11 @@ def model(plan, preload):
             addr, re, im, first, done, frame_sat = rmw[cycle - 1]
             old_i = 0 if first else sums_i[addr]
             old_q = 0 if first else sums_q[addr]
-            new_i, clip_i = sat(old_i + re, 32)
-            new_q, clip_q = sat(old_q + im, 32)
+            new_i = signed(old_i + re, 32)
+            new_q = signed(old_q + im, 32)
+            wraps += (new_i != old_i + re) + (new_q != old_q + im)
             writes.setdefault(cycle + 3, []).append((addr, new_i, new_q))
-            pulses[cycle + 4] = [int(done), int(frame_sat), int(clip_i or clip_q)]
+            pulses[cycle + 4] = [int(done), int(frame_sat)]
         if cycle < len(lines) and lines[cycle]["rd_en"]:
             addr = lines[cycle]["rd_addr"]
             expected.append((cycle + READ_LATENCY, sums_i[addr], sums_q[addr]))
@@ -196,16 +198,16 @@ def model(plan, preload):
     for cycle in range(total):
         check = cycle in reads
         value_i, value_q = reads.get(cycle, (0, 0))
-        done, frame_sat, sum_sat = pulses[cycle]
-        rows.append((check << 67) | (done << 66) | (frame_sat << 65) | (sum_sat << 64)
+        done, frame_sat = pulses[cycle]
+        rows.append((check << 66) | (done << 65) | (frame_sat << 64)
                     | (unsigned(value_i, 32) << 32) | unsigned(value_q, 32))
-    return rows
+    return rows, wraps
 
 
 def build(rng):
     plan = Plan(rng)
 
-    # sums near the limits, continued without a first frame
+    # sums near the limits wrap around, continued without a first frame
     plan.gap(8)
     plan.frame("full", warm=0)
     plan.frame("full", accumulate=0)
@@ -249,7 +251,7 @@ def main():
     rng.shuffle(near)
     preload_i = [unsigned(v, 32) for v in near]
     preload_q = [unsigned(rng.choice((v, -v - 1)), 32) for v in near]
-    rows = model(plan, (preload_i, preload_q))
+    rows, wraps = model(plan, (preload_i, preload_q))
 
     with open(out / "stimulus.hex", "w") as f:
         for line in plan.lines:
@@ -258,17 +260,16 @@ def main():
                      | (line["cos"] << 48) | (line["sin"] << 32) | line["data"])
             f.write(f"{value:030x}\n")
     with open(out / "expected.hex", "w") as f:
-        f.writelines(f"{row:018x}\n" for row in rows)
+        f.writelines(f"{row:017x}\n" for row in rows)
     with open(out / "preload.hex", "w") as f:
         f.writelines(f"{i:08x}{q:08x}\n" for i, q in zip(preload_i, preload_q))
     (out / "counts.txt").write_text(f"{len(plan.lines)} {len(rows)} {RESET_CYCLES}\n")
 
-    done = sum((row >> 66) & 1 for row in rows)
-    frame_sat = sum((row >> 65) & 1 for row in rows)
-    sum_sat = sum((row >> 64) & 1 for row in rows)
-    reads = sum((row >> 67) & 1 for row in rows)
+    done = sum((row >> 65) & 1 for row in rows)
+    frame_sat = sum((row >> 64) & 1 for row in rows)
+    reads = sum((row >> 66) & 1 for row in rows)
     print(f"accumulator vectors: {len(plan.frames)} frames, {len(rows)} cycles, {reads} reads, "
-          f"frame_done {done}, frame_sat {frame_sat}, sum_sat {sum_sat}")
+          f"frame_done {done}, frame_sat {frame_sat}, {wraps} wrapped sums")
 
 
 if __name__ == "__main__":

@@ -30,7 +30,6 @@ module lane_tb;
     frame_tag_t  fft_tag;
     logic        frame_done;
     logic        frame_sat;
-    logic        sum_sat;
     logic        acc_rd_en = 1'b0;
     logic [8:0]  acc_rd_addr = '0;
     logic [31:0] acc_rd_i;
@@ -69,7 +68,6 @@ module lane_tb;
         .fft_tag     (fft_tag),
         .frame_done  (frame_done),
         .frame_sat   (frame_sat),
-        .sum_sat     (sum_sat),
         .acc_rd_en   (acc_rd_en),
         .acc_rd_addr (acc_rd_addr),
         .acc_rd_i    (acc_rd_i),
@@ -86,7 +84,6 @@ module lane_tb;
     int          lines;
     int          frames;
     int          frame_sat_expected;
-    int          sum_sat_expected;
 
     int          passed = 0;
     int          failed = 0;
@@ -113,7 +110,6 @@ module lane_tb;
     int fft_word = 512;
     int done_cycles [$];
     int frame_sats = 0;
-    int sum_sats = 0;
 
     always @(negedge clk) begin
         if (rst_n) begin
@@ -149,7 +145,6 @@ module lane_tb;
                 done_cycles.push_back(cycle);
             end
             frame_sats += frame_sat ? 1 : 0;
-            sum_sats += sum_sat ? 1 : 0;
         end
         cycle++;
     end
@@ -173,7 +168,7 @@ module lane_tb;
             $fatal(1, "lane_tb: +vectors=DIR is missing");
         end
         file = $fopen({folder, "/counts.txt"}, "r");
-        if (file == 0 || $fscanf(file, "%d %d %d %d", lines, frames, frame_sat_expected, sum_sat_expected) != 4) begin
+        if (file == 0 || $fscanf(file, "%d %d %d", lines, frames, frame_sat_expected) != 3) begin
             $fatal(1, "lane_tb: cannot read counts.txt");
         end
         $fclose(file);
@@ -215,7 +210,6 @@ module lane_tb;
             check(done_cycles[0] == want, $sformatf("frame_done in cycle %0d, expected %0d", done_cycles[0], want));
         end
         check(frame_sats == frame_sat_expected, $sformatf("%0d frame_sat pulses, expected %0d", frame_sats, frame_sat_expected));
-        check(sum_sats == sum_sat_expected, $sformatf("%0d sum_sat pulses, expected %0d", sum_sats, sum_sat_expected));
         for (int f = 1; f < frames; f++) begin
             check(fft_cycle[f] - sop_cycle[f] == fft_cycle[0] - sop_cycle[0],
                   $sformatf("frame %0d took %0d cycles to the FFT output", f, fft_cycle[f] - sop_cycle[f]));

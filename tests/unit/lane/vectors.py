@@ -171,7 +171,6 @@ def main():
     # derotate and sum the accumulated frames
     sums = [[0, 0] for _ in range(WORDS)]
     frame_sat = 0
-    sum_sat = 0
     for index in ACCUMULATED:
         clips = Clips()
         for word, value in enumerate(spectra[index]):
@@ -181,9 +180,7 @@ def main():
                 if index == ACCUMULATED[0]:
                     sums[addr][part] = d[part]
                 else:
-                    sums[addr][part], clipped = sat(sums[addr][part] + d[part], 32)
-                    if clipped:
-                        sum_sat += 1
+                    sums[addr][part] = signed(sums[addr][part] + d[part], 32)
         frame_sat += int(saturated[index] or clips.any)
 
     lines = []
@@ -204,10 +201,10 @@ def main():
     write("fft_flags.hex", [int(index in spectra) | (int(saturated.get(index, False)) << 1)
                             for index in range(FRAMES)], 1)
     write("sums.hex", [(unsigned(i, 32) << 32) | unsigned(q, 32) for i, q in sums], 16)
-    (out / "counts.txt").write_text(f"{len(lines)} {FRAMES} {frame_sat} {sum_sat}\n")
+    (out / "counts.txt").write_text(f"{len(lines)} {FRAMES} {frame_sat}\n")
 
     print(f"lane vectors: {FRAMES} frames, {len(ACCUMULATED)} summed, "
-          f"saturated frames {[i for i in spectra if saturated[i]]}, frame_sat {frame_sat}, sum_sat {sum_sat}")
+          f"saturated frames {[i for i in spectra if saturated[i]]}, frame_sat {frame_sat}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ module measure_ctrl_tb;
         int first;
         bit acquired;
         bit restarted;
-        bit acc_sat;
+        bit spare;
         bit fft_sat;
         bit correct;
         bit ref_lane;
@@ -67,7 +67,6 @@ module measure_ctrl_tb;
     logic [3:0]  settle       = 4'd0;
     logic        frame_done   = 1'b0;
     logic        frame_sat    = 1'b0;
-    logic        sum_sat      = 1'b0;
     logic        reading_done = 1'b0;
     logic        packet_done  = 1'b0;
     logic        corr_pending = 1'b0;
@@ -106,7 +105,6 @@ module measure_ctrl_tb;
         .settle           (settle),
         .frame_done       (frame_done),
         .frame_sat        (frame_sat),
-        .sum_sat          (sum_sat),
         .reading_done     (reading_done),
         .packet_done      (packet_done),
         .corr_pending     (corr_pending),
@@ -151,7 +149,6 @@ module measure_ctrl_tb;
     frame_tag_t tag_log [int];
     flight_t    flights [$];
     bit         sat_fft [int];
-    bit         sat_acc [int];
 
     always @(posedge clk) begin
         if (rst_n && sop) begin
@@ -174,16 +171,12 @@ module measure_ctrl_tb;
     always @(posedge clk) begin
         frame_done <= 1'b0;
         frame_sat  <= 1'b0;
-        sum_sat    <= 1'b0;
         while (flights.size() > 0 && flights[0].sop_cycle + PIPELINE + FRAME_LENGTH - 1 <= cycle) begin
             flight_t f;
             f = flights.pop_front();
             if (rst_n && f.tag.warm && f.tag.accumulate && f.tag.epoch == epoch) begin
                 if (sat_fft.exists(int'(f.tag.number))) begin
                     frame_sat <= 1'b1;
-                end
-                if (sat_acc.exists(int'(f.tag.number))) begin
-                    sum_sat <= 1'b1;
                 end
                 if (f.tag.last) begin
                     frame_done <= 1'b1;
@@ -243,7 +236,7 @@ module measure_ctrl_tb;
                 h.first     = int'(hdr_first_frame);
                 h.acquired  = hdr_flags[3];
                 h.restarted = hdr_flags[2];
-                h.acc_sat   = hdr_flags[1];
+                h.spare     = hdr_flags[1];
                 h.fft_sat   = hdr_flags[0];
                 h.correct   = hdr_correct;
                 h.ref_lane  = hdr_ref;
@@ -292,7 +285,6 @@ module measure_ctrl_tb;
         flights.delete();
         headers.delete();
         sat_fft.delete();
-        sat_acc.delete();
         acc_clock_misses     = 0;
         readout_clock_misses = 0;
         start_faults         = 0;
@@ -401,7 +393,7 @@ module measure_ctrl_tb;
     endfunction
 
     function automatic void expect_header(int index, int count, int frames_averaged, int first,
-                                          bit acquired, bit restarted, bit acc_sat, bit fft_sat,
+                                          bit acquired, bit restarted, bit fft_sat,
                                           bit correct_flag, bit ref_lane, string what);
         header_t h;
         if (index >= headers.size()) begin
@@ -410,10 +402,10 @@ module measure_ctrl_tb;
         end
         h = headers[index];
         check(h.count == count && h.frames == frames_averaged && h.first == first
-              && h.acquired == acquired && h.restarted == restarted && h.acc_sat == acc_sat
+              && h.acquired == acquired && h.restarted == restarted && !h.spare
               && h.fft_sat == fft_sat && h.correct == correct_flag && h.ref_lane == ref_lane,
-              $sformatf("%s: header count %0d frames %0d first %0d flags A%0d R%0d AS%0d FS%0d correct %0d ref %0d",
-                        what, h.count, h.frames, h.first, h.acquired, h.restarted, h.acc_sat,
+              $sformatf("%s: header count %0d frames %0d first %0d flags A%0d R%0d S%0d FS%0d correct %0d ref %0d",
+                        what, h.count, h.frames, h.first, h.acquired, h.restarted, h.spare,
                         h.fft_sat, h.correct, h.ref_lane));
     endfunction
 
@@ -462,7 +454,7 @@ module measure_ctrl_tb;
         expect_settings(8, 1'b0, 4'd1, 4'd4, 8'hFF, "frame before the start");
         expect_settings(9, 1'b1, 4'd3, 4'd7, 8'h5A, "start frame latches");
         expect_settings(16, 1'b1, 4'd3, 4'd7, 8'h5A, "writes wait for the next start");
-        expect_header(0, 0, 3, 12, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, "single");
+        expect_header(0, 0, 3, 12, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, "single");
         check(headers.size() == 1, "START while BUSY is ignored");
         check(meas_count == 16'd1, "MEAS_COUNT after one packet");
         check(!acc_clock_en && !readout_clock_en, "gated clocks off after the packet");
@@ -478,7 +470,7 @@ module measure_ctrl_tb;
             check(start_at == frame_done_at + 1, $sformatf("readout start %0d after frame_done %0d",
                                                            start_at, frame_done_at));
             expect_sequence(5, 0, 1, "FRAMES=1");
-            expect_header(0, 0, 1, 6, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "FRAMES=1");
+            expect_header(0, 0, 1, 6, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "FRAMES=1");
         end
 
         $display("measure_ctrl: settings written after START belong to the next measurement");
@@ -497,11 +489,11 @@ module measure_ctrl_tb;
         wait_packets(1);
         expect_sequence(5, 0, 2, "latched at START");
         expect_settings(5, 1'b0, 4'd1, 4'd4, 8'hFF, "first frame uses the settings at START");
-        expect_header(0, 0, 2, 6, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "latched at START");
+        expect_header(0, 0, 2, 6, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "latched at START");
         wait_idle();
         pulse_start();
         wait_packets(2);
-        expect_header(1, 1, 5, headers.size() > 1 ? headers[1].first : -1, 1'b1, 1'b0, 1'b0, 1'b0,
+        expect_header(1, 1, 5, headers.size() > 1 ? headers[1].first : -1, 1'b1, 1'b0, 1'b0,
                       1'b1, 1'b1, "next start latches the later writes");
 
         $display("measure_ctrl: START in the cycle of a first word");
@@ -518,7 +510,7 @@ module measure_ctrl_tb;
         wait_packets(1);
         expect_sequence(6, 1, 1, "start with the first word");
         expect_settings(6, 1'b0, 4'd1, 4'd4, 8'h44, "frame of the start carries its settings");
-        expect_header(0, 0, 1, 8, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "start with the first word");
+        expect_header(0, 0, 1, 8, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "start with the first word");
 
         $display("measure_ctrl: start during warm-up, FRAMES=0");
         reset_all();
@@ -530,7 +522,7 @@ module measure_ctrl_tb;
         wait_packets(1);
         expect_plain(0, 2, "warm-up before the acquire");
         expect_sequence(3, 0, 1, "start during warm-up");
-        expect_header(0, 0, 1, 4, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "FRAMES=0 counts as 1");
+        expect_header(0, 0, 1, 4, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "FRAMES=0 counts as 1");
         expect_clean("warm-up start");
 
         $display("measure_ctrl: continuous with the reference unchanged");
@@ -554,9 +546,9 @@ module measure_ctrl_tb;
         expect_plain(16, 19, "continuous gap");
         expect_frame(20, 1'b0, 1'b1, 1'b1, 1'b0, "continuous third");
         expect_frame(21, 1'b0, 1'b1, 1'b0, 1'b1, "continuous third");
-        expect_header(0, 0, 2, 8, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "continuous first");
-        expect_header(1, 1, 2, 14, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "continuous second");
-        expect_header(2, 2, 2, 20, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "continuous third");
+        expect_header(0, 0, 2, 8, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "continuous first");
+        expect_header(1, 1, 2, 14, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "continuous second");
+        expect_header(2, 2, 2, 20, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "continuous third");
         check(headers.size() >= 3, "continuous packets");
         expect_clean("continuous");
 
@@ -577,7 +569,7 @@ module measure_ctrl_tb;
         expect_sequence(4, 0, 1, "short first");
         expect_plain(6, 9, "short readout gap");
         expect_frame(10, 1'b0, 1'b1, 1'b1, 1'b1, "first frame at L + 5");
-        expect_header(1, 1, 1, 10, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "short second");
+        expect_header(1, 1, 1, 10, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "short second");
         expect_clean("short readout");
 
         $display("measure_ctrl: continuous with a late readout");
@@ -597,7 +589,7 @@ module measure_ctrl_tb;
         expect_sequence(4, 0, 1, "late first");
         expect_plain(6, 13, "late readout gap");
         expect_frame(14, 1'b0, 1'b1, 1'b1, 1'b1, "first frame after the last sums are read");
-        expect_header(1, 1, 1, 14, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "late second");
+        expect_header(1, 1, 1, 14, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "late second");
         expect_clean("late readout");
 
         $display("measure_ctrl: continuous with REFSEL changed");
@@ -621,8 +613,8 @@ module measure_ctrl_tb;
         expect_plain(9, 12, "REFSEL gap");
         expect_sequence(13, 2, 2, "REFSEL changed acquires");
         expect_settings(13, 1'b1, 4'd5, 4'd4, 8'hFF, "new reference latched");
-        expect_header(0, 0, 2, 7, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "REFSEL first");
-        expect_header(1, 1, 2, 16, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, "REFSEL second");
+        expect_header(0, 0, 2, 7, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "REFSEL first");
+        expect_header(1, 1, 2, 16, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, "REFSEL second");
         check(headers.size() == 2, "CONTINUOUS cleared stops after the running measurement");
         expect_clean("REFSEL change");
 
@@ -657,7 +649,7 @@ module measure_ctrl_tb;
         expect_frame(4, 1'b1, 1'b0, 1'b0, 1'b0, "acquire before the fault");
         expect_plain(6, 8, "warm-up after the fault");
         expect_sequence(9, 3, 2, "restarted");
-        expect_header(0, 0, 2, 13, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "restarted after settle");
+        expect_header(0, 0, 2, 13, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, "restarted after settle");
         expect_clean("fault in settle");
 
         $display("measure_ctrl: fault during accumulate clears the flags");
@@ -668,7 +660,6 @@ module measure_ctrl_tb;
         wait_frame(3);
         pulse_start();
         sat_fft[5] = 1'b1;
-        sat_acc[6] = 1'b1;
         wait_frame(8);
         repeat (PIPELINE + FRAME_LENGTH) @(negedge clk);
         check(u_measure.flag_fft_sat, "saturation seen before the fault");
@@ -690,7 +681,7 @@ module measure_ctrl_tb;
             end
             check(restart_acquire == 14, "acquire at the first warm frame after the fault");
             expect_sequence(restart_acquire, 0, 8, "after the fault");
-            expect_header(0, 0, 8, 15, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, "restarted flags");
+            expect_header(0, 0, 8, 15, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, "restarted flags");
         end
         expect_clean("fault in accumulate");
 
@@ -702,16 +693,13 @@ module measure_ctrl_tb;
         wait_frame(3);
         pulse_start();
         sat_fft[7] = 1'b1;
-        sat_acc[7] = 1'b1;
         wait_packets(1);
-        expect_header(0, 0, 3, 5, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, "saturation on the last frame");
+        expect_header(0, 0, 3, 5, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, "saturation on the last frame");
         sat_fft.delete();
-        sat_acc.delete();
         sat_fft[13] = 1'b1;
-        sat_acc[14] = 1'b1;
         pulse_start();
         wait_packets(2);
-        expect_header(1, 1, 3, 13, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, "saturation on the first frame");
+        expect_header(1, 1, 3, 13, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, "saturation on the first frame");
 
         $display("measure_ctrl: fault during readout");
         reset_all();
@@ -730,7 +718,7 @@ module measure_ctrl_tb;
         wait_idle();
         // the packet completes; the next measurement waits for warm-up and acquires
         expect_sequence(4, 0, 1, "before the fault");
-        expect_header(0, 0, 1, 5, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "packet in readout completes");
+        expect_header(0, 0, 1, 5, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "packet in readout completes");
         begin
             int acquire_frame;
             acquire_frame = -1;
@@ -742,7 +730,7 @@ module measure_ctrl_tb;
             check(acquire_frame >= 10, "acquire after the warm-up");
             check(tag_log[acquire_frame - 1].warm == 1'b0, "the acquire is the first warm frame");
             expect_sequence(acquire_frame, 0, 1, "after the fault");
-            expect_header(1, 1, 1, acquire_frame + 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+            expect_header(1, 1, 1, acquire_frame + 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
                           "next after a fault in readout");
         end
         expect_clean("fault in readout");
@@ -769,7 +757,7 @@ module measure_ctrl_tb;
         expect_frame(11, 1'b1, 1'b0, 1'b0, 1'b0, "first warm frame after the fault acquires");
         expect_plain(12, 15, "long readout");
         expect_frame(16, 1'b0, 1'b1, 1'b1, 1'b1, "next measurement sums at once");
-        expect_header(1, 1, 1, 16, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "no acquire of its own");
+        expect_header(1, 1, 1, 16, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "no acquire of its own");
 
         $display("measure_ctrl: fault between START and its first frame");
         reset_all();
@@ -781,7 +769,7 @@ module measure_ctrl_tb;
         wait_packets(1);
         // fault in frame 4 after the start; 5-7 warm up, 8 acquires, 9 is summed
         expect_sequence(8, 0, 1, "fault before the first frame");
-        expect_header(0, 0, 1, 9, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "fault before the first frame");
+        expect_header(0, 0, 1, 9, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, "fault before the first frame");
 
         $display("measure_ctrl: readout start waits for the previous packet");
         reset_all();

@@ -38,16 +38,11 @@ def trunc_div(a, b):
     return quotient if (a < 0) == (b < 0) else -quotient
 
 
-def saturated(s):
-    return any(part in (FULL - 1, -FULL) for part in s)
-
-
 def ratio(t_sum, t_corr, r_sum, r_corr):
     v_t = corrected(t_corr, t_sum)
     v_r = corrected(r_corr, r_sum)
-    sat = saturated(t_sum) or saturated(r_sum)
     if v_r == (0, 0):
-        return 0, 0, 0, sat, True
+        return 0, 0, 0, True
     (t_re, t_im), e_t = normalized(v_t)
     (r_re, r_im), e_r = normalized(v_r)
     num_re = t_re * r_re + t_im * r_im
@@ -58,12 +53,12 @@ def ratio(t_sum, t_corr, r_sum, r_corr):
     exp = e_t - e_r
     assert -(1 << 24) <= q_re < (1 << 24) and -(1 << 24) <= q_im < (1 << 24)
     assert -35 <= exp <= 35
-    return q_re, q_im, exp, sat, False
+    return q_re, q_im, exp, False
 
 
-def ratio_beat(q_re, q_im, exp, sat, zero):
+def ratio_beat(q_re, q_im, exp, zero):
     return ((q_re & 0x1FFFFFF) << 39) | ((q_im & 0x1FFFFFF) << 14) \
-        | ((exp & 0xFF) << 6) | (int(sat) << 1) | int(zero)
+        | ((exp & 0xFF) << 6) | int(zero)
 
 
 def header_beat(header):
@@ -191,7 +186,7 @@ def build(rng):
     packet.ready_mode = 3
     packet.bus_mode = 1
 
-    # saturated sums, on the reference not in use too
+    # full-scale sums, on the reference not in use too
     packet = add()
     packet.fill(rng, random_sum, near_unity)
     for tone in range(BINS):
@@ -309,7 +304,7 @@ def self_check():
     assert normalized((-(1 << 18) + 1, 0)) == ((-(1 << 17), 0), 1)
     assert trunc_div(-7, 2) == -3 and trunc_div(7, 2) == 3 and trunc_div(0, 5) == 0
     assert ratio((3, 4), UNITY, (3, 4), UNITY)[:3] == (1 << 22, 0, 0)
-    assert ratio((5, 5), UNITY, (0, 0), UNITY) == (0, 0, 0, False, True)
+    assert ratio((5, 5), UNITY, (0, 0), UNITY) == (0, 0, 0, True)
 
 
 def main():
