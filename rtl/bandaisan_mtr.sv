@@ -167,17 +167,18 @@ module bandaisan_mtr
     logic [63:0] coef_mem_rdata;
 
     coef_store u_coef (
-        .clk        (clk_core),
-        .rst_n      (rst_core),
-        .word_index (word_index),
-        .sop        (sop),
-        .coef       (coef),
-        .mem_req    (coef_mem_req),
-        .mem_write  (coef_mem_write),
-        .mem_addr   (coef_mem_addr),
-        .mem_wdata  (coef_mem_wdata),
-        .mem_ack    (coef_mem_ack),
-        .mem_rdata  (coef_mem_rdata)
+        .clk           (clk_core),
+        .rst_n         (rst_core),
+        .word_index    (word_index),
+        .sop           (sop),
+        .filter_enable (lane_clock_en),
+        .coef          (coef),
+        .mem_req       (coef_mem_req),
+        .mem_write     (coef_mem_write),
+        .mem_addr      (coef_mem_addr),
+        .mem_wdata     (coef_mem_wdata),
+        .mem_ack       (coef_mem_ack),
+        .mem_rdata     (coef_mem_rdata)
     );
 
     // lanes
@@ -199,6 +200,7 @@ module bandaisan_mtr
         .acc_clk     (acc_clk),
         .ram_clk     (clk_core),
         .rst_n       (rst_core),
+        .ram_enable  (lane_clock_en),
         .in_data     (in_data[0]),
         .sop         (sop),
         .tag         (tag),
@@ -222,6 +224,7 @@ module bandaisan_mtr
         .acc_clk     (acc_clk),
         .ram_clk     (clk_core),
         .rst_n       (rst_core),
+        .ram_enable  (lane_clock_en),
         .in_data     (in_data[1]),
         .sop         (sop),
         .tag         (tag),

@@ -6,6 +6,7 @@ module coef_store (
 
     input  logic [8:0]  word_index,
     input  logic        sop,
+    input  logic        filter_enable,
     output logic [63:0] coef,
 
     input  logic        mem_req,
@@ -23,6 +24,7 @@ module coef_store (
 
     logic        odd_next;
     logic        odd_slot;
+    logic        filter_issue;
     logic        bus_issue;
     logic        bus_busy;
 
@@ -35,12 +37,13 @@ module coef_store (
     logic [COEF_LATENCY-2:0] filter_pipe;
     logic [COEF_LATENCY-2:0] bus_pipe;
 
-    // Even cycles of a frame read for the filter bank, odd cycles serve the
-    // bus. The phase runs on while the lanes are unaligned, so the bus is
-    // never starved.
-    assign odd_slot  = sop ? 1'b0 : odd_next;
-    assign bus_busy  = |bus_pipe;
-    assign bus_issue = odd_slot & mem_req & ~bus_busy;
+    // Even cycles of a frame read for the filter bank while the lanes run,
+    // odd cycles serve the bus. The phase runs on while the lanes are
+    // unaligned, so the bus is never starved.
+    assign odd_slot     = sop ? 1'b0 : odd_next;
+    assign filter_issue = ~odd_slot & filter_enable;
+    assign bus_busy     = |bus_pipe;
+    assign bus_issue    = odd_slot & mem_req & ~bus_busy;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -55,7 +58,7 @@ module coef_store (
         if (!rst_n) begin
             ram_en <= 1'b0;
         end else begin
-            ram_en <= ~odd_slot | bus_issue;
+            ram_en <= filter_issue | bus_issue;
         end
     end
 
@@ -86,7 +89,7 @@ module coef_store (
             filter_pipe <= '0;
             bus_pipe    <= '0;
         end else begin
-            filter_pipe <= {filter_pipe[COEF_LATENCY-3:0], ~odd_slot};
+            filter_pipe <= {filter_pipe[COEF_LATENCY-3:0], filter_issue};
             bus_pipe    <= {bus_pipe[COEF_LATENCY-3:0], bus_issue};
         end
     end

@@ -6,6 +6,7 @@ module fft256
     input  logic        clk,
     input  logic        ram_clk,
     input  logic        rst_n,
+    input  logic        ram_enable,
 
     input  logic        in_sop,
     input  logic [31:0] in_data,
@@ -59,6 +60,19 @@ module fft256
     assign link_tag[0]  = entry_tag;
     assign link_sat[0]  = entry_sat;
 
+    // Idle the macros while the lane clock is stopped. The enable is taken one
+    // cycle late, so the access set up by the last lane clock edge still takes
+    // place and only the repeats of the frozen one are dropped.
+    logic ram_on;
+
+    always_ff @(posedge ram_clk) begin
+        if (!rst_n) begin
+            ram_on <= 1'b0;
+        end else begin
+            ram_on <= ram_enable;
+        end
+    end
+
     // stage 0
     logic        delay256_enable;
     logic [7:0]  delay256_wr_addr;
@@ -86,10 +100,10 @@ module fft256
 
     sram_2p_256x32 u_delay256 (
         .clk     (ram_clk),
-        .wr_en   (delay256_enable),
+        .wr_en   (delay256_enable & ram_on),
         .wr_addr (delay256_wr_addr),
         .wr_data (delay256_wr_data),
-        .rd_en   (delay256_enable),
+        .rd_en   (delay256_enable & ram_on),
         .rd_addr (delay256_rd_addr),
         .rd_data (delay256_rd_data)
     );
@@ -120,10 +134,10 @@ module fft256
 
     sram_2p_256x32 u_delay128 (
         .clk     (ram_clk),
-        .wr_en   (delay128_enable),
+        .wr_en   (delay128_enable & ram_on),
         .wr_addr (delay128_wr_addr),
         .wr_data (delay128_wr_data),
-        .rd_en   (delay128_enable),
+        .rd_en   (delay128_enable & ram_on),
         .rd_addr (delay128_rd_addr),
         .rd_data (delay128_rd_data)
     );
@@ -168,10 +182,10 @@ module fft256
 
     sram_2p_256x32 u_delay64 (
         .clk     (ram_clk),
-        .wr_en   (delay64_enable),
+        .wr_en   (delay64_enable & ram_on),
         .wr_addr (delay64_wr_addr),
         .wr_data (delay64_wr_data),
-        .rd_en   (delay64_enable),
+        .rd_en   (delay64_enable & ram_on),
         .rd_addr (delay64_rd_addr),
         .rd_data (delay64_rd_data)
     );

@@ -7,6 +7,7 @@ module lane
     input  logic        acc_clk,
     input  logic        ram_clk,
     input  logic        rst_n,
+    input  logic        ram_enable,
 
     input  logic [31:0] in_data,
     input  logic        sop,
@@ -47,31 +48,33 @@ module lane
     logic        rot_sat;
 
     pfb_filter u_pfb (
-        .clk      (clk),
-        .ram_clk  (ram_clk),
-        .rst_n    (rst_n),
-        .in_sop   (sop),
-        .in_data  (in_data),
-        .in_tag   (tag),
-        .coef     (coef),
-        .out_sop  (pfb_sop),
-        .out_data (pfb_data),
-        .out_tag  (pfb_tag),
-        .out_sat  (pfb_sat)
+        .clk        (clk),
+        .ram_clk    (ram_clk),
+        .rst_n      (rst_n),
+        .ram_enable (ram_enable),
+        .in_sop     (sop),
+        .in_data    (in_data),
+        .in_tag     (tag),
+        .coef       (coef),
+        .out_sop    (pfb_sop),
+        .out_data   (pfb_data),
+        .out_tag    (pfb_tag),
+        .out_sat    (pfb_sat)
     );
 
     fft256 u_fft (
-        .clk      (clk),
-        .ram_clk  (ram_clk),
-        .rst_n    (rst_n),
-        .in_sop   (pfb_sop),
-        .in_data  (pfb_data),
-        .in_tag   (pfb_tag),
-        .in_sat   (pfb_sat),
-        .out_sop  (fft_sop),
-        .out_data (fft_data),
-        .out_tag  (fft_tag),
-        .out_sat  (fft_sat)
+        .clk        (clk),
+        .ram_clk    (ram_clk),
+        .rst_n      (rst_n),
+        .ram_enable (ram_enable),
+        .in_sop     (pfb_sop),
+        .in_data    (pfb_data),
+        .in_tag     (pfb_tag),
+        .in_sat     (pfb_sat),
+        .out_sop    (fft_sop),
+        .out_data   (fft_data),
+        .out_tag    (fft_tag),
+        .out_sat    (fft_sat)
     );
 
     bin_delay u_bin_delay (

@@ -6,6 +6,7 @@ module pfb_filter
     input  logic        clk,
     input  logic        ram_clk,
     input  logic        rst_n,
+    input  logic        ram_enable,
 
     input  logic        in_sop,
     input  logic [31:0] in_data,
@@ -113,6 +114,25 @@ module pfb_filter
         sample[3] <= sample[2];
     end
 
+    // Idle the macros while the lane clock is stopped. The enable is taken one
+    // cycle late, so the access set up by the last lane clock edge still takes
+    // place and only the repeats of the frozen one are dropped.
+    logic ram_on;
+
+    always_ff @(posedge ram_clk) begin
+        if (!rst_n) begin
+            ram_on <= 1'b0;
+        end else begin
+            ram_on <= ram_enable;
+        end
+    end
+
+    logic tap_write;
+    logic tap_read;
+
+    assign tap_write = write_en & ram_on;
+    assign tap_read  = read_en & ram_on;
+
     // move each word one macro older
     logic [31:0] tap_rd_data [3];
     logic [31:0] tap_word    [3];
@@ -124,30 +144,30 @@ module pfb_filter
 
     sram_2p_512x32 u_tap1 (
         .clk     (ram_clk),
-        .wr_en   (write_en),
+        .wr_en   (tap_write),
         .wr_addr (write_addr),
         .wr_data (tap_wr_data[0]),
-        .rd_en   (read_en),
+        .rd_en   (tap_read),
         .rd_addr (read_addr),
         .rd_data (tap_rd_data[0])
     );
 
     sram_2p_512x32 u_tap2 (
         .clk     (ram_clk),
-        .wr_en   (write_en),
+        .wr_en   (tap_write),
         .wr_addr (write_addr),
         .wr_data (tap_wr_data[1]),
-        .rd_en   (read_en),
+        .rd_en   (tap_read),
         .rd_addr (read_addr),
         .rd_data (tap_rd_data[1])
     );
 
     sram_2p_512x32 u_tap3 (
         .clk     (ram_clk),
-        .wr_en   (write_en),
+        .wr_en   (tap_write),
         .wr_addr (write_addr),
         .wr_data (tap_wr_data[2]),
-        .rd_en   (read_en),
+        .rd_en   (tap_read),
         .rd_addr (read_addr),
         .rd_data (tap_rd_data[2])
     );

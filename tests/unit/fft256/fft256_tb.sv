@@ -29,17 +29,18 @@ module fft256_tb;
     logic        out_sat;
 
     fft256 dut (
-        .clk      (lane_clock),
-        .ram_clk  (clock),
-        .rst_n    (rst_n),
-        .in_sop   (in_sop),
-        .in_data  (in_data),
-        .in_tag   (in_tag),
-        .in_sat   (in_sat),
-        .out_sop  (out_sop),
-        .out_data (out_data),
-        .out_tag  (out_tag),
-        .out_sat  (out_sat)
+        .clk        (lane_clock),
+        .ram_clk    (clock),
+        .rst_n      (rst_n),
+        .ram_enable (lane_enable),
+        .in_sop     (in_sop),
+        .in_data    (in_data),
+        .in_tag     (in_tag),
+        .in_sat     (in_sat),
+        .out_sop    (out_sop),
+        .out_data   (out_data),
+        .out_tag    (out_tag),
+        .out_sat    (out_sat)
     );
 
     // vectors
@@ -229,6 +230,28 @@ module fft256_tb;
         end
     end
 
+    // A lane stopped for a whole cycle leaves the delay macros idle.
+    logic lane_was_stopped = 1'b0;
+    int   stopped_cycles = 0;
+    int   busy_macros = 0;
+
+    always @(posedge clock) begin
+        lane_was_stopped <= !lane_enable;
+    end
+
+    always @(negedge clock) begin
+        if (rst_n && lane_was_stopped) begin
+            stopped_cycles++;
+            if (dut.u_delay256.wr_en || dut.u_delay256.rd_en || dut.u_delay128.wr_en
+                || dut.u_delay128.rd_en || dut.u_delay64.wr_en || dut.u_delay64.rd_en) begin
+                busy_macros++;
+                if (busy_macros <= SHOWN) begin
+                    $display("fft256_tb: MISMATCH delay macro enabled with the lane clock stopped");
+                end
+            end
+        end
+    end
+
     // summary
     initial begin
         int passed;
@@ -263,7 +286,16 @@ module fft256_tb;
             $display("fft256_tb: %0d read-write conflicts in the delay lines", conflicts);
         end
 
+        if (stopped_cycles > 0 && busy_macros == 0) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("fft256_tb: delay macros enabled in %0d of %0d cycles with the lane clock stopped",
+                     busy_macros, stopped_cycles);
+        end
+
         $display("fft256_tb: %0d words compared, latency %0d cycles", compared, LATENCY);
+        $display("fft256_tb: %0d cycles with the lane clock stopped", stopped_cycles);
         if (failed > 0) begin
             $error("fft256_tb: %0d checks failed", failed);
         end

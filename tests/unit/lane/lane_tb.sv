@@ -9,6 +9,9 @@ module lane_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        lane_en = 1'b1;
+    logic        lane_en_latched;
+    logic        lane_clk;
 
     logic        sop = 1'b0;
     logic [8:0]  word_index = '0;
@@ -37,25 +40,36 @@ module lane_tb;
 
     always #4 clk = ~clk;
 
+    // gate the lane clock as the core's clock gate does
+    always_latch begin
+        if (!clk) begin
+            lane_en_latched = lane_en;
+        end
+    end
+
+    assign lane_clk = clk & lane_en_latched;
+
     coef_store u_coef (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .word_index (word_index),
-        .sop        (sop),
-        .coef       (coef),
-        .mem_req    (mem_req),
-        .mem_write  (mem_write),
-        .mem_addr   (mem_addr),
-        .mem_wdata  (mem_wdata),
-        .mem_ack    (mem_ack),
-        .mem_rdata  (mem_rdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .word_index    (word_index),
+        .sop           (sop),
+        .filter_enable (lane_en),
+        .coef          (coef),
+        .mem_req       (mem_req),
+        .mem_write     (mem_write),
+        .mem_addr      (mem_addr),
+        .mem_wdata     (mem_wdata),
+        .mem_ack       (mem_ack),
+        .mem_rdata     (mem_rdata)
     );
 
     lane dut (
-        .clk         (clk),
+        .clk         (lane_clk),
         .acc_clk     (clk),
         .ram_clk     (clk),
         .rst_n       (rst_n),
+        .ram_enable  (lane_en),
         .in_data     (in_data),
         .sop         (sop),
         .tag         (tag),
@@ -84,6 +98,8 @@ module lane_tb;
     int          lines;
     int          frames;
     int          frame_sat_expected;
+    int          lead;
+    int          last_frame;
 
     int          passed = 0;
     int          failed = 0;
@@ -149,6 +165,29 @@ module lane_tb;
         cycle++;
     end
 
+    // A lane stopped for a whole cycle leaves its filter bank and FFT macros
+    // idle and the coefficient macro to the bus.
+    logic lane_was_stopped = 1'b0;
+    int   stopped_cycles = 0;
+
+    always @(posedge clk) begin
+        lane_was_stopped <= !lane_en;
+    end
+
+    always @(negedge clk) begin
+        if (rst_n && lane_was_stopped) begin
+            stopped_cycles++;
+            check(!(dut.u_pfb.u_tap1.wr_en || dut.u_pfb.u_tap1.rd_en || dut.u_pfb.u_tap2.wr_en
+                    || dut.u_pfb.u_tap2.rd_en || dut.u_pfb.u_tap3.wr_en || dut.u_pfb.u_tap3.rd_en),
+                  $sformatf("history macro enabled in cycle %0d with the lane clock stopped", cycle));
+            check(!(dut.u_fft.u_delay256.wr_en || dut.u_fft.u_delay256.rd_en || dut.u_fft.u_delay128.wr_en
+                    || dut.u_fft.u_delay128.rd_en || dut.u_fft.u_delay64.wr_en || dut.u_fft.u_delay64.rd_en),
+                  $sformatf("delay macro enabled in cycle %0d with the lane clock stopped", cycle));
+            check(!u_coef.u_ram.en || u_coef.bus_pipe[0],
+                  $sformatf("coefficient read in cycle %0d with the lane clock stopped", cycle));
+        end
+    end
+
     // bus access through the coefficient window
     task automatic bus_write(int address, logic [63:0] data);
         @(negedge clk);
@@ -168,7 +207,7 @@ module lane_tb;
             $fatal(1, "lane_tb: +vectors=DIR is missing");
         end
         file = $fopen({folder, "/counts.txt"}, "r");
-        if (file == 0 || $fscanf(file, "%d %d %d", lines, frames, frame_sat_expected) != 3) begin
+        if (file == 0 || $fscanf(file, "%d %d %d %d %d", lines, frames, frame_sat_expected, lead, last_frame) != 5) begin
             $fatal(1, "lane_tb: cannot read counts.txt");
         end
         $fclose(file);
@@ -180,17 +219,20 @@ module lane_tb;
         $readmemh({folder, "/fft_flags.hex"}, fft_flags);
         $readmemh({folder, "/sums.hex"}, sums);
 
+        // reset with the lane clock running, then stop it
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
+        lane_en = 1'b0;
 
         $display("lane_tb: loading coefficients");
         for (int k = 0; k < 256; k++) begin
             bus_write(k, coefs[k]);
         end
 
-        $display("lane_tb: streaming %0d frames", frames);
+        $display("lane_tb: streaming %0d frames, %0d of them broken before a realignment", frames, lead);
         for (int i = 0; i < lines; i++) begin
             @(negedge clk);
+            lane_en    = stimulus[i][42];
             sop        = stimulus[i][41];
             word_index = stimulus[i][40:32];
             in_data    = stimulus[i][31:0];
@@ -206,15 +248,16 @@ module lane_tb;
         check(frames_out == frames, $sformatf("%0d FFT frames, expected %0d", frames_out, frames));
         check(done_cycles.size() == 1, $sformatf("%0d frame_done pulses", done_cycles.size()));
         if (done_cycles.size() > 0) begin
-            automatic int want = fft_cycle[7] + 511 + TRACK_LATENCY + 8;
+            automatic int want = fft_cycle[last_frame] + 511 + TRACK_LATENCY + 8;
             check(done_cycles[0] == want, $sformatf("frame_done in cycle %0d, expected %0d", done_cycles[0], want));
         end
         check(frame_sats == frame_sat_expected, $sformatf("%0d frame_sat pulses, expected %0d", frame_sats, frame_sat_expected));
-        for (int f = 1; f < frames; f++) begin
-            check(fft_cycle[f] - sop_cycle[f] == fft_cycle[0] - sop_cycle[0],
+        for (int f = lead + 1; f < frames; f++) begin
+            check(fft_cycle[f] - sop_cycle[f] == fft_cycle[lead] - sop_cycle[lead],
                   $sformatf("frame %0d took %0d cycles to the FFT output", f, fft_cycle[f] - sop_cycle[f]));
         end
-        $display("lane_tb: %0d cycles from a frame's first sample to its first bin", fft_cycle[0] - sop_cycle[0]);
+        $display("lane_tb: %0d cycles from a frame's first sample to its first bin", fft_cycle[lead] - sop_cycle[lead]);
+        $display("lane_tb: %0d cycles with the lane clock stopped", stopped_cycles);
 
         // read the sums back through the readout port
         $display("lane_tb: reading the sums");

@@ -12,6 +12,10 @@ TAPS = 4
 FRAMES = 9
 ACCUMULATED = (4, 5, 6, 7)
 TAIL = 1400
+BROKEN = 300
+HOLD = 4
+STOPPED = 60
+LEAD = 1
 
 
 def rshift_round(value, shift):
@@ -183,27 +187,36 @@ def main():
                     sums[addr][part] = signed(sums[addr][part] + d[part], 32)
         frame_sat += int(saturated[index] or clips.any)
 
+    # A broken frame leads, then the lane clock holds and stops as it does
+    # when alignment is lost, and the frames follow the realignment.
+    running = 1 << 42
     lines = []
+    for word in range(BROKEN):
+        lines.append(running | (int(word == 0) << 41) | (word << 32) | rng.getrandbits(32))
+    lines += [running | rng.getrandbits(32) for _ in range(HOLD)]
+    lines += [rng.getrandbits(32) for _ in range(STOPPED)]
     for frame in frames:
         for word, (re, im) in enumerate(frame):
-            lines.append((int(word == 0) << 41) | (word << 32) | pack(re, im))
-    lines += [0] * TAIL
+            lines.append(running | (int(word == 0) << 41) | (word << 32) | pack(re, im))
+    lines += [running] * TAIL
 
     def write(name, values, digits):
         (out / name).write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
     write("coef.hex", [sum(unsigned(c, 16) << (16 * t) for t, c in enumerate(taps)) for taps in coefs], 16)
     write("stimulus.hex", lines, 11)
-    write("tags.hex", [make_tag(index, schedules[index]) for index in range(FRAMES)], 10)
+    write("tags.hex", [make_tag(index, schedules[index]) for index in range(-LEAD, FRAMES)], 10)
     write("phasors.hex", [(unsigned(pc, 16) << 16) | unsigned(ps, 16) for pc, ps in phasors], 8)
     write("fft_expect.hex", [pack(*spectra[index][word]) if index in spectra else 0
-                             for index in range(FRAMES) for word in range(WORDS)], 8)
+                             for index in range(-LEAD, FRAMES) for word in range(WORDS)], 8)
     write("fft_flags.hex", [int(index in spectra) | (int(saturated.get(index, False)) << 1)
-                            for index in range(FRAMES)], 1)
+                            for index in range(-LEAD, FRAMES)], 1)
     write("sums.hex", [(unsigned(i, 32) << 32) | unsigned(q, 32) for i, q in sums], 16)
-    (out / "counts.txt").write_text(f"{len(lines)} {FRAMES} {frame_sat}\n")
+    (out / "counts.txt").write_text(f"{len(lines)} {LEAD + FRAMES} {frame_sat} {LEAD} "
+                                    f"{LEAD + ACCUMULATED[-1]}\n")
 
-    print(f"lane vectors: {FRAMES} frames, {len(ACCUMULATED)} summed, "
+    print(f"lane vectors: {BROKEN}-word broken frame, lane clock stopped for {STOPPED} cycles, "
+          f"{FRAMES} frames, {len(ACCUMULATED)} summed, "
           f"saturated frames {[i for i in spectra if saturated[i]]}, frame_sat {frame_sat}")
 
 

@@ -44,31 +44,33 @@ module pfb_filter_tb;
     assign lane_clk = clk & lane_en_latched;
 
     coef_store u_coef (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .word_index (word_index),
-        .sop        (sop),
-        .coef       (coef),
-        .mem_req    (mem_req),
-        .mem_write  (mem_write),
-        .mem_addr   (mem_addr),
-        .mem_wdata  (mem_wdata),
-        .mem_ack    (mem_ack),
-        .mem_rdata  (mem_rdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .word_index    (word_index),
+        .sop           (sop),
+        .filter_enable (lane_en),
+        .coef          (coef),
+        .mem_req       (mem_req),
+        .mem_write     (mem_write),
+        .mem_addr      (mem_addr),
+        .mem_wdata     (mem_wdata),
+        .mem_ack       (mem_ack),
+        .mem_rdata     (mem_rdata)
     );
 
     pfb_filter dut (
-        .clk      (lane_clk),
-        .ram_clk  (clk),
-        .rst_n    (rst_n),
-        .in_sop   (sop),
-        .in_data  (in_data),
-        .in_tag   (in_tag),
-        .coef     (coef),
-        .out_sop  (out_sop),
-        .out_data (out_data),
-        .out_tag  (out_tag),
-        .out_sat  (out_sat)
+        .clk        (lane_clk),
+        .ram_clk    (clk),
+        .rst_n      (rst_n),
+        .ram_enable (lane_en),
+        .in_sop     (sop),
+        .in_data    (in_data),
+        .in_tag     (in_tag),
+        .coef       (coef),
+        .out_sop    (out_sop),
+        .out_data   (out_data),
+        .out_tag    (out_tag),
+        .out_sat    (out_sat)
     );
 
     logic [43:0] stim_a [MAX_CYCLES];
@@ -150,6 +152,26 @@ module pfb_filter_tb;
             if (collisions <= SHOWN) begin
                 $display("pfb_filter_tb: read and write of address %0d in one cycle", dut.u_tap1.wr_addr);
             end
+        end
+    end
+
+    // A lane stopped for a whole cycle leaves the history macros idle and
+    // the coefficient macro to the bus.
+    logic lane_was_stopped = 1'b0;
+    int   stopped_cycles = 0;
+
+    always @(posedge clk) begin
+        lane_was_stopped <= !lane_en;
+    end
+
+    always @(negedge clk) begin
+        if (rst_n && lane_was_stopped) begin
+            stopped_cycles++;
+            check(!(dut.u_tap1.wr_en || dut.u_tap1.rd_en || dut.u_tap2.wr_en || dut.u_tap2.rd_en
+                    || dut.u_tap3.wr_en || dut.u_tap3.rd_en),
+                  "history macro enabled with the lane clock stopped");
+            check(!u_coef.u_ram.en || u_coef.bus_pipe[0],
+                  "coefficient read for the filter with the lane clock stopped");
         end
     end
 
@@ -276,6 +298,7 @@ module pfb_filter_tb;
         check(collisions == 0, $sformatf("%0d read and write collisions", collisions));
         check(longest_ack <= 6, $sformatf("a bus access waited %0d cycles", longest_ack));
         $display("pfb_filter_tb: %0d frames, longest bus access %0d cycles", frames_out, longest_ack);
+        $display("pfb_filter_tb: %0d cycles with the lane clock stopped", stopped_cycles);
 
         // Print the count first, because Verilator stops at the first $error.
         $display("%0d passed, %0d failed", passed, failed);
