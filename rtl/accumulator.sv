@@ -52,7 +52,10 @@ module accumulator
 
     // latch the tag of the frame
     frame_tag_t tag;
+    // The other fields of the tag serve other units.
+    // verilator lint_off UNUSEDSIGNAL
     frame_tag_t frame_tag;
+    // verilator lint_on UNUSEDSIGNAL
 
     always_ff @(posedge clk) begin
         if (in_sop) begin

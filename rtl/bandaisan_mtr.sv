@@ -251,9 +251,7 @@ module bandaisan_mtr
         .fft0_sop   (fft_sop[0]),
         .fft0_data  (fft_data[0]),
         .fft0_tag   (fft_tag[0]),
-        .fft1_sop   (fft_sop[1]),
         .fft1_data  (fft_data[1]),
-        .fft1_tag   (fft_tag[1]),
         .epoch      (epoch),
         .phasor_cos (phasor_cos),
         .phasor_sin (phasor_sin)

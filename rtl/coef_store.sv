@@ -4,7 +4,10 @@ module coef_store (
     input  logic        clk,
     input  logic        rst_n,
 
+    // One coefficient word serves both receivers of a channel.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [8:0]  word_index,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic        sop,
     input  logic        filter_enable,
     output logic [63:0] coef,

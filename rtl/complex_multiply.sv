@@ -59,8 +59,10 @@ module complex_multiply #(
     end
 
     // drop the 30 fraction bits
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [64:0] sum_re;
     logic signed [64:0] sum_im;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign sum_re = product[0] - product[2];
     assign sum_im = product[0] + product[1];

@@ -75,8 +75,11 @@ module derotator
     // add with rounding, shift and clip
     localparam logic signed [32:0] HALF = 33'sd16384;
 
+    // The 15 low bits of the sums are shifted out.
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [32:0] sum_re;
     logic signed [32:0] sum_im;
+    // verilator lint_on UNUSEDSIGNAL
     logic signed [17:0] scaled_re;
     logic signed [17:0] scaled_im;
     logic [15:0]        result_re;

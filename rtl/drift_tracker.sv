@@ -9,9 +9,7 @@ module drift_tracker
     input  logic        fft0_sop,
     input  logic [31:0] fft0_data,
     input  frame_tag_t  fft0_tag,
-    input  logic        fft1_sop,
     input  logic [31:0] fft1_data,
-    input  frame_tag_t  fft1_tag,
     input  logic [1:0]  epoch,
     output logic [15:0] phasor_cos,
     output logic [15:0] phasor_sin
@@ -24,7 +22,10 @@ module drift_tracker
     localparam int UPDATE_STAGE  = 10;
     localparam int WRITE_STAGE   = 11;
 
+    // A frame is tracked by its warm flag and epoch alone.
+    // verilator lint_off UNUSEDSIGNAL
     function automatic logic tracked(frame_tag_t tag, logic [1:0] current);
+    // verilator lint_on UNUSEDSIGNAL
         return tag.warm && tag.epoch == current;
     endfunction
 
@@ -37,7 +38,7 @@ module drift_tracker
     endfunction
 
     // capture both lanes
-    // Lane 1 runs in step with lane 0 and carries the same tag, so only lane 0's strobe and tag are used.
+    // Lane 1 runs in step with lane 0 and carries the same tag, so only lane 0's strobe and tag come in.
     logic [31:0] lane0_word;
     logic [31:0] lane1_word;
     logic        start [1:LAST_STAGE];
@@ -80,7 +81,10 @@ module drift_tracker
 
     // copy the tag where it is used
     frame_tag_t read_tag;
+    // The update reads only the acquire flag and the gains.
+    // verilator lint_off UNUSEDSIGNAL
     frame_tag_t update_tag;
+    // verilator lint_on UNUSEDSIGNAL
     frame_tag_t write_tag;
 
     always_ff @(posedge clk) begin

@@ -19,9 +19,9 @@ module fft256
     output logic        out_sat
 );
 
-    // Cycles from in_sop to out_sop: the input register, DELAY + 1 in each
-    // of the eight steps and three in each twiddle multiplier.
-    localparam int LATENCY = 1 + (510 + 8) + 3 * 3;
+    // A frame takes 528 cycles from in_sop to out_sop: the input register,
+    // DELAY + 1 in each of the eight steps and three in each twiddle
+    // multiplier.
 
     // Links between the units, in stream order:
     // entry, step 0, step 1, twiddle 0, step 2, step 3, twiddle 1,
@@ -190,6 +190,8 @@ module fft256
         .rd_data (delay64_rd_data)
     );
 
+    // Steps 3 to 7 delay in registers and leave their memory ports open.
+    // verilator lint_off PINCONNECTEMPTY
     fft_step #(.STEP(3), .DELAY(32)) u_step3 (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -307,6 +309,7 @@ module fft256
         .ram_rd_addr (),
         .ram_rd_data ('0)
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     assign out_sop  = link_sop[11];
     assign out_data = link_data[11];

@@ -23,7 +23,10 @@ module fft_step
     output logic [7:0]  ram_wr_addr,
     output logic [31:0] ram_wr_data,
     output logic [7:0]  ram_rd_addr,
+    // The register delay lines leave the read data unused.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [31:0] ram_rd_data
+    // verilator lint_on UNUSEDSIGNAL
 );
 
     // Even steps turn the last quarter of every block by -j.

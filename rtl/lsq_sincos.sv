@@ -22,7 +22,10 @@ module lsq_sincos
     logic [2:0]  octant2;
     logic [15:0] point2;
     logic [17:0] square2;
+    // The low bits of each power are dropped.
+    // verilator lint_off UNUSEDSIGNAL
     logic [31:0] square_full;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign square_full = point1 * point1;
 
@@ -38,8 +41,10 @@ module lsq_sincos
     logic [17:0] power2_3;
     logic [17:0] power3_3;
     logic [17:0] power4_3;
+    // verilator lint_off UNUSEDSIGNAL
     logic [33:0] cube_full;
     logic [35:0] fourth_full;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign cube_full   = square2 * point2;
     assign fourth_full = square2 * square2;
@@ -98,7 +103,10 @@ module lsq_sincos
     assign sin_sum = SIN_BASE + 40'(sin_term1) + 40'(sin_term2) + 40'(sin_term3) + 40'(sin_term4);
     assign cos_sum = COS_BASE + 40'(cos_term1) + 40'(cos_term2) + 40'(cos_term3) + 40'(cos_term4);
 
+    // The 20 low bits of a sum are rounded off.
+    // verilator lint_off UNUSEDSIGNAL
     function automatic logic [14:0] clip(logic signed [39:0] sum);
+    // verilator lint_on UNUSEDSIGNAL
         if (sum[39]) begin
             return '0;
         end

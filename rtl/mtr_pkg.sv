@@ -2,8 +2,11 @@
 
 package mtr_pkg;
 
+    // The testbenches size their frames with these.
+    // verilator lint_off UNUSEDPARAM
     localparam int FRAME_WORDS   = 512;
     localparam int BINS          = 256;
+    // verilator lint_on UNUSEDPARAM
     localparam int TRACK_LATENCY = 20;
 
     // per-frame decisions, taken at the frame's first word and carried with it

@@ -220,8 +220,11 @@ module pfb_filter
     end
 
     // add the pairs, shift and clip
+    // The 15 low bits of the totals are shifted out.
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [33:0] total_re;
     logic signed [33:0] total_im;
+    // verilator lint_on UNUSEDSIGNAL
     logic signed [18:0] scaled_re;
     logic signed [18:0] scaled_im;
     logic               clip_re;

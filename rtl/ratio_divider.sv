@@ -58,9 +58,6 @@ module ratio_divider #(
         logic [TAG_WIDTH-1:0] tag;
         logic                 negative;
         logic [WIDTH-1:0]     quotient;
-        logic [35:0]          remainder;
-        logic [35:0]          den;
-        logic [1:0]           tail;
 
         logic                 previous_valid;
         logic [TAG_WIDTH-1:0] previous_tag;
@@ -83,9 +80,13 @@ module ratio_divider #(
             assign previous_tag = g_stage[stage-1].tag;
             assign previous_negative = g_stage[stage-1].negative;
             assign previous_quotient = {g_stage[stage-1].quotient, STEPS'(0)};
-            assign previous_remainder = g_stage[stage-1].remainder;
-            assign previous_den = g_stage[stage-1].den;
-            assign previous_tail = g_stage[stage-1].tail;
+            assign previous_remainder = g_stage[stage-1].g_carry.remainder;
+            assign previous_den = g_stage[stage-1].g_carry.den;
+            if (FIRST_STEP < 2) begin : g_tail_in
+                assign previous_tail = g_stage[stage-1].g_tail.tail;
+            end else begin : g_tail_done
+                assign previous_tail = '0;
+            end
         end
 
         logic [WIDTH-1:0] next_quotient;
@@ -133,22 +134,22 @@ module ratio_divider #(
 
         // keep the remainder and divisor only where a stage follows
         if (stage < STAGES - 1) begin : g_carry
+            logic [35:0] remainder;
+            logic [35:0] den;
+
             always_ff @(posedge clk) begin
                 remainder <= next_remainder;
                 den <= previous_den;
             end
-        end else begin : g_end
-            assign remainder = '0;
-            assign den = '0;
         end
 
         // keep the low dividend bits only until they are shifted in
         if (FIRST_STEP + STEPS < 2) begin : g_tail
+            logic [1:0] tail;
+
             always_ff @(posedge clk) begin
                 tail <= previous_tail;
             end
-        end else begin : g_no_tail
-            assign tail = '0;
         end
     end
 

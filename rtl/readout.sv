@@ -504,7 +504,10 @@ module readout (
     logic [63:0] ratio_beat;
     logic [63:0] header_beat;
     logic        beat_write;
+    // Bits 5:2 are zero in every beat and are not stored.
+    // verilator lint_off UNUSEDSIGNAL
     logic [63:0] beat_data;
+    // verilator lint_on UNUSEDSIGNAL
     logic        beat_last;
 
     always_comb begin
@@ -523,7 +526,6 @@ module readout (
 
     // Output FIFO
 
-    // Bits 5:2 are zero in every beat and are not stored.
     logic [BEAT_WIDTH-1:0] head;
 
     result_fifo #(

@@ -11,7 +11,10 @@ module sram_2p_256x32 (
 );
 
     logic [31:0] macro_dout;
+    // Port A only writes.
+    // verilator lint_off UNUSEDSIGNAL
     logic [31:0] port_a_dout;
+    // verilator lint_on UNUSEDSIGNAL
 
     // port A writes, port B reads; BIST off, masks open, DLY tied high as the datasheet requires
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (

@@ -49,8 +49,11 @@ module vector_normalize #(
     end
 
     // scale to 17 magnitude bits: V * 2^17 >>> length covers both directions
+    // Only the 18 low bits of the shifted value are significant.
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [51:0] scaled_re;
     logic signed [51:0] scaled_im;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign scaled_re = $signed({middle_re, 17'd0}) >>> middle_length;
     assign scaled_im = $signed({middle_im, 17'd0}) >>> middle_length;

@@ -41,9 +41,7 @@ module drift_tracker_tb;
         .fft0_sop   (fft0_sop),
         .fft0_data  (fft0_data),
         .fft0_tag   (fft0_tag),
-        .fft1_sop   (fft1_sop),
         .fft1_data  (fft1_data),
-        .fft1_tag   (fft1_tag),
         .epoch      (epoch),
         .phasor_cos (phasor_cos),
         .phasor_sin (phasor_sin)
