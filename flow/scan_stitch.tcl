@@ -32,7 +32,7 @@ proc serpentine {flops column_width} {
         set height [expr {$column % 2 ? -$y : $y}]
         lappend keyed [list $column $height [$inst getName] $inst]
     }
-    lmap entry [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] { lindex $entry 3 }
+    lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $entry 3 }
 }
 
 # Collect scan flops by clock domain

@@ -273,6 +273,8 @@ proc scan_loads {net} {
 
 set lengths {}
 set chain_faults 0
+set hops 0
+set hop_length 0.0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -280,6 +282,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set latches 0
     set last ""
     set ends_at_port 0
+    set previous_place ""
     while {$net ne "NULL"} {
         set loads [scan_loads $net]
         set net "NULL"
@@ -288,6 +291,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             break
         }
         lassign [lindex $loads 0] kind target
+        if {$kind ne "port"} {
+            set place [$target getLocation]
+            if {$previous_place ne ""} {
+                incr hops
+                set hop_length [expr {$hop_length + (abs([lindex $place 0] - [lindex $previous_place 0]) +
+                    abs([lindex $place 1] - [lindex $previous_place 1])) / $dbu}]
+            }
+            set previous_place $place
+        }
         if {$kind eq "port"} {
             set ends_at_port [expr {$target eq "scan_out\[$chain\]"}]
         } elseif {$kind eq "flop"} {
@@ -322,6 +334,9 @@ set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 result [expr {$chain_faults == 0 && $unchained == 0 && $twice == 0}] scan_chains \
     "[llength $lengths] chains, $unchained scan flops outside them, $twice on two"
 result [expr {$spread <= 0.02}] scan_balance [format "%d to %d flops, %.1f%% apart" $shortest $longest [expr {100 * $spread}]]
+set mean_hop [expr {$hops ? $hop_length / $hops : 0.0}]
+result [expr {$hops > 0 && $mean_hop <= $::env(SCAN_COLUMN_WIDTH)}] scan_order \
+    [format "%.1f um between neighbours on average, %.0f mm in all" $mean_hop [expr {$hop_length / 1000}]]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
