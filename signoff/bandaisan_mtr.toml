@@ -18,6 +18,73 @@ name = "shift"
 sdc = ["constraints/bandaisan_mtr.sdc"]
 vars = { CONSTRAINT_MODE = "shift" }
 
+# Clock, reset and test pins, which the specification gives no budget
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+# Functional pins while shifting keep their functional budgets
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
