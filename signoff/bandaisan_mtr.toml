@@ -3,10 +3,14 @@
 include = "signoff/bandaisan_mtr.limits.toml"
 design = "design.json"
 
+# The final layout by default; -D layout=PATH judges an earlier stage's
+[vars]
+layout = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final"
+
 [files]
 synth = "build/synth/netlist/bandaisan_mtr.v"
-def = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final.def"
-gds = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -105,6 +109,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after the first global placement, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike, so only HTRANS[1] is read"
 
 [[allow]]
 what = "latch"
