@@ -33,7 +33,7 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts route gds equiv timing check check-bad early picture clean FORCE
+.PHONY: synth floorplan place cts route gds equiv timing congestion check check-bad early picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -98,6 +98,12 @@ equiv: $(NETLIST)
 timing: $(PLACE_DB)
 	CONSTRAINT_MODE=func LAYOUT_DB=$(PLACE_DB) $(PNR_EXE) -exit scripts/placed_timing.tcl > $(BUILD)/place/timing.txt 2>&1
 	grep -E "^(wns|tns)" $(BUILD)/place/timing.txt
+
+# Congestion of a global route over the placed design, before the clock tree
+congestion: $(PLACE_DB)
+	THREADS=$(THREADS) LAYOUT_DB=$(PLACE_DB) REPORT=$(CURDIR)/$(BUILD)/place/congestion.rpt \
+	    $(PNR_EXE) -exit scripts/congestion.tcl > $(BUILD)/place/congestion.log 2>&1
+	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/place/congestion.log
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACE_DB)

@@ -58,9 +58,14 @@ flush with the core edges. In the middle row the FFT delays line up their
 bottom edges and DRIFT lines up its top edge, so that the pin edges of the
 row face their channels.
 
-Only Metal5 crosses a macro. Vertical paths between the channels use the
-gaps, which are at least 40 um wide at both ends of every row and beside the
-central macros. Each macro has a placement keep-out of 10 um on every side.
+Only Metal5 crosses a macro, so vertical paths between the channels use the
+gaps between the groups of a row and at its ends. The width that a row leaves
+in the core is shared equally between its gaps, which keeps the row
+symmetric about the centre line and must leave each gap at least 40 um wide.
+Where the strip is wider than the south row needs, the middle row's gaps
+beside DRIFT therefore grow too, and these carry most of the traffic between
+the tracker and readout above and the filter banks and coefficient store
+below. Each macro has a placement keep-out of 10 um on every side.
 
 Outline
 -------
@@ -152,7 +157,9 @@ chain, and no fabric part of chain 0, ends on a synchronizer's first stage.
 Checks
 ------
 
-``make check`` holds the placed design to this plan: outline and
+``make congestion`` runs a global route over the placed design and reports
+the overflow, which is how you judge a change of the rows before the clock
+tree. ``make check`` holds the placed design to this plan: outline and
 utilization, macro count, orientations, pin edges, mirroring and gaps, the
 macro keep-outs, the pin edges and spans of the table above, the routing and
 supply layers, and the chains (each traced from its scan input to its scan

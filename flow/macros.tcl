@@ -52,35 +52,22 @@ proc pin_edge {master} {
     expr {$low >= $high ? "S" : "N"}
 }
 
-# Place each group. A centre group straddles the centre line with the others
-# one gap away from it, and a row of two groups leaves one gap at the centre.
+# Place each row's groups with equal gaps between them and at both ends, so
+# that the row stays symmetric about the centre line and the width that the
+# row leaves goes to the vertical paths between the channels
 foreach row {south middle north} {
-    set widths {}
+    set width 0
     foreach group $groups($row) {
-        set width 0
         foreach inst $group { incr width [[$inst getMaster] getWidth] }
-        lappend widths $width
     }
-    set count [llength $groups($row)]
-    if {$count == 3} {
-        set middle_width [lindex $widths 1]
-        set starts [list \
-            [expr {$centre - $middle_width / 2 - $gap - [lindex $widths 0]}] \
-            [expr {$centre - $middle_width / 2}] \
-            [expr {$centre + $middle_width / 2 + $gap}]]
-    } elseif {$count == 2} {
-        set starts [list [expr {$centre - $gap / 2 - [lindex $widths 0]}] [expr {$centre + $gap / 2}]]
-    } else {
-        error "row $row needs two or three groups"
+    set spacing [expr {($core_right - $core_left - $width) / ([llength $groups($row)] + 1)}]
+    if {$spacing < $gap - 10} {
+        error "row $row leaves gaps of [expr {double($spacing) / $dbu}] um"
     }
 
-    set slack [expr {min([lindex $starts 0] - $core_left, $core_right - [lindex $starts end] - [lindex $widths end]) - $gap}]
-    if {$slack < -10} {
-        error "row $row leaves less than one gap at an end"
-    }
-
-    foreach group $groups($row) start $starts {
-        set x [expr {$start - $start % 10}]
+    set x [expr {$core_left + $spacing}]
+    foreach group $groups($row) {
+        set x [expr {$x - $x % 10}]
         foreach inst $group {
             set master [$inst getMaster]
             # Turn the pins to the planned side, mirror the east half
@@ -106,5 +93,6 @@ foreach row {south middle north} {
                 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             incr x [$master getWidth]
         }
+        incr x $spacing
     }
 }

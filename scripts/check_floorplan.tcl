@@ -55,7 +55,7 @@ result [expr {abs($aspect - $::env(FLOORPLAN_ASPECT)) < 0.01 * $::env(FLOORPLAN_
 set target $::env(FLOORPLAN_UTILIZATION)
 set row_limited [expr {$utilization < $target - 0.01}]
 result [expr {$utilization <= $::env(CHECK_UTILIZATION_CEILING)}] utilization \
-    [format "%.1f%% of the core, %.0f%% planned%s" [expr {100 * $utilization}] [expr {100 * $target}] \
+    [format "%.1f%% of the core, %.0f%% planned, cells %.0f um2%s" [expr {100 * $utilization}] [expr {100 * $target}] $cell_area \
         [expr {$row_limited ? ", below plan because the south row sets the width" : ""}]]
 
 # Macro rows, orientations and mirroring
