@@ -177,11 +177,15 @@ def check_tracker():
 # Accumulator and ratios
 
 def check_accumulator():
-    sums = [[0x7FFFFF00] + [0] * 255, [-0x7FFFFF00] + [0] * 255]
-    clipped = dsp.accumulate(sums, ([1000] + [0] * 255, [-1000] + [0] * 255))
-    check("sums clip at 32 bits", clipped and sums[0][0] == 0x7FFFFFFF and sums[1][0] == -0x80000000)
-    calm = dsp.accumulate([[5] * 256, [5] * 256], ([7] * 256, [-7] * 256))
-    check("sums within range do not clip", not calm)
+    sums = [[0x7FFF0000] + [0] * 255, [-0x7FFF0000] + [0] * 255]
+    dsp.accumulate(sums, ([1000] + [0] * 255, [-1000] + [0] * 255))
+    check("sums add without clipping", sums[0][0] == 0x7FFF03E8 and sums[1][0] == -0x7FFF03E8)
+    worst = [[0] * 256, [0] * 256]
+    for _ in range(65535):
+        worst[0][0] += 32767
+        worst[1][0] -= 32768
+    check("the largest sums stay within 32 bits",
+          worst[0][0] < (1 << 31) and worst[1][0] >= -(1 << 31))
 
 
 def check_ratios(rng):
@@ -198,7 +202,7 @@ def check_ratios(rng):
             c = (1.0 + 0.1 * rng.uniform(-1, 1)) * cmath.exp(1j * rng.uniform(-0.3, 0.3))
             corrections.append((int(round(c.real * (1 << 30))), int(round(c.imag * (1 << 30)))))
         beat = dsp.ratio_beat(values[0], values[1], corrections[0], corrections[1])
-        measured, _, _ = dsp.decode_beat(beat)
+        measured, _ = dsp.decode_beat(beat)
         corrected = [dsp.corrected(c, v) for c, v in zip(corrections, values)]
         for c, v, result in zip(corrections, values, corrected):
             exact = complex(*c) * complex(*v) / (1 << 30)
@@ -212,7 +216,7 @@ def check_ratios(rng):
     beat = dsp.ratio_beat((1234, -99), (0, 0), dsp.UNITY, dsp.UNITY)
     check("zero reference beat", beat == 1)
     full = dsp.ratio_beat((0x7FFFFFFF, 5), (1000, 0), dsp.UNITY, dsp.UNITY)
-    check("SAT flag on a sum at the limit", bool(full & 2))
+    check("bits 5:1 of a ratio beat stay zero", full & 0x3E == 0)
     check("unity correction leaves the sum", dsp.corrected(dsp.UNITY, (-123457, 98765)) == (-123457, 98765))
 
 
@@ -264,7 +268,7 @@ def check_block():
     worst = 0.0
     for k in range(256):
         for lane in (0, 1):
-            measured, _, _ = dsp.decode_beat(packets[0].beats[1 + 2 * k + lane])
+            measured, _ = dsp.decode_beat(packets[0].beats[1 + 2 * k + lane])
             worst = max(worst, abs(measured - gain[1 + 2 * lane]))
     check("ratios of a known stimulus", worst <= 4.0 / 900, f"max error {worst:.1e}")
 

@@ -92,10 +92,10 @@ def fft256(in_re, in_im, schedule, clip):
     def butterflies(first, second, halve):
         ar, ai, br, bi = re[first], im[first], re[second], im[second]
         if halve:
-            re[first] = (ar + br + 1) >> 1
-            im[first] = (ai + bi + 1) >> 1
-            re[second] = (ar - br + 1) >> 1
-            im[second] = (ai - bi + 1) >> 1
+            re[first] = sat16((ar + br + 1) >> 1)
+            im[first] = sat16((ai + bi + 1) >> 1)
+            re[second] = sat16((ar - br + 1) >> 1)
+            im[second] = sat16((ai - bi + 1) >> 1)
         else:
             re[first] = sat16(ar + br)
             im[first] = sat16(ai + bi)
@@ -228,15 +228,18 @@ def derotate(bins_re, bins_im, cosines, sines, clip):
 
 
 def accumulate(sums, values):
-    """Add values to the 32-bit sums in place; return True if any clipped."""
-    clipped = False
+    """Add values to the 32-bit sums in place.
+
+    At most 65,535 frames of 16-bit values are summed, so a sum never leaves
+    the 32-bit range and needs no clipping.
+    """
     for part in (0, 1):
         target = sums[part]
         source = values[part]
         for k in range(POINTS):
-            target[k], hit = sat(target[k] + source[k], 32)
-            clipped |= hit
-    return clipped
+            target[k] += source[k]
+            if not -(1 << 31) <= target[k] < (1 << 31):
+                raise ValueError("a sum left the 32-bit range")
 
 
 # Readout ratios
@@ -276,11 +279,6 @@ def ratio(test, reference):
             t_exp - r_exp, False)
 
 
-# Open point: SAT is set when either part of a sum sits at a 32-bit limit.
-def saturated_sum(value):
-    return any(part in (0x7FFFFFFF, -0x80000000) for part in value)
-
-
 def ratio_beat(test_sum, reference_sum, test_correction, reference_correction):
     q_re, q_im, exponent, zero_ref = ratio(corrected(test_correction, test_sum),
                                            corrected(reference_correction, reference_sum))
@@ -288,15 +286,14 @@ def ratio_beat(test_sum, reference_sum, test_correction, reference_correction):
         raise ValueError("ratio quotient exceeds 25 bits")
     if not -128 <= exponent < 128:
         raise ValueError("ratio exponent exceeds 8 bits")
-    flag_sat = saturated_sum(test_sum) or saturated_sum(reference_sum)
     return (((q_re & 0x1FFFFFF) << 39) | ((q_im & 0x1FFFFFF) << 14)
-            | ((exponent & 0xFF) << 6) | (int(flag_sat) << 1) | int(zero_ref))
+            | ((exponent & 0xFF) << 6) | int(zero_ref))
 
 
 def decode_beat(beat):
-    """Return (ratio as complex, sat, zero_ref) of a ratio beat."""
+    """Return (ratio as complex, zero_ref) of a ratio beat."""
     q_re = to_signed(beat >> 39, 25)
     q_im = to_signed(beat >> 14, 25)
     exponent = to_signed(beat >> 6, 8)
     scale = 2.0 ** (exponent - 22)
-    return complex(q_re * scale, q_im * scale), bool(beat & 2), bool(beat & 1)
+    return complex(q_re * scale, q_im * scale), bool(beat & 1)

@@ -119,7 +119,6 @@ class Measurement:
         self.left = 0
         self.sums = None
         self.fft_sat = False
-        self.acc_sat = False
 
     def restart(self):
         # Open point: a restarted measurement always acquires, so its header
@@ -558,7 +557,7 @@ class Core:
             if first:
                 meas.sums[key] = [list(values[0]), list(values[1])]
             else:
-                meas.acc_sat |= accumulate(meas.sums[key], values)
+                accumulate(meas.sums[key], values)
         meas.fft_sat |= clip.hit
         if frame.last:
             self._close(meas, frame)
@@ -578,7 +577,7 @@ class Core:
         settings = meas.settings
         header = ((count & 0xFFFF) << 48 | (settings.averaged & 0xFFFF) << 32
                   | (meas.accumulated[0] & 0xFFFF) << 16 | int(meas.acquired) << 11
-                  | int(meas.restarted) << 10 | int(meas.acc_sat) << 9 | int(meas.fft_sat) << 8
+                  | int(meas.restarted) << 10 | int(meas.fft_sat) << 8
                   | settings.correct << 1 | settings.refsel)
         beats = [header]
 
@@ -602,7 +601,7 @@ class Core:
     def _summary(self, meas, packet):
         settings = meas.settings
         flags = [name for name, on in (("ACQUIRED", meas.acquired), ("RESTARTED", meas.restarted),
-                                       ("ACC_SAT", meas.acc_sat), ("FFT_SAT", meas.fft_sat),
+                                       ("FFT_SAT", meas.fft_sat),
                                        ("CORRECT", settings.correct)) if on]
         parts = [f"packet {packet.count}: reference R{settings.refsel + 1}",
                  f"N {settings.averaged}",
