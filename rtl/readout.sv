@@ -541,7 +541,8 @@ module readout (
         .out_ready (res_tready)
     );
 
+    // The head register has no reset, so qualify tlast to keep it known between beats.
     assign res_tdata = {head[60:3], 4'd0, head[2:1]};
-    assign res_tlast = head[0];
+    assign res_tlast = res_tvalid & head[0];
 
 endmodule
