@@ -15,8 +15,8 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 
-# Draw the die at 5 um a pixel
+# Draw the die at 10 um a pixel
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-save_image -resolution 5 -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] $::env(PICTURE)
+save_image -resolution 10 -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] $::env(PICTURE)
