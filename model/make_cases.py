@@ -438,7 +438,7 @@ def make(run, root, coefficients):
         if command == "read":
             args = [args[0], f"{values[cycle, int(args[0], 16)]:08x}", args[2]]
         finished.append((cycle, command, args, note))
-    end = max([p.end_max for p in packets] + [len(samples)]) + 64
+    end = max([p.end_max for p in packets] + [len(samples)] + [c for c, _, _, _ in finished]) + 64
     finished.append((end, "end", [], "every packet has been sent"))
 
     write_lines(folder / "scenario.txt", scenario_lines(run, finished))
