@@ -67,13 +67,30 @@
   ],
   "bench": {
     "top": "bandaisan_mtr_tb",
-    "files": [],
+    "files": [
+      "tb/mtr_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/ahb_checker.sv",
+      "tb/sample_driver.sv",
+      "tb/result_monitor.sv",
+      "tb/bandaisan_mtr_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=swapped_ref",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=faults",
+      "+test=backpressure",
+      "+test=saturation",
+      "+test=tracking"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mtr_model.py",
