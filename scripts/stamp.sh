@@ -3,8 +3,10 @@
 
 stamp=$1
 shift
-sums=$(sha256sum "$@") || exit 1
-digest=$(echo "$sums" | sha256sum | cut -d' ' -f1)
+for file in "$@"; do
+    [ -f "$file" ] || { echo "stamp: $file is missing" >&2; exit 1; }
+done
+digest=$(for file in "$@"; do sha256sum < "$file"; done | sha256sum | cut -d' ' -f1)
 mkdir -p "$(dirname "$stamp")"
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
     echo "$digest" > "$stamp"
