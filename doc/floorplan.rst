@@ -13,14 +13,13 @@ Rows
 
 .. table:: Macro rows, west to east
 
-   ======  ==============================================================  ===========  ================
-   row     macros                                                          pins face    height (um)
-   ======  ==============================================================  ===========  ================
-   north   ACC0I ACC0Q CORR0, gap, CORR1 ACC1Q ACC1I                        south        219.77
-   middle  FFT0a FFT0b FFT0c, gap, DRIFT, gap, FFT1c FFT1b FFT1a            FFT south,   136.97
-                                                                           DRIFT north
-   south   TAP0a TAP0b TAP0c, gap, COEF, gap, TAP1c TAP1b TAP1a             north        219.77
-   ======  ==============================================================  ===========  ================
+   ======  =====================================================  ======================  ===========
+   row     macros                                                 pins face               height (um)
+   ======  =====================================================  ======================  ===========
+   north   ACC0I ACC0Q CORR0, gap, CORR1 ACC1Q ACC1I              south                   219.77
+   middle  FFT0a FFT0b FFT0c, gap, DRIFT, gap, FFT1c FFT1b FFT1a  FFT south, DRIFT north  136.97
+   south   TAP0a TAP0b TAP0c, gap, COEF, gap, TAP1c TAP1b TAP1a   north                   219.77
+   ======  =====================================================  ======================  ===========
 
 .. table:: Macro instances
 

@@ -1,20 +1,17 @@
-First synthesis at full size
-============================
+Synthesis at full size
+======================
 
-The full RTL was synthesized flat at the slow corner (8.0 ns on ``clk_core``,
-with the technology LEF, so no wire-load model) as soon as it landed, to count
-cells and to decide whether ``LANES`` stays at 2. The netlist keeps every
-register of the text, in its own polarity, and the four instantiated clock
-gates.
+The full RTL is synthesized flat at the slow corner (8.0 ns on ``clk_core``,
+with the technology LEF, so no wire-load model) to count cells and to decide
+whether ``LANES`` stays at 2. The netlist keeps every register of the text,
+in its own polarity, and the four instantiated clock gates.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 138697 cells, 17875 of them registers, area 4578634.1;
-   the clock of 8.00 ns is met with 0.34 ns to spare, by an estimate of the layout
-   Note: [FLOW-046] the latest path runs from u_readout.u_normalize.out_tag[1]
-   to u_readout.u_cross.im_im[34]
+   Note: [FLOW-040] 137973 cells, 17875 of them registers, area 4571413.4;
+   the clock of 8.00 ns is met with 0.36 ns to spare, by an estimate of the layout
 
-.. table:: Synthesis, RTL at b58bcd5
+.. table:: Synthesis, RTL at 8d998e6
 
    =============================  ==================
    figure                         value
@@ -24,16 +21,25 @@ gates.
    flip-flops                     17,875
    macros                         20 (2,548,336 um2)
    standard cell area             2,023,077 um2
-   cell area with scan flops      2,290,241 um2
+   cell area with scan flops      2,283,023 um2
    =============================  ==================
 
 The count is 20% above the planned 115,000 and inside the ceiling of 230,000.
 The RTL builds two lanes only, and one lane was not synthesized, so ``LANES``
-stays at 2. An earlier synthesis of the RTL at 88cbe6f gave 138,317 cells and
-17,896 flip-flops. The cell area with scan flops sizes the outline (Floorplan,
-section Outline), and at 62% it makes the strip 5.64 mm by 1.41 mm, wider
-than the 5.08 mm that the south row needs.
+stays at 2. Earlier copies of the RTL gave 138,317 cells (88cbe6f) and
+138,697 cells by the synthesis estimate (b58bcd5). The cell area with scan
+flops sizes the outline (Floorplan, section Outline), and at 62% it makes the
+strip 5.64 mm by 1.41 mm, wider than the 5.08 mm that the south row needs.
 
-Not checked here: the equivalence of this netlist with the RTL was not run in
-this record. The synthesis self-check reports that 26 of 29 register steps
-were simulated, not proved.
+The equivalence checker proved this netlist equal to the RTL, with the 20
+macros compared at their pins:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode replace, with registers free (not paired one to one)
+
+The proof ran with its control rule off, as it must with two clocks, so
+glitches on clocks and resets were not looked for. The synthesis self-check
+reports that 26 of 29 register steps were simulated, not proved, which the
+equivalence proof covers.
