@@ -72,6 +72,8 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha
 	$(call flow_steps,place,do-place)
 	LAYOUT_DB=$(PLACE_DB) LAYOUT_DEF=$@ $(PNR_EXE) -exit scripts/write_def.tcl > $(BUILD)/place/write_def.log 2>&1
 
+$(PLACE_DB): $(PLACE_DEF) ;
+
 STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS)
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
@@ -107,11 +109,11 @@ congestion: $(PLACE_DB)
 
 # Hold the placed design to the floorplan and scan targets
 check: $(PLACE_DB)
-	CHECK_LAYOUT=$(PLACE_DB) CHECK_UTILIZATION_CEILING=0.70 $(PNR_EXE) -exit scripts/check_floorplan.tcl
+	CHECK_LAYOUT=$(PLACE_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 # Show that the check catches a deliberately broken floorplan
 check-bad: $(PLACE_DB)
-	CHECK_LAYOUT=$(PLACE_DB) CHECK_UTILIZATION_CEILING=0.70 CHECK_EDIT=tests/cases/bad_floorplan.tcl \
+	CHECK_LAYOUT=$(PLACE_DB) CHECK_EDIT=tests/cases/bad_floorplan.tcl \
 	    $(PNR_EXE) -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_bad.log 2>&1 || true
 	@for name in macro_orientation pin_sides scan_chains signal_layers; do \
 	    grep -q "^FAIL $$name" $(BUILD)/place/check_bad.log || { echo "check-bad: $$name not caught"; exit 1; }; \

@@ -63,6 +63,7 @@ export SCAN_COLUMN_WIDTH = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PLACED_UTILIZATION_CEILING = 0.70
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

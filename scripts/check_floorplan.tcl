@@ -54,7 +54,7 @@ result [expr {abs($aspect - $::env(FLOORPLAN_ASPECT)) < 0.01 * $::env(FLOORPLAN_
     [format "%.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
 set target $::env(FLOORPLAN_UTILIZATION)
 set row_limited [expr {$utilization < $target - 0.01}]
-result [expr {$utilization <= $::env(CHECK_UTILIZATION_CEILING)}] utilization \
+result [expr {$utilization <= $::env(PLACED_UTILIZATION_CEILING)}] utilization \
     [format "%.1f%% of the core, %.0f%% planned, cells %.0f um2%s" [expr {100 * $utilization}] [expr {100 * $target}] $cell_area \
         [expr {$row_limited ? ", below plan because the south row sets the width" : ""}]]
 
@@ -290,6 +290,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             puts "     chain $chain branches after '$last'"
             break
         }
+        if {![llength $loads]} break
         lassign [lindex $loads 0] kind target
         if {$kind ne "port"} {
             set place [$target getLocation]
