@@ -4,15 +4,11 @@ Congestion beside the drift macro
 With the RTL at b58bcd5 the strip is 5.64 mm wide, 0.57 mm more than the
 south row needs. The macro script kept the row groups one 40 um gap apart
 round the centre and gave the spare width to the ends of each row. A global
-route over the placed design (flow at 624f7c3) then overflowed:
-
-.. code-block:: text
-
-   Metal2         1175570        177814           15.13%             0 /  6 / 2159
-   Metal4         1168782        205164           17.55%             0 /  6 / 2391
-   Total          5230062       1042065           19.92%             9 / 12 / 4587
-   [INFO GRT-9011] Tightest area (2709.0, 604.8) (2734.2, 630.0) um: 200% of what
-   detailed routing can fill; 0.5% of the die is above 100%.
+route over the placed design (flow at 624f7c3) then overflowed by 4,587
+tracks in all, 2,159 on Metal2 and 2,391 on Metal4, with the tightest gcell
+at (2709.0, 604.8) um filled to twice what detailed routing can take and
+0.5% of the die above capacity. The router's report lines are kept with the
+tool files, under logs.
 
 Almost all of it was vertical, on Metal2 and Metal4, between x = 2.4 mm and
 3.2 mm across the middle row. The congested edges carried mostly the

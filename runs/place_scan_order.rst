@@ -4,13 +4,8 @@ Scan chains stitched in bands
 The first placement at full size (RTL at 88cbe6f, flow at 83820ed) passed
 every floorplan check of the time, but its utilization after placement was
 68.9% against 61.8% at the floorplan, and setup repair after placement
-inserted far more buffers than its slack called for:
-
-.. code-block:: text
-
-   [INFO RSZ-0059] Removed 35723 buffers.
-   [INFO RSZ-0040] Inserted 52555 buffers.
-   Design area 5312867 um^2 68% utilization.
+removed 35,723 buffers and inserted 52,555, far more than its slack called
+for (the log lines are kept with the tool files, under logs).
 
 The first flop of chain 0 after its lockup latch lay at the east end of the
 strip, 2.9 mm from the latch. The stitch script sorted the flops with the

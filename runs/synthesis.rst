@@ -4,12 +4,9 @@ Synthesis at full size
 The full RTL is synthesized flat at the slow corner (8.0 ns on ``clk_core``,
 with the technology LEF, so no wire-load model) to count cells and to decide
 whether ``LANES`` stays at 2. The netlist keeps every register of the text,
-in its own polarity, and the four instantiated clock gates.
-
-.. code-block:: text
-
-   Note: [FLOW-040] 137973 cells, 17875 of them registers, area 4571413.4;
-   the clock of 8.00 ns is met with 0.36 ns to spare, by an estimate of the layout
+in its own polarity, and the four instantiated clock gates. Synthesis
+estimates that the clock is met with 0.36 ns to spare. The log lines behind
+these figures are kept with the tool files, under logs.
 
 .. table:: Synthesis, RTL at 8d998e6
 
@@ -31,15 +28,9 @@ stays at 2. Earlier copies of the RTL gave 138,317 cells (88cbe6f) and
 flops sizes the outline (Floorplan, section Outline), and at 62% it makes the
 strip 5.64 mm by 1.41 mm, wider than the 5.08 mm that the south row needs.
 
-The equivalence checker proved this netlist equal to the RTL, with the 20
-macros compared at their pins:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one)
-
-The proof ran with its control rule off, as it must with two clocks, so
+The equivalence checker proved this netlist equal to the RTL (exit status 0),
+with the 20 macros compared at their pins and the registers matched by
+behaviour rather than one to one. The proof ran with its control rule off, as it must with two clocks, so
 glitches on clocks and resets were not looked for. The synthesis self-check
 reports that 26 of 29 register steps were simulated, not proved, which the
 equivalence proof covers.
