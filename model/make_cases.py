@@ -119,7 +119,7 @@ class Stimulus:
             if index >= self.silent.get(name, 1 << 30):
                 result[name] = ([0] * SAMPLES, [0] * SAMPLES)
                 continue
-            signal = self.base[name] * rotation * self.scale.get(index, 1.0)
+            signal = self.base[name] * rotation * self.scale.get((index, name), self.scale.get(index, 1.0))
             signal = signal + self.noise * (self.rng.standard_normal(SAMPLES)
                                             + 1j * self.rng.standard_normal(SAMPLES))
             re = np.rint(signal.real)
@@ -349,10 +349,18 @@ def backpressure():
     return run
 
 
+LANE0_SCALE = 0.5
+LANE1_SCALE = 1.4
+
+
 def saturation():
     run = Run("saturation", 17, 18, "saturating FFT, then a zero reference")
+    # overdrive lane 1 alone, so that only its frames saturate
     for frame in range(6):
-        run.stimulus.scale[frame] = 1.4
+        for name in ("R1", "T1"):
+            run.stimulus.scale[frame, name] = LANE0_SCALE
+        for name in ("R2", "T2"):
+            run.stimulus.scale[frame, name] = LANE1_SCALE
     run.stimulus.silent["R1"] = 6
     run.write(0, 64, FRAMES, 2, "two frames averaged")
     run.write(0, 112, FFT_SCALE, 0xFC, "first two steps unscaled")
