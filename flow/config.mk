@@ -7,7 +7,7 @@ export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_DIR = $(PROJECT_DIR)/flow
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bandaisan_mtr.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/netlist/bandaisan_mtr.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/bandaisan_mtr.sdc
 export CONSTRAINT_MODE = layout
 

@@ -5,8 +5,12 @@ source [file join [file dirname [info script]] lookup.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.48
-set row_height 3.78
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} { break }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 
 proc snap {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
