@@ -94,7 +94,11 @@ larger, and its core height H follows from
 
    (4 H_{die} - 2 \times 9.6)(H_{die} - 2 \times 11.34) = \frac{A_{cells} + A_{macros}}{0.62}
 
-with the core then rounded up to whole sites and rows.
+with the core then rounded up to whole sites and rows. The first full-size
+synthesis gives 2.283 mm2 of cells with scan flops, so the 62% strip is the
+larger: a die of 5638.56 um by 1409.94 um with a core of 5619.36 um by
+1387.26 um, at 62.0%. The rows then leave 810.75 um of core height, of which
+channel 1 takes 325.08 um and channel 2 the rest.
 ``flow/floorplan.tcl`` computes both strips from the synthesized netlist at
 every run and prints them, so you see which one sets the outline.
 
