@@ -11,9 +11,11 @@ configuration clock, about 115,000 placed cells and 20 SRAM macros, laid out
 as a 4:1 strip.
 
 This document is the specification. The ports, the register map and the
-rules for requests that meet on one resource are in the interface
-specification (``doc/interface.rst``). The Python model in ``model/`` follows
-this document bit for bit, and the testbench compares the RTL with it.
+rules for requests that meet on one resource are in the Bandaisan-MTR
+interface specification, and the rows, outline, channels, pins and power
+grid are derived in the Floorplan document. The Python model in ``model/``
+follows this document bit for bit, and the testbench compares the RTL with
+it.
 
 Data flow
 ---------
