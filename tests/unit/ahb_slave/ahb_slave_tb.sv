@@ -449,7 +449,7 @@ module ahb_slave_tb;
         repeat (int'(duration * 10.0)) #0.1;
     endtask
 
-    // reset helpers
+    // reset tasks
     task automatic reset_core(real width);
         rst_core_pin = 1'b0;
         pause(width);
@@ -502,7 +502,7 @@ module ahb_slave_tb;
         packet_done  = 1'b0;
     endtask
 
-    // memory helpers
+    // memory tasks
     task automatic window_write(bit [15:0] base, int word, bit [63:0] value, string what);
         write_word(base + 16'(word * 8), value[31:0], what);
         write_word(base + 16'(word * 8) + 16'h4, value[63:32], what);

@@ -260,7 +260,7 @@ module measure_ctrl_tb;
         end
     end
 
-    // stimulus helpers
+    // stimulus tasks
     task automatic reset_all();
         @(negedge clk);
         rst_n      = 1'b0;
