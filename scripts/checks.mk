@@ -6,7 +6,7 @@ include tools/checks.mk
 # Inputs, each one that an earlier stage has left
 CONTROL_NETLIST ?= $(NETLIST)
 SCAN_LAYOUT ?= $(PLACE_DB)
-SCAN_REPORT ?= $(dir $(subst /results/,/reports/,$(SCAN_LAYOUT)))scan_chains.txt
+SCAN_REPORT ?= $(BUILD)/place/$(subst results/,reports/,$(RESULTS))/scan_chains.txt
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(ROUTE_DB)) $(CTS_DB))
 HOLD_CELL_NAMES ?= hold*
 HOLD_CELL_MASTERS ?= sg13g2_dlygate*

@@ -3,10 +3,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Put a delay cell in front of a sink's clock pin
-proc delay_clock_pin {inst pin count} {
+# Put a string of cells in front of a sink's clock pin
+proc delay_clock_pin {inst pin cell count} {
     set block [ord::get_db_block]
-    set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set delay [[ord::get_db] findMaster $cell]
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     for {set index 0} {$index < $count} {incr index} {
@@ -26,30 +26,38 @@ proc delay_clock_pin {inst pin count} {
 # Make one core register late
 foreach inst [$block getInsts] {
     if {[string match u_readout.* [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        delay_clock_pin $inst CLK 3
+        delay_clock_pin $inst CLK sg13g2_dlygate4sd3_1 3
         break
     }
 }
 
 # Make the coefficient SRAM late
-delay_clock_pin [find_macro u_coef/u_ram] A_CLK 2
+delay_clock_pin [find_macro u_coef/u_ram] A_CLK sg13g2_buf_4 4
 
-# Give the busiest clock buffer the weakest drive
-set busiest ""
-set most 0
+# Give the leaf clock buffer with the longest output net the weakest drive
+set longest ""
+set span 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set loads [llength [[$iterm getNet] getITerms]]
-            if {$loads > $most} {
-                set most $loads
-                set busiest $inst
-            }
-        }
+    set output [$inst findITerm X]
+    if {![string match clkbuf* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [string match clkbuf* [[$iterm getInst] getName]]} { set leaf 0 }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$leaf && $extent > $span} {
+        set span $extent
+        set longest $inst
     }
 }
-$busiest swapMaster [$db findMaster sg13g2_buf_1]
+puts "bad clock tree: weakening [$longest getName], whose net spans [expr {$span / [$block getDbUnitsPerMicron]}] um"
+$longest swapMaster [$db findMaster sg13g2_buf_1]
 
 # Add delay cells named as hold repair names them, 3% of the cell area
 set hold [$db findMaster sg13g2_dlygate4sd3_1]
