@@ -21,8 +21,7 @@ CELL_MODELS = ["sg13g2_udp.v", "sg13g2_stdcell.v"]
 
 
 class Tally:
-    def __init__(self, label):
-        self.label = label
+    def __init__(self):
         self.passed = 0
         self.failed = 0
 
@@ -65,7 +64,7 @@ def write_file_list(path, files):
 
 
 def run(command, log_path, timeout, env=None):
-    """Run a command into a log; return its exit status, or None on a time-out."""
+    """Run a command into a log and return its exit status, or None after a time-out."""
     started = time.monotonic()
     with open(log_path, "w") as log:
         try:

@@ -19,7 +19,7 @@ arguments = parser.parse_args()
 
 build = os.path.join(setting("CHECK_BUILD"), arguments.folder)
 os.makedirs(build, exist_ok=True)
-tally = Tally(LABEL)
+tally = Tally()
 
 # Simulate the RTL with the cell and SRAM models
 if not arguments.skip_rtl:

@@ -20,7 +20,7 @@ arguments = parser.parse_args()
 
 build = os.path.join(setting("CHECK_BUILD"), arguments.folder)
 os.makedirs(build, exist_ok=True)
-tally = Tally(LABEL)
+tally = Tally()
 chain_count = int(setting("SCAN_CHAINS"))
 
 # Read the chain lengths that the stitching reported
