@@ -66,7 +66,7 @@ come from the first review and rows C1 to C6 from the second.
      - In continuous mode a new FFT scaling is latched at the next start while a frame is half through the FFT, so the first accumulated frame mixes two schedules.
      - medium
      - The scaling is part of each frame's settings, taken at the frame's first word and used in every FFT step. A measurement accumulates only frames that began after its start.
-     - testbench run ``swapped_ref`` (``FFT_SCALE`` written during a continuous measurement)
+     - testbench runs ``workload`` and ``saturation`` (``FFT_SCALE`` written during a continuous measurement, the next packet using the new schedule on every frame)
    * - C4
      - A write in the first fabric cycle after ``rst_fabric_n`` rises is taken while the slave is still in reset and completes with OKAY, and nothing is written.
      - medium
