@@ -16,8 +16,10 @@ FLOORPLAN_DB = $(BUILD)/floorplan/$(RESULTS)/2_floorplan.odb
 PLACE_DB = $(BUILD)/place/$(RESULTS)/3_place.odb
 PLACE_DEF = $(BUILD)/place/$(RESULTS)/3_place.def
 CTS_DB = $(BUILD)/cts/$(RESULTS)/4_cts.odb
+GRT_DB = $(BUILD)/grt/$(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(BUILD)/route/$(RESULTS)/5_route.odb
 GDS = $(BUILD)/gds/$(RESULTS)/6_final.gds
+FINAL_DEF = $(BUILD)/gds/$(RESULTS)/6_final.def
 FLOW_SETTINGS = flow/config.mk flow/lookup.tcl constraints/bandaisan_mtr.sdc
 
 # Run the stock flow's steps in one stage's own folder
@@ -33,12 +35,13 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts route gds equiv timing congestion check check-bad early picture clean FORCE
+.PHONY: synth floorplan place cts grt route gds equiv timing clocks congestion check check-bad early picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DEF)
 cts: $(CTS_DB)
+grt: $(GRT_DB)
 route: $(ROUTE_DB)
 gds: $(GDS)
 
@@ -57,7 +60,7 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 	mkdir -p $(BUILD)/synth/reference
 	$(EQUIV_REFERENCE) $(RTL_FILES) > $(BUILD)/synth/reference.log 2>&1
 
-STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl
 $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	rm -rf $(BUILD)/floorplan
 	mkdir -p $(BUILD)/floorplan/$(RESULTS)
@@ -65,7 +68,7 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	cp constraints/bandaisan_mtr.sdc $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.sdc
 	$(call flow_steps,floorplan,do-1_synth do-floorplan)
 
-STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place.tcl
+STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place.tcl flow/gap_density.tcl
 $(PLACE_DEF): $(BUILD)/stamps/place.sha
 	rm -rf $(BUILD)/place
 	$(call seed,place,$(FLOORPLAN_DB))
@@ -74,23 +77,31 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha
 
 $(PLACE_DB): $(PLACE_DEF) ;
 
-STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS)
+STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
 	$(call seed,cts,$(PLACE_DB))
 	$(call flow_steps,cts,do-cts)
 
-STAGE_INPUTS_route = $(CTS_DB) $(FLOW_SETTINGS)
+STAGE_INPUTS_grt = $(CTS_DB) $(FLOW_SETTINGS) flow/global_route.tcl
+$(GRT_DB): $(BUILD)/stamps/grt.sha
+	rm -rf $(BUILD)/grt
+	$(call seed,grt,$(CTS_DB))
+	$(call flow_steps,grt,do-5_1_grt)
+
+STAGE_INPUTS_route = $(GRT_DB) $(FLOW_SETTINGS)
 $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	rm -rf $(BUILD)/route
-	$(call seed,route,$(CTS_DB))
-	$(call flow_steps,route,do-route)
+	$(call seed,route,$(GRT_DB))
+	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 STAGE_INPUTS_gds = $(ROUTE_DB) $(FLOW_SETTINGS)
 $(GDS): $(BUILD)/stamps/gds.sha
 	rm -rf $(BUILD)/gds
 	$(call seed,gds,$(ROUTE_DB))
-	$(call flow_steps,gds,do-finish)
+	$(call flow_steps,gds,do-finish do-gds)
+
+$(FINAL_DEF): $(GDS) ;
 
 # Prove the netlist against the RTL
 equiv: $(NETLIST)
@@ -100,6 +111,14 @@ equiv: $(NETLIST)
 timing: $(PLACE_DB)
 	CONSTRAINT_MODE=func LAYOUT_DB=$(PLACE_DB) $(PNR_EXE) -exit scripts/placed_timing.tcl > $(BUILD)/place/timing.txt 2>&1
 	grep -E "^(wns|tns)" $(BUILD)/place/timing.txt
+
+# Clock tree figures, by default of the tree stage on placement wires
+CLOCK_DB ?= $(CTS_DB)
+CLOCK_WIRES ?= placement
+clocks: $(CLOCK_DB)
+	CONSTRAINT_MODE=func SRAM_DIR=$(SRAM_DIR) PARASITICS=$(CLOCK_WIRES) LAYOUT_DB=$(CLOCK_DB) \
+	    $(PNR_EXE) -exit scripts/clock_report.tcl > $(dir $(CLOCK_DB))clocks.txt 2>&1
+	grep -E "^(clock|sram|hold)" $(dir $(CLOCK_DB))clocks.txt
 
 # Congestion of a global route over the placed design, before the clock tree
 congestion: $(PLACE_DB)
@@ -131,4 +150,4 @@ picture: $(PLACE_DEF)
 	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/gds $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/gds $(BUILD)/stamps

@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
 export CORNERS = slow fast
 
 # Floorplan
@@ -26,6 +27,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT = 4
 export FLOORPLAN_MARGIN = 9.6 11.34
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # Scan flops, swapped right after the floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -57,6 +59,9 @@ export IO_PLACER_V = Metal2 Metal4
 
 # Placement, with the chains stitched after the first global placement
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gap_density.tcl
+export GAP_DENSITY = 40
+export GAP_DENSITY_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
@@ -65,6 +70,22 @@ export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACED_UTILIZATION_CEILING = 0.70
 
+# Clock tree, with the SRAM clock pins built ahead of the registers and
+# timing repaired once the port budgets follow the tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export SRAM_CLOCK_LEAD = 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Fill without decap cells, which break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

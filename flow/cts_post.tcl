@@ -1,0 +1,19 @@
+# Timing repair behind the clock tree
+
+# Drop the SRAM pin latencies that asked for the lead
+unset_clock_latency $::sram_clock_pins
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean clock arrival in the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,8 @@
+# Global routing capacity
+
+# Keep more of Metal2 and Metal3 free for the detailed router, which spends
+# most of its time on pin access there, and less of the upper layers.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
