@@ -7,3 +7,9 @@ EQUIV_CHECK = eqcheck --config
 
 # Place and route, which takes OpenROAD's commands and the stock flow's scripts
 PNR_EXE = /usr/local/bin/laypnr
+
+# Clock tree: balanced without regard to the data paths, since laypnr would
+# otherwise spend skew on the SRAM read paths, and with the SRAM pin latencies
+# of the pre-tree hook built as skew
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    -no_timing -latency_as_skew
