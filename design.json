@@ -90,7 +90,8 @@
       "+test=backpressure",
       "+test=saturation",
       "+test=tracking"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mtr_model.py",

@@ -80,14 +80,17 @@ ignored.
 
 The slave gives ERROR, and performs nothing, while the core is in reset or
 its reset has just ended (the core-down flag in the design specification).
-A transfer already waiting when a core reset comes ends with ERROR. The slave
+A transfer still waiting for its acknowledge when the slave sees the
+core-down flag ends with ERROR. One whose acknowledge is already on its way
+back when the core reset comes may end with OKAY, and has then taken effect. The slave
 sees the end of a core reset three to five fabric cycles after ``rst_core_n``
 rises, so a transfer whose address phase comes within two fabric cycles after
 the rise gets ERROR, and one that comes six or more fabric cycles after it
 completes normally. After
 its own reset ends, the slave holds ``ahb_hreadyout`` low until its internal
 reset has ended (two or three fabric cycles), and then gives one two-cycle
-ERROR response. A transfer whose address phase comes in the first fabric cycle
+ERROR response. This assumes the usual interconnect, in which ``ahb_hready``
+comes from a default slave while no slave is selected. A transfer whose address phase comes in the first fabric cycle
 after ``rst_fabric_n`` rises therefore ends with ERROR. That ends any
 transfer whose address phase came while the slave was in reset. A master
 that had no transfer waiting ignores it, because ``ahb_hresp`` is only read
