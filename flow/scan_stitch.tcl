@@ -95,6 +95,8 @@ proc release_output {port} {
     }
 }
 
+set enable_net [[$block findBTerm scan_en] getNet]
+
 set start 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -146,10 +148,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # Drive the scan output from the last flop
+    # Drive the scan output from the last flop through a gate on scan_en,
+    # so that the output stays low and known in functional mode, where the
+    # last flop may hold datapath bits without a reset
     set output_port [$block findBTerm "scan_out\[$chain\]"]
     release_output $output_port
-    $output_port connect $previous
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $gated_net
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+    $output_port connect $gated_net
 
     set count [expr {$chain == 0 ? [llength $fabric] + [llength $members] : [llength $members]}]
     puts $report "chain $chain length $count fabric [expr {$chain == 0 ? [llength $fabric] : 0}] last [[lindex $members end] getName]"

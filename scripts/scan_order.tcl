@@ -28,7 +28,7 @@ proc chain_loads {net} {
                 lappend found [list flop $inst $inversions]
             } elseif {$pin eq "D" && $master eq $::env(SCAN_LOCKUP_CELL)} {
                 lappend found [list latch $inst $inversions]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match scan_out_gate_* [$inst getName]]} {
                 set step [string match sg13g2_inv* $master]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
