@@ -10,6 +10,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 NETLIST = $(BUILD)/synth/netlist/$(DESIGN_NAME).v
 RESULTS = results/$(PLATFORM)/$(DESIGN_NAME)/base
 FLOORPLAN_DB = $(BUILD)/floorplan/$(RESULTS)/2_floorplan.odb
@@ -18,6 +19,7 @@ PLACE_DEF = $(BUILD)/place/$(RESULTS)/3_place.def
 CTS_DB = $(BUILD)/cts/$(RESULTS)/4_cts.odb
 GRT_DB = $(BUILD)/grt/$(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(BUILD)/route/$(RESULTS)/5_route.odb
+ECO_DB = $(BUILD)/eco/$(RESULTS)/5_route.odb
 GDS = $(BUILD)/gds/$(RESULTS)/6_final.gds
 FINAL_DEF = $(BUILD)/gds/$(RESULTS)/6_final.def
 FLOW_SETTINGS = flow/config.mk flow/lookup.tcl constraints/bandaisan_mtr.sdc
@@ -35,7 +37,8 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts grt route gds equiv timing clocks congestion check check-bad early picture clean FORCE
+.PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture \
+    routed-picture route-checks ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -43,6 +46,7 @@ place: $(PLACE_DEF)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 gds: $(GDS)
 
 # Redo a stage only when the content of its inputs changes
@@ -95,10 +99,21 @@ $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	$(call seed,route,$(GRT_DB))
 	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-STAGE_INPUTS_gds = $(ROUTE_DB) $(FLOW_SETTINGS)
+STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl
+$(ECO_DB): $(BUILD)/stamps/eco.sha
+	rm -rf $(BUILD)/eco
+	mkdir -p $(BUILD)/eco/$(RESULTS)
+	cp $(basename $(ROUTE_DB)).sdc $(BUILD)/eco/$(RESULTS)/
+	ECO_INPUT=$(ROUTE_DB) ECO_OUTPUT=$@ ECO_SPEF=$(basename $(ECO_DB)).spef ECO_DRC=$(BUILD)/eco/eco_drc.rpt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SYNTH_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NUM_CORES=$(THREADS) \
+	    $(PNR_EXE) -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
+	grep -E "^(eco:|worst slack)" $(BUILD)/eco/eco.log
+
+STAGE_INPUTS_gds = $(ECO_DB) $(FLOW_SETTINGS)
 $(GDS): $(BUILD)/stamps/gds.sha
 	rm -rf $(BUILD)/gds
-	$(call seed,gds,$(ROUTE_DB))
+	$(call seed,gds,$(ECO_DB))
 	$(call flow_steps,gds,do-finish do-gds)
 
 $(FINAL_DEF): $(GDS) ;
@@ -149,5 +164,42 @@ picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) PICTURE=$(CURDIR)/runs/placed.png \
 	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# Picture of the routed layout
+routed-picture: $(FINAL_DEF)
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(CURDIR)/runs/routed.png \
+	    openroad -gui -exit scripts/routed_picture.tcl > $(BUILD)/gds/picture.log 2>&1
+
+# Hold the routed layout to its constraints and build rules in both modes
+route-checks: $(ECO_DB)
+	@for mode in func shift; do \
+	    echo "route-checks: mode $$mode"; \
+	    CONSTRAINT_MODE=$$mode SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(ECO_DB) ROUTE_DRC=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
+	        SPEF_OUT=$(BUILD)/eco/checks_$$mode.spef \
+	        $(PNR_EXE) -exit scripts/flow_checks.tcl > $(BUILD)/eco/checks_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|checks:)" $(BUILD)/eco/checks_$$mode.log; \
+	    if grep -E "not found|no match" $(BUILD)/eco/checks_$$mode.log; then \
+	        echo "route-checks: a constraint matches nothing in mode $$mode"; exit 1; fi; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Continuous integration of the layout: the full flow through detailed
+# routing and its checks, the early sign-off of the placed DEF, and the
+# synthesized netlist proved against the RTL. The routed netlist is left to
+# the sign-off run, which proves it against the synthesized one, because
+# the equivalence checker decides it against the RTL in no reasonable time.
+ci-flow: route-checks
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/ci_early --early $(PLACE_DEF)
+	$(MAKE) equiv
+
+# The project's own checks, where they are present
+-include scripts/checks.mk
+
+# Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
+signoff: $(GDS)
+	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; else echo "signoff: no own checks"; fi
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/gds $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/gds \
+	    $(BUILD)/stamps

@@ -75,7 +75,7 @@ export PLACED_UTILIZATION_CEILING = 0.70
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export SRAM_CLOCK_LEAD = 0.25
+export SRAM_CLOCK_LEAD = 0.27
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -89,3 +89,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Fill without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Hold repair on the extracted routed layout
+export ECO_HOLD_MARGIN = 0.05

@@ -1,5 +1,8 @@
 # Clock tree set-up
 
+# Connect the supply pins of the scan cells that were added after the floorplan
+global_connect
+
 # Route the clock nets on the two upper signal layers, whose lower resistance
 # keeps the insertion delay down, and tell the tree builder so before it
 # sizes the tree

@@ -24,7 +24,7 @@ switch $::env(PARASITICS) {
 
 # Return the mean of the early and late arrival of a rising clock at a pin
 proc arrival {pin corner clock} {
-    set text [with_output_to_variable report {report_arrival -scene $corner -digits 4 $pin}]
+    with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
     set head "($clock ^) r "
     set at [string first $head $report]
     if {$at < 0} { return "" }

@@ -1,0 +1,77 @@
+# Timing repair on the routed layout
+
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_thread_count $::env(NUM_CORES)
+
+# Time the routed wires as extracted
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Note where every cell stands, to find the nets that the repair touches
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+remove_fillers
+set before [cell_places $block]
+
+# Repair hold, and setup where hold buffers cost it, on the extracted wires
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -verbose
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net of a new, resized or moved cell, and route them again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new or changed, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+
+# Fill the rows again and join every new cell to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(ECO_OUTPUT)
