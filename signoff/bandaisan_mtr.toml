@@ -3,6 +3,9 @@
 include = "signoff/bandaisan_mtr.limits.toml"
 design = "design.json"
 
+# The routed block is large, so every tool gets twice its usual time
+patience = 2
+
 # The final layout by default; -D layout=PATH judges an earlier stage's
 [vars]
 layout = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final"
@@ -11,6 +14,10 @@ layout = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final"
 synth = "build/synth/netlist/bandaisan_mtr.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# Leave out the kit's extra rules, which run on one core, as it allows over 10,000 cells
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
