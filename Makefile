@@ -197,9 +197,14 @@ ci-flow: route-checks
 
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
 signoff: $(GDS)
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; else echo "signoff: no own checks"; fi
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full
+	@status=0; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; else echo "signoff: no own checks"; fi; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/gds \
 	    $(BUILD)/stamps
+
+# Continuous integration
+include ci.mk
