@@ -261,7 +261,7 @@ proc scan_loads {net} {
                 lappend found [list flop $inst]
             } elseif {$pin eq "D" && $master eq $::env(SCAN_LOCKUP_CELL)} {
                 lappend found [list latch $inst]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match scan_out_gate_* [$inst getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
