@@ -13,6 +13,6 @@ ci: ci-function
 	$(MAKE) ci-flow
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check check-bad
-	@echo "ci: own checks"
-	$(MAKE) own-checks
+	@echo "ci: control outputs and scan shift"
+	$(MAKE) check-control check-scan
 	@echo "ci: done"
