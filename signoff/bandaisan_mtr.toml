@@ -127,6 +127,11 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where chain 0 passes from the fabric clock to the core clock"
 
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[2]", "res_tdata[3]", "res_tdata[4]", "res_tdata[5]"]
+reason = "bits 5:2 are zero in both the header beat and the ratio beat of the result format"
+
 # Core reset in the fabric domain: the core-down flag
 [[crossing]]
 scheme = "reset"
