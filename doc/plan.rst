@@ -531,3 +531,10 @@ and no multiplier reads a macro directly. The BIST inputs are tied inactive,
 the bit masks high and DLY to 1 inside the wrappers. A two-port macro is
 never read and written at one address in one cycle, because it has no
 conflict handling.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8d998e6``, the RTL of the first routed layout
+and of the first whole sign-off run. A later change to the RTL needs a reason
+from a report, a review or a failing test, and the run record that shows it.
