@@ -26,7 +26,7 @@ come from the first review and rows C1 to C6 from the second.
      - The SRAM clock offset of 0.4 to 0.6 ns breaks the 0.6 ns skew target against a late gated register, and leaves a hold miss at every SRAM input at the slow corner.
      - high
      - Offset of 0.2 to 0.3 ns, registers within 0.15 ns of their mean, and one delay cell budgeted on each of about 1,060 SRAM address and data inputs (about 1% of the cell area).
-     - skew and hold-buffer scripts on every routed run, and sign-off hold at both corners
+     - clock and hold-buffer check on every routed run and sign-off hold at both corners; run ``cts_4`` gives 0.48 ns between all sinks and 1.68% hold buffers, with 14 of 36 SRAM pins outside the 0.2 to 0.3 ns lead (open)
    * - R3
      - Clock-gate groups stop macros that another unit uses, so the readout reads stale sums and a correction write over the bus never acknowledges.
      - medium
@@ -46,12 +46,12 @@ come from the first review and rows C1 to C6 from the second.
      - The first outline is not 4:1, and an outline from utilization alone can be narrower than the south row.
      - low
      - Utilization counts cells and macros over the core, and the outline is the larger of the 62% strip and the smallest 4:1 strip that holds the rows.
-     - floorplan target script in CI
+     - floorplan target script in CI; run ``place_5`` gives a 3.999:1 outline at 62.0% utilization with the south row inside it
    * - R7
      - ``clk_core`` and ``rst_core_n`` at the centre of the south edge lie under COEF, which is flush with the edge.
      - low
      - Both pins sit in the gap west of COEF, and the trunk rises through the gaps beside COEF and DRIFT.
-     - floorplan target script (pin sides and keep-outs) and a routed run with no unrouted net
+     - floorplan target script (pin sides and keep-outs) and the routed layout of ``signoff_1`` with every net routed
    * - C1
      - ``rst_core_n`` falls 0.3 ns after the clock edge of a bus write to coefficient word 20. The address register clears inside the macro's hold window and an unrelated word changes. Simulation and timing analysis both miss it.
      - high
