@@ -1,0 +1,40 @@
+First whole sign-off run
+========================
+
+Run ``signoff_1`` is the first whole run of the sign-off command, on the
+routed and filled layout of the RTL at ``8d998e6`` and the flow at
+``0f8dab4`` (clock tree ``cts_4``), in both modes at the slow, typical and
+fast corners. It took about an hour. Every check passed except ``structure``,
+so the verdict was SIGNOFF FAIL.
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed
+         fail constant_output: 4 constant outputs not listed under [[allow]]
+         what = "constant_output": res_tdata[2], res_tdata[3], res_tdata[4], res_tdata[5]
+
+The four bits are zero in both beat formats of the design specification
+(bits 5:2 of the header and of a ratio beat), so synthesis ties them low.
+They were first listed in ``signoff/pending`` and are now allowed with that
+reason. A ``structure`` run on the same layout then passed 7 of 7 items.
+
+.. table:: Main figures of ``signoff_1``
+
+   =====================================  ====================
+   figure                                 value
+   =====================================  ====================
+   setup slack, ``func``, slow corner     +0.415 ns
+   hold slack, worst over corners         +0.036 ns (fast)
+   router violations, DRC markers         0, 0
+   LVS, antennas                          clean, clean
+   utilization                            64.4%
+   placed cells                           160,801
+   power, workload run                    133.7 mW
+   static IR drop                         0.05%
+   lines and branches covered             99.5%, 98.7%
+   mutants caught, all and control        26 of 30, 19 of 20
+   =====================================  ====================
+
+Not covered by this run: the gated scan outputs and the hold ECO stage, which
+came later (``eco.rst``), and the project's own clock check, whose SRAM lead
+miss is listed in ``signoff/pending``.
