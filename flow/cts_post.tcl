@@ -1,6 +1,6 @@
 # Timing repair behind the clock tree
 
-# Drop the SRAM pin latencies that asked for the lead
+# Drop the SRAM pin latencies that asked for the SRAM clock lead
 unset_clock_latency $::sram_clock_pins
 
 # Read the constraints again, so that the port budgets count from the

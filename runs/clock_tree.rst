@@ -14,7 +14,7 @@ negative latency (``SRAM_CLOCK_LEAD``) that the builder turns into skew. The
 first flow run routed the clock nets on all signal layers, and its insertion
 delay grew from 2.88 ns on placement wires to 3.24 ns after extraction, over
 the 3.0 ns limit. Routing the clock nets on Metal4 and Metal5 cut it to
-2.19 ns. The lead was then trimmed until the SRAMs came out close to 0.25 ns
+2.19 ns. The SRAM clock lead was then trimmed until the SRAMs came out close to 0.25 ns
 ahead.
 
 .. table:: clk_core at the slow corner, extracted, RTL at 8d998e6
@@ -32,7 +32,7 @@ ahead.
    ===============================  =============  =============  =============  =============
 
 The RTL at 29765fa gates the scan outputs, and the same settings then gave
-another tree, so the lead was set again. These runs include the hold repair
+another tree, so the SRAM clock lead was set again. These runs include the hold repair
 of the routed ECO stage.
 
 .. table:: clk_core at the slow corner, extracted, RTL at 29765fa
