@@ -8,3 +8,15 @@ place_4,b58bcd5,04d304e,placement,+0.391,0.00,,1,,2385522,equal gaps in every ro
 synth_3,8d998e6,a63c952,synthesis,+0.36,,,,,4571413,137973 netlist cells of which 5509 buffers and 13149 inverters; 17875 flip-flops; proved equivalent to the RTL
 place_5,8d998e6,a63c952,placement,+0.503,0.00,,10,,2389193,clk_core +0.326 ns before placement repair; floorplan check 14 of 14; early sign-off PARTIAL with lock sdc constrained exceptions passing; crossings 11 of 11
 signoff_1,8d998e6,0f8dab4,sign-off,+0.415,0.00,+0.036,0,0,2475284,whole sign-off run FAIL on structure alone (res_tdata[5:2] constant); now allowed with a reason
+grt_1,8d998e6,07b34c1,global route,+0.623,0.00,+0.100,282,,2472702,adjustments 0.65/0.5/0.15 and no density cap in the middle-row gaps; overflow at the macro corners beside DRIFT; slacks estimated on global routes
+grt_2,8d998e6,07b34c1,global route,,,,2,,,40% density cap in the gaps beside DRIFT; adjustments 0.4/0.3/0.15
+cts_1,8d998e6,07b34c1,detailed route,,,,0,0,2472702,clock nets on Metal2 to Metal5; insertion 3.240 ns extracted (over 3.0); SRAMs 0.096 to 0.363 ns ahead; GDS stream failed for want of the SRAM GDS
+cts_2,8d998e6,07b34c1,detailed route,,,,0,0,,clock nets on Metal4 and Metal5; insertion 2.192 ns; SRAM lead 0.28 gave 0.256 to 0.430 ns
+cts_3,8d998e6,07b34c1,detailed route,,,,0,0,2471356,SRAM lead 0.20 gave 0.135 to 0.252 ns; hold buffers 1.71%
+cts_4,8d998e6,0f8dab4,detailed route,+0.415,0.00,+0.036,0,0,2475252,SRAM lead 0.25 gave 0.139 to 0.321 ns; insertion 2.473 ns; skew 0.479 ns; hold buffers 1.68%; slack and electrical sign-off checks passed
+signoff_1,8d998e6,0f8dab4,sign-off,+0.415,0.00,+0.036,0,0,2475284,whole run FAIL on structure alone (res_tdata[5:2] constant); 28 checks passed; 63 min
+cts_5,29765fa,8691387,detailed route,+0.208,0.00,-0.023,0,0,2477206,RTL with gated scan outputs; SRAM lead 0.25 gave 0.064 to 0.265 ns; hold missed at an SRAM input at the slow corner before the ECO and +0.117 ns after
+cts_6,29765fa,8691387,detailed route,+0.212,0.00,+0.107,0,0,2466611,SRAM lead 0.30 gave 0.153 to 0.398 ns; all sinks within 0.596 ns; registers +0.198 ns late
+cts_7,29765fa,8691387,detailed route,+0.550,0.00,+0.062,0,0,2474134,SRAM lead 0.27 gave 0.221 to 0.348 ns; registers -0.071 to +0.142 ns; insertion 2.457 ns; hold buffers 1.51%; ECO added 374 hold buffers
+signoff_2,29765fa,8691387,sign-off,+0.550,0.00,+0.062,0,0,2474150,whole run OPEN with structure pending (res_tdata[5:2] constant); 28 checks passed; skew 0.324 ns; IR drop 0.038%; 75 min
+signoff_2,8d998e6,fa123b5,sign-off,+0.550,0.00,+0.062,0,0,,whole sign-off run OPEN with structure (res_tdata[5:2]) pending alone; structure passes once the bits are allowed

@@ -38,3 +38,27 @@ reason. A ``structure`` run on the same layout then passed 7 of 7 items.
 Not covered by this run: the gated scan outputs and the hold ECO stage, which
 came later (``eco.rst``), and the project's own clock check, whose SRAM lead
 miss is listed in ``signoff/pending``.
+
+Second whole run
+----------------
+
+Run ``signoff_2`` repeats the whole run on the layout with gated scan outputs
+and the hold ECO stage (RTL ``8d998e6``, flow ``fa123b5``, clock tree
+``cts_7``), with the constant result bits listed in ``signoff/pending``. It
+ended SIGNOFF OPEN with ``structure`` as its only open item.
+
+.. table:: ``signoff_1`` against ``signoff_2``
+
+   =====================================  ===========  ===========
+   figure                                 signoff_1    signoff_2
+   =====================================  ===========  ===========
+   setup slack, ``func``, slow corner     +0.415 ns    +0.550 ns
+   hold slack, worst over corners         +0.036 ns    +0.062 ns
+   placed cells                           160,801      160,925
+   power, workload run                    133.7 mW     132.5 mW
+   static IR drop                         0.05%        0.04%
+   verdict                                FAIL         OPEN
+   =====================================  ===========  ===========
+
+With the four bits allowed, a ``structure`` run on the ``signoff_2`` layout
+passes 7 of 7 items. No whole run has been made since.
