@@ -17,7 +17,7 @@ the 3.0 ns limit. Routing the clock nets on Metal4 and Metal5 cut it to
 2.19 ns. The SRAM clock lead was then trimmed until the SRAMs came out close to 0.25 ns
 ahead.
 
-.. table:: clk_core at the slow corner, extracted, RTL at 8d998e6
+.. table:: clk_core at the slow corner, extracted, flow before 29765fa
 
    ===============================  =============  =============  =============  =============
    figure                           cts_1          cts_2          cts_3          cts_4
@@ -31,11 +31,11 @@ ahead.
    hold buffers, share of cells     1.70%          1.10%          1.71%          1.68%
    ===============================  =============  =============  =============  =============
 
-The RTL at 29765fa gates the scan outputs, and the same settings then gave
+The flow at 29765fa gates the scan outputs, and the same settings then gave
 another tree, so the SRAM clock lead was set again. These runs include the hold repair
 of the routed ECO stage.
 
-.. table:: clk_core at the slow corner, extracted, RTL at 29765fa
+.. table:: clk_core at the slow corner, extracted, scan outputs gated (flow at 29765fa)
 
    ===============================  =============  =============  =============
    figure                           cts_5          cts_6          cts_7

@@ -2,7 +2,7 @@ Hold repair on the routed layout
 ================================
 
 The flow repairs hold with a margin of 0.1 ns on placement and global-route
-wires. With the RTL at 29765fa (run cts_5) the routed layout then missed hold
+wires. With the scan outputs gated (flow at 29765fa, run cts_5) the routed layout missed hold
 at the slow corner by 0.023 ns on extracted wires, at ``A_DIN[9]`` of lane 0's
 first tap macro, whose clock came 0.16 ns after that of the launching register
 and which asks 0.99 ns of hold there.

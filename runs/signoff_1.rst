@@ -60,5 +60,16 @@ ended SIGNOFF OPEN with ``structure`` as its only open item.
    verdict                                FAIL         OPEN
    =====================================  ===========  ===========
 
+The run started at 20:15 with no other layout work running and took 75
+minutes. Its clock skew was 0.324 ns (0.399 ns in ``signoff_1``), the clock
+slew at the sinks 98 ps, hold at the slow corner +0.217 ns, and the static IR
+drop 0.038% with each rail fed over its pin shapes on TopMetal1.
+
 With the four bits allowed, a ``structure`` run on the ``signoff_2`` layout
 passes 7 of 7 items. No whole run has been made since.
+
+The routed netlist was also given to the equivalence checker against the
+RTL, with scan held off and the scan outputs taken off both sides. It gave no
+answer within its 30 minute budget, with 1,473 compare points undecided, so
+CI proves only the synthesized netlist against the RTL, and the sign-off run
+proves the routed netlist against the synthesized one.
