@@ -206,5 +206,9 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/gds \
 	    $(BUILD)/stamps
 
+# Extended-temperature revision and hand-off views
+include xt.mk
+include views.mk
+
 # Continuous integration
 include ci.mk

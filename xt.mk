@@ -1,0 +1,1 @@
+# Extended-temperature revision: ECO stage, checks and proofs
