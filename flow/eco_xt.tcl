@@ -1,0 +1,234 @@
+# Extended-temperature ECO on the final layout
+
+set platform $::env(PLATFORM_DIR)
+set measure_corner [expr {[info exists ::env(XT_MEASURE_CORNER)] ? $::env(XT_MEASURE_CORNER) : ""}]
+set corners [expr {$measure_corner eq "" ? {slow fast} : [list $measure_corner]}]
+
+# Read the corners, the layout and the tighter constraints
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(XT_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_thread_count $::env(NUM_CORES)
+
+# Time the routed wires as the base extracted them
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF_IN)
+}
+
+# Count the nets over their transition limit and the failing hold ends at each corner
+proc slew_nets {corner} {
+    with_output_to_variable text {report_check_types -max_slew -violators -scenes $corner -digits 3}
+    set nets {}
+    set worst 0.0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+        dict set nets [expr {[llength $net] ? [get_full_name $net] : $name}] 1
+        set worst [expr {max($worst, $slew)}]
+    }
+    list [dict size $nets] $worst
+}
+
+proc worst_slack {corner side} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { return none }
+    format %+.3f [get_property $path slack]
+}
+
+proc failing_hold_ends {corner} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_property $path slack] < 0} { dict set ends [get_full_name [get_property $path endpoint]] 1 }
+    }
+    dict size $ends
+}
+
+proc measure {label} {
+    foreach corner $::corners {
+        lassign [slew_nets $corner] slew_count slew_worst
+        set hold_ends [failing_hold_ends $corner]
+        set setup [worst_slack $corner max]
+        set hold [worst_slack $corner min]
+        puts [format "%s: corner %s: %d nets over their transition limit (worst slew %.3f ns), %d hold ends failing, setup %s ns, hold %s ns" \
+            $label $corner $slew_count $slew_worst $hold_ends $setup $hold]
+        dict set ::figures $label $corner [list $slew_count $hold_ends $setup $hold]
+    }
+}
+
+# Measure the layout alone and stop, one corner at a time
+if {$measure_corner ne ""} {
+    puts "measure: mode $::env(CONSTRAINT_MODE), [file tail $::env(ECO_INPUT)]"
+    measure measure
+    exit 0
+}
+measure before
+
+# Note each cell's master, place and connections, to find what the repair changes
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $states
+}
+remove_fillers
+set before [cell_states $block]
+
+# Keep the clock tree as it is
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [$net getName]
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [[$iterm getInst] getName] }
+    }
+}
+puts "eco: $clock_nets clock nets and their drivers kept"
+
+# Repair transitions, then hold at both corners, and setup only where that costs it
+global_route -start_incremental
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master
+    if {$master ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count what changed, and take the wires off every net whose pins changed or moved
+set after [cell_states $block]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set touched [dict create]
+dict for {name state} $after {
+    lassign $state master location orient pins
+    if {![dict exists $before $name]} {
+        incr added
+        foreach net [dict values $pins] { dict set touched $net 1 }
+        continue
+    }
+    if {[dict get $before $name] eq $state} continue
+    lassign [dict get $before $name] old_master old_location old_orient old_pins
+    if {$master ne $old_master} { incr resized }
+    if {$location ne $old_location || $orient ne $old_orient} { incr moved }
+    if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+        foreach net [concat [dict values $pins] [dict values $old_pins]] { dict set touched $net 1 }
+        continue
+    }
+    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
+        set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        if {$net ne $old_net} { dict set touched $net 1 ; dict set touched $old_net 1 }
+    }
+}
+dict for {name state} $before {
+    if {[dict exists $after $name]} continue
+    incr removed
+    foreach net [dict values [lindex $state 3]] { dict set touched $net 1 }
+}
+set rerouted 0
+set clock_rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+    if {[$net getSigType] eq "CLOCK"} { incr clock_rerouted }
+}
+set base_cells [dict size $before]
+puts [format "eco: %d instances in the base, %d added, %d resized, %d moved, %d removed, %d nets to route again (%d clock nets)" \
+    $base_cells $added $resized $moved $removed $rerouted $clock_rerouted]
+
+# Route the touched nets again
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+set channel [open $::env(ECO_DRC)]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+
+# Fill the rows again and join every new cell to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the new wires at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+measure after
+
+# Measure the hold cells against the standard cell area
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $::env(HOLD_CELL_NAMES) [$inst getName]] || [string match $::env(HOLD_CELL_MASTERS) [$master getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+
+# Hold the change to its allowances
+set failed {}
+set added_share [expr {100.0 * ($added + $resized) / $base_cells}]
+set moved_share [expr {100.0 * $moved / $base_cells}]
+puts [format "eco: %.3f%% of the base's instances added or resized (allowed 3%%), %.3f%% moved (allowed 1%%)" $added_share $moved_share]
+puts [format "eco: hold cells %.0f um2, %.2f%% of %.0f um2 of standard cells (allowed under 2%%)" $hold_area $hold_share $cell_area]
+puts "eco: $markers router violations"
+if {$added_share > 3.0} { lappend failed added }
+if {$moved_share > 1.0} { lappend failed moved }
+if {$hold_share >= 2.0} { lappend failed hold_cells }
+if {$markers > 0} { lappend failed router }
+dict for {corner values} [dict get $figures after] {
+    lassign $values slew_count hold_ends setup hold
+    if {$slew_count > 0} { lappend failed transition/$corner }
+    if {$hold_ends > 0} { lappend failed hold/$corner }
+    if {$setup ne "none" && $setup < 0} { lappend failed setup/$corner }
+}
+
+write_db $::env(ECO_OUTPUT)
+write_sdc $::env(ECO_SDC_OUT)
+if {[llength $failed]} {
+    puts "eco: FAIL $failed"
+    exit 1
+}
+puts "eco: every allowance met"
