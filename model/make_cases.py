@@ -10,9 +10,10 @@ from pathlib import Path
 import numpy as np
 
 from gen_twiddles import round_half_away
+from mtr_dsp import corrected, correction_pair, normalize, trunc_div
 from mtr_model import (CORR0_BASE, CORR1_BASE, COEF_BASE, CTRL, FAULT, FFT_SCALE, FRAME_COUNT,
                        FRAMES, GAIN, ID, IRQ_ENABLE, IRQ_STATUS, MEAS_COUNT, READOUT_START_MAX,
-                       REFSEL, SETTLE, STAGING, STATUS, END_READY_CYCLES, ReadySchedule,
+                       REFSEL, SETTLE, STAGING, STATUS, END_READY_CYCLES, Core, ReadySchedule,
                        check_case, expected_lines, load_samples, simulate)
 
 FRAME_WORDS = 512
@@ -60,6 +61,114 @@ def correction_words(seed):
             words.append(((im & 0xFFFFFFFF) << 32) | (re & 0xFFFFFFFF))
         memories.append(words)
     return memories
+
+
+# Divider operands
+
+QUOTIENT_BITS = 24
+DIVIDER_STEP = 14
+REMAINDER_ERROR = 8
+
+
+def divider_quotient(numerator, denominator, step=None, error=0):
+    """Quotient of the readout's restoring divider, one quotient bit per step.
+
+    The remainder after the given step is XORed with error, as a stuck or
+    inverted remainder bit of that stage would leave it.
+    """
+    magnitude = abs(numerator)
+    remainder = magnitude >> 2
+    quotient = 0
+    for index in range(QUOTIENT_BITS):
+        feed = (magnitude >> (1 - index)) & 1 if index < 2 else 0
+        shifted = (remainder << 1) | feed
+        difference = (shifted - denominator) & ((1 << 37) - 1)
+        if difference >> 36:
+            remainder = shifted & ((1 << 36) - 1)
+            quotient <<= 1
+        else:
+            remainder = difference
+            quotient = (quotient << 1) | 1
+        if index + 1 == step:
+            remainder ^= error
+    quotient &= (1 << QUOTIENT_BITS) - 1
+    return -quotient if numerator < 0 else quotient
+
+
+def remainder_sensitive(test, reference):
+    """Tell whether a remainder error after DIVIDER_STEP changes the T/R quotient."""
+    (t_re, t_im), _ = normalize(test)
+    (r_re, r_im), _ = normalize(reference)
+    den = r_re * r_re + r_im * r_im
+    margin = REMAINDER_ERROR << (QUOTIENT_BITS - DIVIDER_STEP)
+    for num in (t_re * r_re + t_im * r_im, t_im * r_re - t_re * r_im):
+        # the error moves the final remainder by margin at most
+        if margin <= (abs(num) << 22) % den < den - margin:
+            continue
+        exact = divider_quotient(num, den)
+        if exact != trunc_div(num << 22, den):
+            raise SystemExit("the divider steps disagree with the quotient of the specification")
+        if divider_quotient(num, den, DIVIDER_STEP, REMAINDER_ERROR) != exact:
+            return True
+    return False
+
+
+def correction_for(target, value):
+    """Correction word whose corrected value is exactly target."""
+    s_re, s_im = value
+    power = s_re * s_re + s_im * s_im
+    c_re = ((target[0] * s_re + target[1] * s_im) << 30) // power
+    c_im = ((target[1] * s_re - target[0] * s_im) << 30) // power
+    for d_re in range(-2, 3):
+        for d_im in range(-2, 3):
+            pair = (c_re + d_re, c_im + d_im)
+            if corrected(pair, value) == target and all(-(1 << 31) <= c < (1 << 31) for c in pair):
+                return ((pair[1] & 0xFFFFFFFF) << 32) | (pair[0] & 0xFFFFFFFF)
+    return None
+
+
+def divider_probe(sums, corrections, refsel, radius=100):
+    """Move one T1 correction so that the tone's quotient depends on a low remainder bit.
+
+    Most quotients hide an error of a few units in a late partial remainder,
+    because the final remainder lies far from 0 and from the divisor. Search the
+    corrected T1 values near each tone's own for one whose division ends within
+    REMAINDER_ERROR * 2^(24 - DIVIDER_STEP) of a quotient step, and return the
+    tone and the correction word that gives it.
+    """
+    for k in range(0, 256, 16):
+        test_sum = (sums[0, 1][0][k], sums[0, 1][1][k])
+        reference = corrected(correction_pair(corrections[refsel][2 * k]),
+                              (sums[refsel, 0][0][k], sums[refsel, 0][1][k]))
+        if reference == (0, 0) or test_sum == (0, 0):
+            continue
+        centre = corrected(correction_pair(corrections[0][2 * k + 1]), test_sum)
+        offsets = sorted(((a, b) for a in range(-radius, radius + 1) for b in range(-radius, radius + 1)),
+                         key=lambda offset: (offset[0] ** 2 + offset[1] ** 2, offset))
+        for a, b in offsets:
+            target = (centre[0] + a, centre[1] + b)
+            if remainder_sensitive(target, reference):
+                word = correction_for(target, test_sum)
+                if word is not None:
+                    return k, word
+    raise SystemExit("no tone gives a division that shows a remainder error")
+
+
+def packet_sums(run, root, coefficients):
+    """Write the run once and return the sums behind its packets, which the model does not keep."""
+    recorded = []
+    build = Core._packet_beats
+
+    def record(core, meas, count):
+        recorded.append({key: (list(parts[0]), list(parts[1])) for key, parts in meas.sums.items()})
+        return build(core, meas, count)
+
+    Core._packet_beats = record
+    try:
+        make(run, root, coefficients)
+    finally:
+        Core._packet_beats = build
+    return recorded
 
 
 # Stimulus
@@ -144,6 +253,7 @@ class Run:
         self.extra_strobes = {}
         self.ready_changes = []
         self.corrections = None
+        self.divider_probe = False
 
     # stream layout
 
@@ -256,6 +366,7 @@ def registers():
     run = Run("registers", 21, 15, "corrections applied, settings written during a measurement, "
               "register and memory reads")
     run.corrections = correction_words(151)
+    run.divider_probe = True
     run.write(0, 64, FRAMES, 2, "two frames averaged")
     run.write(0, 112, GAIN, 0xF3F2, "GAIN_PHASE 2, GAIN_RATE 3, stray bits")
     run.write(0, 160, SETTLE, 1, "one settle frame")
@@ -473,6 +584,12 @@ def main():
         if options.runs and factory.__name__ not in options.runs:
             continue
         run = factory()
+        if run.divider_probe:
+            # Probe with a copy of the run, because writing a run draws its noise. The first packet
+            # applies the corrections, with REFSEL 1.
+            tone, word = divider_probe(packet_sums(factory(), root, coefficients)[0], run.corrections, 1)
+            run.corrections[0][2 * tone + 1] = word
+            print(f"{run.name}: lane 0 correction word {2 * tone + 1} set to {word:016x} for the divider")
         cycles, packets = make(run, root, coefficients)
         print(f"{run.name}: {cycles / FRAME_WORDS:.1f} frames, {cycles} cycles, {len(packets)} packets")
         for packet in packets:
