@@ -1,1 +1,154 @@
 # Hand-off views of each revision
+
+REVISION ?= base
+VIEWS_THREADS = 4
+
+# Final layout of the base revision. Another revision's make file sets the same names with its own suffix.
+VIEWS_NAME_base ?= $(DESIGN_NAME)
+VIEWS_ODB_base ?= $(BUILD)/gds/$(RESULTS)/6_final.odb
+VIEWS_DEF_base ?= $(BUILD)/gds/$(RESULTS)/6_final.def
+VIEWS_GDS_base ?= $(BUILD)/gds/$(RESULTS)/6_final.gds
+VIEWS_NETLIST_base ?= $(BUILD)/gds/$(RESULTS)/6_final.v
+VIEWS_SDC_base ?= constraints/$(DESIGN_NAME).sdc
+VIEWS_ROUTED_DB_base ?= $(ECO_DB)
+
+# The layout is named by its full path, so that make reads it as it stands and never starts the flow's stages
+VIEWS_NAME = $(VIEWS_NAME_$(REVISION))
+VIEWS_ODB = $(abspath $(VIEWS_ODB_$(REVISION)))
+VIEWS_DEF = $(abspath $(VIEWS_DEF_$(REVISION)))
+VIEWS_GDS = $(abspath $(VIEWS_GDS_$(REVISION)))
+VIEWS_NETLIST = $(abspath $(VIEWS_NETLIST_$(REVISION)))
+VIEWS_SDC = $(VIEWS_SDC_$(REVISION))
+VIEWS_ROUTED_DB = $(abspath $(or $(VIEWS_ROUTED_DB_$(REVISION)),$(VIEWS_ODB_$(REVISION))))
+
+# Corners, each with its libraries and the capacitance scale that sign-off gives its RC
+VIEWS_CORNERS = slow typ fast
+VIEWS_MODES = func shift
+VIEWS_LIBS_slow = $(or $(VIEWS_LIBS_slow_$(REVISION)),$(SYNTH_LIBS))
+VIEWS_LIBS_typ = $(or $(VIEWS_LIBS_typ_$(REVISION)),$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS))
+VIEWS_LIBS_fast = $(or $(VIEWS_LIBS_fast_$(REVISION)),$(FAST_LIBS))
+VIEWS_SCALE_slow = 1.12
+VIEWS_SCALE_typ = 1
+VIEWS_SCALE_fast = 0.88
+
+# Views and their working files
+VIEWS_DIR = $(BUILD)/views/$(REVISION)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_NAME)
+VIEWS_PINS = views/$(VIEWS_NAME)_pins.csv
+VIEWS_FILES = $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef $(VIEWS_STEM)_$(corner).lib) \
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) $(VIEWS_STEM)_pins.csv
+
+VIEWS_ENV = THREADS=$(VIEWS_THREADS) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB)
+VIEWS_CORNER_ENV = CORNERS="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
+    SPEF_$(corner)=$(VIEWS_STEM)_$(corner).spef)
+
+# Run the router on a script with its log, and tell how long it took
+define views_router
+@start=$$(date +%s); \
+$(2) $(PNR_EXE) -exit scripts/views/$(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+grep "^views:" $(3); echo "views: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: views views-check views-check-bad views-revision
+
+views: views-revision $(VIEWS_FILES)
+	@sha256sum --quiet -c $(VIEWS_WORK)/layout.sha || { echo "views: the layout changed while its views were made"; exit 1; }
+	@ls -l $(VIEWS_FILES)
+
+views-revision:
+	@test -n "$(VIEWS_NAME)" || { echo "views: revision $(REVISION) sets no VIEWS_NAME_$(REVISION)"; exit 1; }
+
+# Copy the merged GDS once every macro cell is found in it
+$(VIEWS_STEM).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_WORK)
+	@start=$$(date +%s); \
+	python3 scripts/views/gds_cells.py $< $(DESIGN_NAME) $(MACRO_NAMES) > $(VIEWS_WORK)/gds_cells.txt 2>&1; status=$$?; \
+	cat $(VIEWS_WORK)/gds_cells.txt; [ $$status -eq 0 ] || exit 1; \
+	echo "views: gds_cells.py took $$(( $$(date +%s) - start )) s"
+	cp $< $@
+
+# Abstract, netlists and nominal parasitics
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) scripts/views/layout.tcl scripts/views/lef_vias.tcl
+	@mkdir -p $(VIEWS_WORK)
+	sha256sum $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS) > $(VIEWS_WORK)/layout.sha
+	$(call views_router,layout.tcl,$(VIEWS_ENV) VIEWS_OUT=$(VIEWS_DIR) NOMINAL_SPEF=$@ \
+	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,$(VIEWS_WORK)/layout.log)
+
+$(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v: $(VIEWS_WORK)/nominal.spef ;
+
+# Parasitics of each corner
+$(VIEWS_STEM)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views/corner_spef.py
+	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*)
+
+# Functional constraints without the driving cell, which would count into every arc
+$(VIEWS_WORK)/model.sdc: $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_WORK)
+	grep -v "^[[:space:]]*set_driving_cell" $< > $@
+	@! grep -n "set_driving_cell" $@ || { echo "views: a driving cell is left in $@"; rm $@; exit 1; }
+
+# Liberty model of each corner, with only that corner's libraries loaded
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/model.sdc scripts/views/timing_model.tcl
+	$(call views_router,timing_model.tcl,$(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=$* CORNER_LIBS="$(VIEWS_LIBS_$*)" \
+	    CORNER_SPEF=$< MODEL_SDC=$(VIEWS_WORK)/model.sdc MODEL_LIB=$@,$(VIEWS_WORK)/model_$*.log)
+
+# Standalone constraints of each mode, read back in a session that sources nothing
+$(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_SDC) scripts/views/mode_timing.tcl
+	$(call views_router,mode_timing.tcl,$(VIEWS_ENV) $(VIEWS_CORNER_ENV) CONSTRAINT_MODE=$* SDC_IN=$(VIEWS_SDC) \
+	    SDC_OUT=$@ SLACKS=$(VIEWS_WORK)/slacks_$*.csv,$(VIEWS_WORK)/sdc_$*.log)
+	$(call views_router,mode_timing.tcl,$(VIEWS_ENV) $(VIEWS_CORNER_ENV) SDC_IN=$@ \
+	    SLACKS=$(VIEWS_WORK)/slacks_$*_readback.csv,$(VIEWS_WORK)/sdc_$*_readback.log)
+
+# Pin order from the final DEF
+$(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
+	python3 scripts/views/pin_order.py $< $@ --source "the final DEF of revision $(REVISION)"
+
+# Port timing of the routed block at the typical corner, from wires extracted afresh
+$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_WORK)/model.sdc scripts/views/port_timing.tcl scripts/views/lef_vias.tcl
+	$(call views_router,port_timing.tcl,THREADS=$(VIEWS_THREADS) CONSTRAINT_MODE=func CORNER_LIBS="$(VIEWS_LIBS_typ)" \
+	    ROUTED_DB=$(VIEWS_ROUTED_DB) ROUTED_SPEF=$(VIEWS_WORK)/routed_typ.spef MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PORT_TIMING=$@,$(VIEWS_WORK)/port_timing.log)
+
+# Agreement of the views with each other and with the layout
+VIEWS_CHECK_LEF = $(VIEWS_STEM).lef
+VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib)
+VIEWS_CHECK_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc)
+VIEWS_CHECK_PINS = $(VIEWS_STEM)_pins.csv
+views_check = python3 scripts/views/check_views.py --lef $(1) --def $(VIEWS_DEF) --liberty $(2) \
+    --netlists $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v $(VIEWS_NETLIST) --pins $(4) --committed-pins $(VIEWS_PINS) \
+    --port-timing $(VIEWS_WORK)/port_timing_typ.csv --sdc $(3) \
+    --slacks $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slacks_$(mode).csv $(VIEWS_WORK)/slacks_$(mode)_readback.csv) \
+    --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef=$(VIEWS_SCALE_$(corner)))
+
+views-check: views $(VIEWS_WORK)/port_timing_typ.csv
+	@sha256sum --quiet -c $(VIEWS_WORK)/layout.sha || { echo "views-check: the views are older than the layout"; exit 1; }
+	$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS))
+
+# Plant one fault at a time in copies of the views, and require the check to name each
+VIEWS_BAD = $(VIEWS_DIR)/bad
+VIEWS_BAD_FAULTS = lef_port liberty_arc sdc_source pin_direction
+views-check-bad: views $(VIEWS_WORK)/port_timing_typ.csv
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for fault in $(VIEWS_BAD_FAULTS); do \
+	    python3 scripts/views/plant_fault.py $$fault $(VIEWS_DIR) $(VIEWS_NAME) $(VIEWS_BAD)/$$fault || exit 1; \
+	done
+	@$(call views_check,$(VIEWS_BAD)/lef_port/$(VIEWS_NAME).lef,$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS)) \
+	    > $(VIEWS_BAD)/lef_port.log 2>&1 && { echo "views-check-bad: lef_port passed"; exit 1; } || true
+	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_STEM)_slow.lib $(VIEWS_BAD)/liberty_arc/$(VIEWS_NAME)_typ.lib $(VIEWS_STEM)_fast.lib,$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS)) \
+	    > $(VIEWS_BAD)/liberty_arc.log 2>&1 && { echo "views-check-bad: liberty_arc passed"; exit 1; } || true
+	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_BAD)/sdc_source/$(VIEWS_NAME)_func.sdc $(VIEWS_STEM)_shift.sdc,$(VIEWS_CHECK_PINS)) \
+	    > $(VIEWS_BAD)/sdc_source.log 2>&1 && { echo "views-check-bad: sdc_source passed"; exit 1; } || true
+	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_BAD)/pin_direction/$(VIEWS_NAME)_pins.csv) \
+	    > $(VIEWS_BAD)/pin_direction.log 2>&1 && { echo "views-check-bad: pin_direction passed"; exit 1; } || true
+	@grep -q "^FAIL ports netlist.*extra \['res_tlast'\]" $(VIEWS_BAD)/lef_port.log || { echo "views-check-bad: lef_port not caught"; exit 1; }
+	@grep -q "^FAIL timing typical" $(VIEWS_BAD)/liberty_arc.log || { echo "views-check-bad: liberty_arc not caught"; exit 1; }
+	@grep -q "^FAIL standalone $(VIEWS_NAME)_func.sdc" $(VIEWS_BAD)/sdc_source.log || { echo "views-check-bad: sdc_source not caught"; exit 1; }
+	@grep -q "^FAIL ports pin order" $(VIEWS_BAD)/pin_direction.log || { echo "views-check-bad: pin_direction not caught"; exit 1; }
+	@grep -h "^FAIL" $(foreach fault,$(VIEWS_BAD_FAULTS),$(VIEWS_BAD)/$(fault).log)
+	@echo "views-check-bad: a driving cell left in the model's constraints"
+	@! $(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=typ CORNER_LIBS="$(VIEWS_LIBS_typ)" CORNER_SPEF=$(VIEWS_STEM)_typ.spef \
+	    MODEL_SDC=$(VIEWS_SDC) MODEL_LIB=$(VIEWS_BAD)/driven.lib $(PNR_EXE) -exit scripts/views/timing_model.tcl \
+	    > $(VIEWS_BAD)/driven.log 2>&1 || { echo "views-check-bad: the driven model was written"; exit 1; }
+	@grep "^views: inputs with a driver" $(VIEWS_BAD)/driven.log | cut -c1-160 || { echo "views-check-bad: driving cell not caught"; exit 1; }
+	@echo "views-check-bad: every planted fault was caught"

@@ -1,0 +1,70 @@
+# Port timing of the routed block, to hold the Liberty model to
+
+set_thread_count $::env(THREADS)
+foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
+read_db $::env(ROUTED_DB)
+
+# Extract the routed wires afresh, with the vias of the technology LEF as sign-off takes them
+source [file dirname [info script]]/lef_vias.tcl
+set_lef_via_resistance $::env(TECH_LEF)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ROUTED_SPEF)
+
+# Read the wires, the constraints without a driving cell, and the wires again for the loads that they set
+read_spef $::env(ROUTED_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+read_spef $::env(ROUTED_SPEF)
+
+# Time every port from the clock edge at its clock pin, with no uncertainty and no outside load
+set_clock_uncertainty 0 [all_clocks]
+set_load 0 [all_outputs]
+set table [open $::env(PORT_TIMING) w]
+puts $table "port,clock,check,edge,value"
+
+# Find setup and hold of each clocked input, with the constraints' derates
+set clocked [dict create]
+foreach port [lsort [all_inputs]] {
+    if {[get_property $port direction] ne "input"} continue
+    set clocks [get_property $port clock_domains]
+    if {[llength $clocks] != 1} continue
+    set clock [lindex $clocks 0]
+    if {[get_full_name $port] in [lmap source [get_property $clock sources] { get_full_name $source }]} continue
+    dict lappend clocked [get_full_name $clock] $port
+}
+dict for {clock ports} $clocked {
+    set_input_delay 0 -clock [get_clocks $clock] $ports
+}
+dict for {clock ports} $clocked {
+    set period [get_property [get_clocks $clock] period]
+    foreach port $ports {
+        foreach edge {rise fall} {
+            set setup [get_property $port slack_max_$edge]
+            set hold [get_property $port slack_min_$edge]
+            if {$setup eq "" || $hold eq "" || abs($setup) > 1e9} continue
+            puts $table "[get_full_name $port],$clock,setup,$edge,[expr {$period - $setup}]"
+            puts $table "[get_full_name $port],$clock,hold,$edge,[expr {-$hold}]"
+        }
+    }
+}
+
+# Find clock to output of each output with the delays as drawn, since the model carries none of the derates
+foreach side {-early -late} {
+    foreach kind {-cell_delay -net_delay} { set_timing_derate $side $kind 1.0 }
+}
+foreach port [lsort [all_outputs]] {
+    set clocks [get_property $port clock_domains]
+    if {[llength $clocks] != 1} continue
+    foreach edge {rise fall} {
+        set late [get_property $port arrival_max_$edge]
+        set early [get_property $port arrival_min_$edge]
+        if {$late eq "" || $early eq "" || abs($late) > 1e9} continue
+        puts $table "[get_full_name $port],[get_full_name [lindex $clocks 0]],late,$edge,$late"
+        puts $table "[get_full_name $port],[get_full_name [lindex $clocks 0]],early,$edge,$early"
+    }
+}
+close $table
+puts "views: wrote [file tail $::env(PORT_TIMING)]"
