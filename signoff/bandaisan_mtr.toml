@@ -184,3 +184,8 @@ scheme = "reset"
 from = ["rst_fabric_n"]
 modes = ["func"]
 reason = "asserted at once and released through a two-flop synchronizer in the fabric domain"
+
+# Pin order of the hand-off views, held to the one that make builds from the final layout
+[[rebuilt]]
+committed = "views/bandaisan_mtr_pins.csv"
+built = "build/views/base/bandaisan_mtr_pins.csv"
