@@ -3,6 +3,9 @@
 # Drop the SRAM pin latencies that asked for the SRAM clock lead
 unset_clock_latency $::sram_clock_pins
 
+# Trim each SRAM clock pin's lead where the tree missed it
+source [file join [file dirname [info script]] sram_clock_trim.tcl]
+
 # Read the constraints again, so that the port budgets count from the
 # registers' mean clock arrival in the built tree
 set ::clock_tree_built 1

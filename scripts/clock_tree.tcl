@@ -1,4 +1,4 @@
-# Clock tree figures at the slow corner
+# Clock tree figures
 
 source [file join [file dirname [info script]] .. flow lookup.tcl]
 
@@ -10,7 +10,9 @@ proc result {ok name detail} {
     puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
 
-# Read the slow corner, the layout and its constraints
+# Read one corner, the slow one unless CLOCK_CORNER names fast, and the
+# layout and its constraints
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set layout $::env(LAYOUT_DB)
 if {![file isfile $layout]} {
     result 0 layout "no layout with a clock tree at '$layout'"
@@ -18,10 +20,17 @@ if {![file isfile $layout]} {
     exit 1
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+if {$corner eq "fast"} {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set macro_libs $::env(ADDITIONAL_FAST_LIBS)
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set macro_libs $::env(ADDITIONAL_SLOW_LIBS)
+}
+foreach lib $macro_libs {
     read_liberty $lib
 }
+puts "clock tree: $corner corner"
 puts "clock tree: reading $layout"
 read_db $layout
 if {[info exists ::env(LAYOUT_EDIT)] && $::env(LAYOUT_EDIT) ne ""} {
@@ -95,6 +104,7 @@ set skew_limit 0.6
 set register_limit 0.15
 set sram_lead_low 0.2
 set sram_lead_high 0.3
+set list_srams [expr {[info exists ::env(CLOCK_LIST_SRAMS)] && $::env(CLOCK_LIST_SRAMS)}]
 set transition_limit 0.5
 
 foreach clock {clk_core clk_fabric} {
@@ -149,15 +159,22 @@ foreach clock {clk_core clk_fabric} {
         dict for {pin value} $srams {
             set lead [expr {$mean - $value}]
             lappend leads $lead
+            if {$list_srams} { puts [format "     sram %s leads by %.3f ns" $pin $lead] }
             if {$lead < $sram_lead_low || $lead > $sram_lead_high} {
                 incr misses
-                if {$misses <= 5} { puts [format "     %s leads by %.3f ns" $pin $lead] }
+                if {$misses <= 5 && !$list_srams} { puts [format "     %s leads by %.3f ns" $pin $lead] }
             }
         }
-        result [expr {$misses == 0}] "${clock}_sram_lead" \
-            [format "%.3f to %.3f ns ahead of the mean at %d pins, %d outside %.1f to %.1f ns" \
-                [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $misses \
-                $sram_lead_low $sram_lead_high]
+        # The lead window was derived at the slow corner, so the fast corner's leads are only listed
+        if {$corner ne "slow"} {
+            puts [format "info %-22s %.3f to %.3f ns ahead of the mean at %d pins (window judged at the slow corner)" \
+                "${clock}_sram_lead" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
+        } else {
+            result [expr {$misses == 0}] "${clock}_sram_lead" \
+                [format "%.3f to %.3f ns ahead of the mean at %d pins, %d outside %.1f to %.1f ns" \
+                    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $misses \
+                    $sram_lead_low $sram_lead_high]
+        }
     }
 
     # Transition at every pin of the clock nets
