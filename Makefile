@@ -37,7 +37,7 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture \
+.PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture cell-kinds \
     routed-picture route-checks ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
@@ -81,7 +81,7 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha
 
 $(PLACE_DB): $(PLACE_DEF) ;
 
-STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk
+STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock_trim.tcl tools/tools.mk
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
 	$(call seed,cts,$(PLACE_DB))
@@ -158,17 +158,36 @@ check-bad: $(PLACE_DB)
 early: $(PLACE_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/early_place --early $(PLACE_DEF)
 
-# Picture of the placed layout
-picture: $(PLACE_DEF)
-	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) PICTURE=$(CURDIR)/runs/placed.png \
-	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+# Pictures of the layout
+define layout_picture
+mkdir -p runs
+QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(1) PICTURE=$(CURDIR)/runs/$(2) PICTURE_VIEW=$(3) PICTURE_SCALE=$(4) \
+    PICTURE_HIDDEN_LAYERS="$(5)" openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/$(basename $(2))_picture.log 2>&1
+endef
 
-# Picture of the routed layout
+# Placed cell density, routed wires, and the routed layout without the
+# Metal5 that covers the macros, small enough for the README
+picture: $(PLACE_DEF)
+	$(call layout_picture,$(PLACE_DEF),placed.png,density,10,)
+
 routed-picture: $(FINAL_DEF)
-	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(CURDIR)/runs/routed.png \
-	    openroad -gui -exit scripts/routed_picture.tcl > $(BUILD)/gds/picture.log 2>&1
+	$(call layout_picture,$(FINAL_DEF),routed.png,wires,4,)
+	$(call layout_picture,$(FINAL_DEF),floorplan.png,wires,8,Metal5 TopMetal1 TopMetal2)
+
+# Cells that each layout stage added to the synthesized netlist, by kind
+CELL_STAGES = place:$(PLACE_DB) cts:$(CTS_DB) grt:$(GRT_DB) route:$(ROUTE_DB) eco:$(ECO_DB) final:$(basename $(FINAL_DEF)).odb
+cell-kinds: $(FINAL_DEF)
+	mkdir -p $(BUILD)/cells
+	CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	    LAYOUT_DB=$(NETLIST) CELL_LIST=$(BUILD)/cells/synth.txt $(PNR_EXE) -exit scripts/cell_list.tcl > $(BUILD)/cells/synth.log 2>&1
+	@for entry in $(CELL_STAGES); do \
+	    stage=$${entry%%:*}; \
+	    LAYOUT_DB=$${entry#*:} CELL_LIST=$(BUILD)/cells/$$stage.txt $(PNR_EXE) -exit scripts/cell_list.tcl \
+	        > $(BUILD)/cells/$$stage.log 2>&1 || exit 1; \
+	    tail -1 $(BUILD)/cells/$$stage.log; \
+	done
+	python3 scripts/cell_kinds.py --synth $(BUILD)/cells/synth.txt \
+	    $(foreach entry,$(CELL_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(BUILD)/cells/$(firstword $(subst :, ,$(entry))).txt)
 
 # Hold the routed layout to its constraints and build rules in both modes
 route-checks: $(ECO_DB)
@@ -192,14 +211,18 @@ ci-flow: route-checks
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/ci_early --early $(PLACE_DEF)
 	$(MAKE) equiv
 
-# The project's own checks, where they are present
--include scripts/checks.mk
+# The project's own checks
+include scripts/checks.mk
 
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS = own-checks check
 signoff: $(GDS)
 	@status=0; \
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; else echo "signoff: no own checks"; fi; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) $$target || { echo "signoff: own check $$target failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
