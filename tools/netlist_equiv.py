@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Netlist against netlist in eqcheck"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+
+def drop_ports(text, ports):
+    """Turn each named output of the top module into an inner wire."""
+    header_end = text.index(";", text.index("module"))
+    header = text[:header_end]
+    for port in ports:
+        header, count = re.subn(r"(\(\s*|,\s*)" + re.escape(port) + r"(\s*(?=[,)]))", r"\1", header)
+        if count != 1:
+            raise SystemExit(f"equiv: port {port} not found once in the module header")
+        header = re.sub(r",\s*,", ",", header)
+        header = re.sub(r"\(\s*,", "(", header)
+        header = re.sub(r",\s*\)", ")", header)
+    body = text[header_end:]
+    for port in ports:
+        body, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;",
+                              r"\1wire\2" + port + ";", body, count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"equiv: no output declaration of {port}")
+    return header + body
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--golden", required=True)
+    parser.add_argument("--candidate", required=True)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--drop-port", action="append", default=[])
+    parser.add_argument("--budget", type=int, required=True, help="wall seconds")
+    parser.add_argument("--threads", type=int, default=8)
+    args = parser.parse_args()
+
+    # Run in the real folder, with the netlists one folder below
+    folder = Path(os.path.realpath(args.folder))
+    if folder.exists():
+        shutil.rmtree(folder)
+    for side, source in (("golden", args.golden), ("candidate", args.candidate)):
+        print(f"equiv: {side} {source}, without {' '.join(args.drop_port) or 'no port'}", flush=True)
+        (folder / side).mkdir(parents=True)
+        text = Path(source).read_text()
+        (folder / side / f"{args.top}.v").write_text(drop_ports(text, args.drop_port))
+
+    # Write the job
+    holds = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.hold))
+    job = [
+        f"input_paths: {quoted([f'golden/{args.top}.v', f'candidate/{args.top}.v'])}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
+        "mode: replace",
+        f"clock: {quoted(args.clock)}",
+        "control_rule: off",
+        f"constants: {{{holds}}}",
+        "report_json: report.json",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.budget}",
+    ]
+    (folder / "equiv.yaml").write_text("\n".join(job) + "\n")
+
+    # Prove, and pass on exit 0 alone
+    print(f"equiv: proving in {folder}, {args.budget} s at most", flush=True)
+    start = time.time()
+    with open(folder / "equiv.log", "w") as log:
+        run = subprocess.Popen(["eqcheck", "--config", "equiv.yaml"], cwd=folder, text=True,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+
+        # Stop a run that outlives its own budget by five minutes
+        watchdog = threading.Timer(args.budget + 300, run.kill)
+        watchdog.start()
+        for line in run.stdout:
+            log.write(line)
+            if line.startswith("eqcheck:") or "Verdict" in line or "diagnosis" in line or "difference" in line.lower():
+                print("  " + line.rstrip().split("] ")[-1], flush=True)
+        status = run.wait()
+        watchdog.cancel()
+    verdict = "PASS" if status == 0 else "FAIL"
+    print(f"equiv: {verdict}, exit {status} after {time.time() - start:.0f} s")
+    return 0 if status == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
