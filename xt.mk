@@ -25,8 +25,8 @@ $(XT_ECO_DB): $(BUILD)/stamps/xt.sha
 	$(XT_ENV) ECO_INPUT=$(BASE_FINAL).odb ECO_SPEF_IN=$(BASE_FINAL).spef ECO_OUTPUT=$@ ECO_SDC_OUT=$(basename $@).sdc \
 	    ECO_SPEF=$(basename $@).spef ECO_DRC=$(XT_BUILD)/eco_drc.rpt \
 	    $(PNR_EXE) -exit flow/eco_xt.tcl > $(XT_BUILD)/eco.log 2>&1 || \
-	    { grep -E "^(before|after|eco):" $(XT_BUILD)/eco.log; tail -5 $(XT_BUILD)/eco.log; rm -f $@; exit 1; }
-	grep -E "^(before|after|eco):" $(XT_BUILD)/eco.log
+	    { grep -E "^(before|round[0-9]|after|eco):" $(XT_BUILD)/eco.log; tail -5 $(XT_BUILD)/eco.log; rm -f $@; exit 1; }
+	grep -E "^(before|round[0-9]|after|eco):" $(XT_BUILD)/eco.log
 
 # Write the final database, DEF, netlist, SPEF and merged GDS in the revision's own folder
 $(XT_GDS): $(XT_ECO_DB)
@@ -46,3 +46,53 @@ xt-measure:
 	        $(XT_ENV) $(PNR_EXE) -exit flow/eco_xt.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    grep -E "^measure:" $$log; \
 	done; done
+
+# Proofs of the routed netlists, scan held off and its outputs taken off both sides
+include tools/equiv.mk
+EQUIV_BUDGET ?= 1200
+EQUIV_SCAN_OFF = --hold scan_en=0 --hold test_mode=0 --drop-port scan_out
+
+# Prove the base's routed netlist against the synthesized one
+equiv-route: $(GDS)
+	$(NETLIST_EQUIV) $(EQUIV_SCAN_OFF) --budget $(EQUIV_BUDGET) \
+	    --golden $(NETLIST) --candidate $(BASE_FINAL).v --folder $(BUILD)/equiv_route
+
+# Prove the revision's routed netlist against the base's
+xt-equiv: $(GDS) $(XT_GDS)
+	$(NETLIST_EQUIV) $(EQUIV_SCAN_OFF) --budget $(EQUIV_BUDGET) \
+	    --golden $(BASE_FINAL).v --candidate $(XT_FINAL).v --folder $(XT_BUILD)/equiv
+
+# Hold the revision's macros and supply wiring to the base
+XT_FROZEN = python3 scripts/check_xt_frozen.py --base $(BASE_FINAL).def $(foreach macro,$(MACRO_NAMES),--macro $(macro)) \
+    --supply VDD --supply VSS
+xt-frozen-check: $(FINAL_DEF) $(XT_FINAL).def
+	$(XT_FROZEN) --revision $(XT_FINAL).def
+
+# Show that the check catches a macro moved in a copy of the revision
+xt-frozen-check-bad: $(FINAL_DEF) $(XT_FINAL).def
+	python3 tests/cases/moved_macro.py $(XT_FINAL).def $(XT_BUILD)/moved_macro.def $(MACRO_NAMES)
+	@$(XT_FROZEN) --revision $(XT_BUILD)/moved_macro.def > $(XT_BUILD)/frozen_bad.log 2>&1 && \
+	    { cat $(XT_BUILD)/frozen_bad.log; echo "xt-frozen-check-bad: the check passed"; exit 1; } || true
+	@rm -f $(XT_BUILD)/moved_macro.def
+	@grep -q "^FAIL macros" $(XT_BUILD)/frozen_bad.log || { cat $(XT_BUILD)/frozen_bad.log; echo "xt-frozen-check-bad: the moved macro was not caught"; exit 1; }
+	@grep "^FAIL" $(XT_BUILD)/frozen_bad.log
+	@echo "xt-frozen-check-bad: the moved macro was caught"
+
+# Hold the routed revision to its constraints and build rules in both modes.
+# The checks read constraints/bandaisan_mtr.sdc under PROJECT_DIR, so they get
+# a folder of their own whose file of that name sources the revision's.
+XT_CHECKS = $(XT_BUILD)/checks
+xt-route-checks: $(XT_GDS)
+	@mkdir -p $(XT_CHECKS)/constraints
+	@printf 'source %s\nputs "xt-route-checks: read %s"\n' $(CURDIR)/$(XT_SDC) $(XT_SDC) > $(XT_CHECKS)/constraints/$(DESIGN_NAME).sdc
+	@for mode in func shift; do \
+	    echo "xt-route-checks: mode $$mode"; \
+	    PROJECT_DIR=$(CURDIR)/$(XT_CHECKS) CONSTRAINT_MODE=$$mode SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(XT_FINAL).odb \
+	        ROUTE_DRC=$(XT_BUILD)/eco_drc.rpt PENDING=signoff/pending SPEF_OUT=$(XT_CHECKS)/checks_$$mode.spef \
+	        $(PNR_EXE) -exit scripts/flow_checks.tcl > $(XT_CHECKS)/checks_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|checks:)" $(XT_CHECKS)/checks_$$mode.log; \
+	    grep -q "^xt-route-checks: read $(XT_SDC)" $(XT_CHECKS)/checks_$$mode.log || { echo "xt-route-checks: $(XT_SDC) was not read"; exit 1; }; \
+	    if grep -E "not found|no match" $(XT_CHECKS)/checks_$$mode.log; then \
+	        echo "xt-route-checks: a constraint matches nothing in mode $$mode"; exit 1; fi; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done

@@ -38,6 +38,7 @@ proc slew_nets {corner} {
         dict set nets [expr {[llength $net] ? [get_full_name $net] : $name}] 1
         set worst [expr {max($worst, $slew)}]
     }
+    if {[dict size $nets]} { puts "  over the limit at $corner: [lrange [dict keys $nets] 0 9]" }
     list [dict size $nets] $worst
 }
 
@@ -88,8 +89,43 @@ proc cell_states {block} {
     }
     return $states
 }
+
+# Count the cells added, resized, moved and removed, and the nets whose pins changed or moved
+proc compare_states {before after} {
+    set counts [dict create added 0 resized 0 moved 0 removed 0]
+    set touched [dict create]
+    dict for {name state} $after {
+        lassign $state master location orient pins
+        if {![dict exists $before $name]} {
+            dict incr counts added
+            foreach net [dict values $pins] { dict set touched $net 1 }
+            continue
+        }
+        if {[dict get $before $name] eq $state} continue
+        lassign [dict get $before $name] old_master old_location old_orient old_pins
+        if {$master ne $old_master} { dict incr counts resized }
+        if {$location ne $old_location || $orient ne $old_orient} { dict incr counts moved }
+        if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+            foreach net [concat [dict values $pins] [dict values $old_pins]] { dict set touched $net 1 }
+            continue
+        }
+        foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
+            set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+            set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+            if {$net ne $old_net} { dict set touched $net 1 ; dict set touched $old_net 1 }
+        }
+    }
+    dict for {name state} $before {
+        if {[dict exists $after $name]} continue
+        dict incr counts removed
+        foreach net [dict values [lindex $state 3]] { dict set touched $net 1 }
+    }
+    dict set counts nets [dict keys $touched]
+    return $counts
+}
+
 remove_fillers
-set before [cell_states $block]
+set base [cell_states $block]
 
 # Keep the clock tree as it is
 set clock_nets 0
@@ -103,94 +139,88 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_nets clock nets and their drivers kept"
 
-# Repair transitions, then hold at both corners, and setup only where that costs it
-global_route -start_incremental
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
-
-# Legalize with the unchanged cells locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master
-    if {$master ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Count what changed, and take the wires off every net whose pins changed or moved
-set after [cell_states $block]
-set added 0
-set removed 0
-set resized 0
-set moved 0
-set touched [dict create]
-dict for {name state} $after {
-    lassign $state master location orient pins
-    if {![dict exists $before $name]} {
-        incr added
-        foreach net [dict values $pins] { dict set touched $net 1 }
-        continue
-    }
-    if {[dict get $before $name] eq $state} continue
-    lassign [dict get $before $name] old_master old_location old_orient old_pins
-    if {$master ne $old_master} { incr resized }
-    if {$location ne $old_location || $orient ne $old_orient} { incr moved }
-    if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
-        foreach net [concat [dict values $pins] [dict values $old_pins]] { dict set touched $net 1 }
-        continue
-    }
-    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
-        set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
-        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
-        if {$net ne $old_net} { dict set touched $net 1 ; dict set touched $old_net 1 }
-    }
-}
-dict for {name state} $before {
-    if {[dict exists $after $name]} continue
-    incr removed
-    foreach net [dict values [lindex $state 3]] { dict set touched $net 1 }
-}
+# Repair in rounds on extracted wires until both corners meet the limits
+define_process_corner -ext_model_index 0 X
 set rerouted 0
 set clock_rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-    if {[$net getSigType] eq "CLOCK"} { incr clock_rerouted }
-}
-set base_cells [dict size $before]
-puts [format "eco: %d instances in the base, %d added, %d resized, %d moved, %d removed, %d nets to route again (%d clock nets)" \
-    $base_cells $added $resized $moved $removed $rerouted $clock_rerouted]
+set markers 0
+for {set round 1} {$round <= 3} {incr round} {
+    set start [cell_states $block]
 
-# Route the touched nets again
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
-set channel [open $::env(ECO_DRC)]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+    # Repair transitions, then hold at both corners, and setup only where that costs it
+    # The repair aims 10% under the limits, because it times the new wires by
+    # estimate and their extraction has read up to a few ps slower.
+    global_route -start_incremental
+    repair_design -slew_margin 10 -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
+
+    # Legalize with the base's unchanged cells locked, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base $name]} continue
+        lassign [dict get $base $name] master
+        if {$master ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Take the wires off every net whose pins changed or moved in this round
+    set change [compare_states $start [cell_states $block]]
+    set nets 0
+    foreach name [dict get $change nets] {
+        set net [$block findNet $name]
+        if {$name eq "" || $net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr nets
+        if {[$net getSigType] eq "CLOCK"} { incr clock_rerouted }
+    }
+    incr rerouted $nets
+    puts [format "eco: round %d: %d added, %d resized, %d moved, %d removed, %d nets to route again" $round \
+        [dict get $change added] [dict get $change resized] [dict get $change moved] [dict get $change removed] $nets]
+
+    # Route the touched nets again
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    set channel [open $::env(ECO_DRC)]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+
+    # Time the new wires at both corners
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    measure round$round
+    set open 0
+    dict for {corner values} [dict get $figures round$round] {
+        lassign $values slew_count hold_ends
+        incr open [expr {$slew_count + $hold_ends}]
+    }
+    if {$open == 0} break
+}
+
+# Count the change against the base
+set change [compare_states $base [cell_states $block]]
+set base_cells [dict size $base]
+set added [dict get $change added]
+set resized [dict get $change resized]
+set moved [dict get $change moved]
+puts [format "eco: %d instances in the base, %d added, %d resized, %d moved, %d removed, %d nets routed again (%d clock nets)" \
+    $base_cells $added $resized $moved [dict get $change removed] $rerouted $clock_rerouted]
 
 # Fill the rows again and join every new cell to the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# Time the new wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 measure after
 
 # Measure the hold cells against the standard cell area
