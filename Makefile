@@ -172,7 +172,7 @@ picture: $(PLACE_DEF)
 
 routed-picture: $(FINAL_DEF)
 	$(call layout_picture,$(FINAL_DEF),routed.png,wires,4,)
-	$(call layout_picture,$(FINAL_DEF),floorplan.png,wires,8,Metal5 TopMetal1 TopMetal2)
+	$(call layout_picture,$(FINAL_DEF),floorplan.png,wires,8,Metal4 Metal5 TopMetal1 TopMetal2)
 
 # Cells that each layout stage added to the synthesized netlist, by kind
 CELL_STAGES = place:$(PLACE_DB) cts:$(CTS_DB) grt:$(GRT_DB) route:$(ROUTE_DB) eco:$(ECO_DB) final:$(basename $(FINAL_DEF)).odb
@@ -216,8 +216,8 @@ include scripts/checks.mk
 
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS = own-checks check
-signoff: $(GDS)
+SIGNOFF_OWN_CHECKS = own-checks check views-check
+signoff: $(GDS) views
 	@status=0; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) $$target || { echo "signoff: own check $$target failed"; status=1; }; \
