@@ -1,7 +1,7 @@
 Clock tree at full size
 =======================
 
-Runs cts_1 to cts_7 build the clock trees of the placed block and take it
+Runs cts_1 to cts_8 build the clock trees of the placed block and take it
 through routing, so that each tree is judged on extracted wires. The core
 clock has 17,776 registers, four clock gates and 36 SRAM clock pins. The
 fabric clock has 100 registers and gets its own tree of about 25 buffers,
@@ -48,18 +48,76 @@ of the routed ECO stage.
    hold buffers, share of cells     1.83%          1.36%          1.51%
    ===============================  =============  =============  =============
 
-cts_7 is the layout of record. Its slowest edge on any clock net is 0.322 ns,
+In cts_7 the slowest edge on any clock net is 0.322 ns,
 and at the fast corner the registers lie -0.043 to +0.142 ns about their mean
 with the SRAM pins 0.061 to 0.155 ns ahead. The 3,328 hold buffers take
 37,469 um2 of the 2,474,134 um2 of standard cells.
 
-Of the 36 SRAM clock pins of cts_7, 29 come out 0.20 to 0.30 ns ahead and
-seven 0.30 to 0.35 ns ahead. The builder misses its own aim by up to 0.1 ns
-either way, and a small change of the netlist moves every pin, so one lead
-cannot place them all and no pin was trimmed by hand. Where a pin comes out
-late, hold into the macro pays for it: in cts_5 an SRAM clock 0.16 ns later
-than its launching register left hold at the slow corner 0.023 ns short on
-extracted wires, against the macro's hold time of 0.99 ns. The ECO stage
-mends such ends. An attempt to even out the routed tree by the router's own
-step was undone by the router, because it counts the clock gates, which the
-tree reaches 2 ns before the registers, as skew.
+Of the 36 SRAM clock pins of cts_7, 29 came out 0.20 to 0.30 ns ahead and
+seven 0.30 to 0.35 ns ahead. The builder misses its own aim by up to 0.09 ns
+either way, mostly as a matter of where each macro stands in the tree, and a
+small change of the netlist moves every pin, so one lead cannot place them
+all. Where a pin comes out late, hold into the macro pays for it: in cts_5 an
+SRAM clock 0.16 ns later than its launching register left hold at the slow
+corner 0.023 ns short on extracted wires, against the macro's hold time of
+0.99 ns.
+
+SRAM clock trim
+---------------
+
+Each macro's clock pins hang on a leaf buffer of their own. The tree stage
+now trims every such leaf after the tree is built and before timing repair
+(``flow/sram_clock_trim.tcl``). It times the tree on placement wires without
+derates, tries every size of buffer on every leaf, and keeps for each the size
+that brings its pins closest to 0.23 ns ahead. Where a leaf still leads by
+more than 0.025 ns too much, a second buffer in series is tried the same way,
+and kept only where it comes closer. The aim lies below the middle of the
+window because routing added 0.025 ns of lead on average, and between -0.017
+and +0.047 ns a pin, to the placement estimate of cts_7. In cts_8, 3 of 28
+leaves took a second buffer, and the rest were resized or kept.
+
+A second tree built from corrected pin requests was tried first and dropped:
+asking each pin for the lead that the first tree missed narrowed the spread
+only from 0.156 to 0.132 ns, and the builder delayed every register by
+0.67 ns to reach the new requests, which left the tree stage with setup
+missed by 1.19 ns before repair. A single trimmed run whose second buffers
+were kept wherever they were tried left two pins at 0.195 and 0.199 ns, which
+is why the second buffer is now weighed against the resize alone.
+
+.. table:: clk_core, extracted routed layout after the hold ECO, before (cts_7) and after the trim (cts_8, flow 9dad3df)
+
+   ===============================  =============  =============  =============  =============
+   figure                           cts_7 slow     cts_8 slow     cts_7 fast     cts_8 fast
+   ===============================  =============  =============  =============  =============
+   SRAM clock pins ahead by         0.221-0.348    0.206-0.288    0.061-0.155    0.072-0.160
+   pins outside 0.2 to 0.3 ns       7              0              (not judged)   (not judged)
+   insertion delay                  2.457 ns       2.419 ns       1.195 ns       1.193 ns
+   registers about their mean       -0.071/+0.142  -0.090/+0.102  -0.043/+0.142  -0.040/+0.140
+   all sinks within                 0.490 ns       0.391 ns       0.297 ns       0.300 ns
+   slowest clock edge               0.322 ns       0.326 ns       0.243 ns       0.248 ns
+   hold buffers, share of cells     1.57%          1.49%          1.57%          1.49%
+   ===============================  =============  =============  =============  =============
+
+The window of 0.2 to 0.3 ns was derived at the slow corner, where the macros'
+hold times and the skew budget bind, so ``make check-clock`` judges it there
+and lists the fast corner's leads only (``CLOCK_CORNER=fast``). The figures
+above come from ``make check-clock`` with ``CLOCK_LIST_SRAMS=1`` at each corner.
+
+.. table:: SRAM clock pins that were outside the window in cts_7, lead in ns
+
+   ======================================  ==========  ==========  ==========  ==========
+   pin                                     cts_7 slow  cts_8 slow  cts_7 fast  cts_8 fast
+   ======================================  ==========  ==========  ==========  ==========
+   ``u_tracker.u_state_ram/A_CLK``         0.348       0.206       0.150       0.091
+   ``u_lane0.u_accumulator.u_sum_q/A_CLK`` 0.342       0.256       0.139       0.108
+   ``u_lane0.u_accumulator.u_sum_q/B_CLK`` 0.341       0.253       0.139       0.107
+   ``u_lane0.u_fft.u_delay256/A_CLK``      0.311       0.254       0.108       0.073
+   ``u_readout.u_corr1/A_CLK``             0.310       0.271       0.108       0.091
+   ``u_coef.u_ram/A_CLK``                  0.309       0.213       0.146       0.106
+   ``u_lane0.u_fft.u_delay256/B_CLK``      0.304       0.282       0.090       0.074
+   ======================================  ==========  ==========  ==========  ==========
+
+The trim keeps no margin to speak of at the low end (0.206 ns at the tracker's
+macro), because the step between two buffer sizes is about 0.02 to 0.04 ns
+and the routed wires move a pin by up to 0.05 ns from the estimate. An ECO
+trim on the extracted routed layout would be exact but is not made.
