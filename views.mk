@@ -82,16 +82,10 @@ $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v: $(VIEWS_WORK)/nominal.spe
 $(VIEWS_STEM)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views/corner_spef.py
 	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*)
 
-# Functional constraints without the driving cell, which would count into every arc
-$(VIEWS_WORK)/model.sdc: $(VIEWS_SDC)
-	@mkdir -p $(VIEWS_WORK)
-	grep -v "^[[:space:]]*set_driving_cell" $< > $@
-	@! grep -n "set_driving_cell" $@ || { echo "views: a driving cell is left in $@"; rm $@; exit 1; }
-
 # Liberty model of each corner, with only that corner's libraries loaded
-$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/model.sdc scripts/views/timing_model.tcl
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_SDC) scripts/views/timing_model.tcl
 	$(call views_router,timing_model.tcl,$(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=$* CORNER_LIBS="$(VIEWS_LIBS_$*)" \
-	    CORNER_SPEF=$< MODEL_SDC=$(VIEWS_WORK)/model.sdc MODEL_LIB=$@,$(VIEWS_WORK)/model_$*.log)
+	    CORNER_SPEF=$< MODEL_SDC=$(VIEWS_SDC) MODEL_LIB=$@,$(VIEWS_WORK)/model_$*.log)
 
 # Standalone constraints of each mode, read back in a session that sources nothing
 $(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_SDC) scripts/views/mode_timing.tcl
@@ -105,9 +99,9 @@ $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
 	python3 scripts/views/pin_order.py $< $@ --source "the final DEF of revision $(REVISION)"
 
 # Port timing of the routed block at the typical corner, from wires extracted afresh
-$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_WORK)/model.sdc scripts/views/port_timing.tcl scripts/views/lef_vias.tcl
+$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl
 	$(call views_router,port_timing.tcl,THREADS=$(VIEWS_THREADS) CONSTRAINT_MODE=func CORNER_LIBS="$(VIEWS_LIBS_typ)" \
-	    ROUTED_DB=$(VIEWS_ROUTED_DB) ROUTED_SPEF=$(VIEWS_WORK)/routed_typ.spef MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+	    ROUTED_DB=$(VIEWS_ROUTED_DB) ROUTED_SPEF=$(VIEWS_WORK)/routed_typ.spef MODEL_SDC=$(VIEWS_SDC) \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PORT_TIMING=$@,$(VIEWS_WORK)/port_timing.log)
 
 # Agreement of the views with each other and with the layout
@@ -146,9 +140,10 @@ views-check-bad: views $(VIEWS_WORK)/port_timing_typ.csv
 	@grep -q "^FAIL standalone $(VIEWS_NAME)_func.sdc" $(VIEWS_BAD)/sdc_source.log || { echo "views-check-bad: sdc_source not caught"; exit 1; }
 	@grep -q "^FAIL ports pin order" $(VIEWS_BAD)/pin_direction.log || { echo "views-check-bad: pin_direction not caught"; exit 1; }
 	@grep -h "^FAIL" $(foreach fault,$(VIEWS_BAD_FAULTS),$(VIEWS_BAD)/$(fault).log)
-	@echo "views-check-bad: a driving cell left in the model's constraints"
+	@echo "views-check-bad: inputs driven in the model's constraints"
+	@printf 'source %s\nset_drive 0.5 [all_inputs]\n' $(abspath $(VIEWS_SDC)) > $(VIEWS_BAD)/driven.sdc
 	@! $(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=typ CORNER_LIBS="$(VIEWS_LIBS_typ)" CORNER_SPEF=$(VIEWS_STEM)_typ.spef \
-	    MODEL_SDC=$(VIEWS_SDC) MODEL_LIB=$(VIEWS_BAD)/driven.lib $(PNR_EXE) -exit scripts/views/timing_model.tcl \
+	    MODEL_SDC=$(VIEWS_BAD)/driven.sdc MODEL_LIB=$(VIEWS_BAD)/driven.lib $(PNR_EXE) -exit scripts/views/timing_model.tcl \
 	    > $(VIEWS_BAD)/driven.log 2>&1 || { echo "views-check-bad: the driven model was written"; exit 1; }
-	@grep "^views: inputs with a driver" $(VIEWS_BAD)/driven.log | cut -c1-160 || { echo "views-check-bad: driving cell not caught"; exit 1; }
+	@grep "^views: inputs with a driver" $(VIEWS_BAD)/driven.log | cut -c1-160 || { echo "views-check-bad: input drive not caught"; exit 1; }
 	@echo "views-check-bad: every planted fault was caught"

@@ -302,9 +302,12 @@ def check(report, args):
             misplaced.append(row["name"])
     report.item("pin places", not misplaced, f"{len(rows)} pins on the LEF's layer and offset" if not misplaced else f"{misplaced[:5]}")
     if args.committed_pins:
-        _, committed = read_pins(args.committed_pins)
-        report.item("pin order committed", committed == rows,
-                    f"{args.committed_pins} {'equals' if committed == rows else 'differs from'} the one built")
+        try:
+            _, committed = read_pins(args.committed_pins)
+            report.item("pin order committed", committed == rows,
+                        f"{args.committed_pins} {'equals' if committed == rows else 'differs from'} the one built")
+        except OSError:
+            report.item("pin order committed", False, f"{args.committed_pins} is not committed")
 
     # Hold the typical model's port timing to the routed block's
     with open(args.port_timing) as table:

@@ -11,10 +11,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ROUTED_SPEF)
 
-# Read the wires, the constraints without a driving cell, and the wires again for the loads that they set
+# Read the wires, the constraints, and the wires again for the loads that they set
 read_spef $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
+# Leave out each driving cell, also in files that the constraints source, because its delay would count into every arc
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} { incr ::views_dropped }
 read_sdc $::env(MODEL_SDC)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(ROUTED_SPEF)

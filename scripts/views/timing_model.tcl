@@ -6,10 +6,15 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
 
-# Read the wires, the constraints without a driving cell, and the wires again for the loads that they set
+# Read the wires, the constraints, and the wires again for the loads that they set
 read_spef $spef
 set ::clock_tree_built 1
+# Leave out each driving cell, also in files that the constraints source, because its delay would count into every arc
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} { incr ::views_dropped }
 read_sdc $::env(MODEL_SDC)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
@@ -28,7 +33,7 @@ if {[llength $driven]} {
     puts "views: inputs with a driver: [lrange $driven 0 9]"
     exit 1
 }
-puts "views: every input has an ideal edge at $corner"
+puts "views: [expr {[info exists ::views_dropped] ? $::views_dropped : 0}] driving cells left out, every input has an ideal edge at $corner"
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
