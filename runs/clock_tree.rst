@@ -91,11 +91,11 @@ is why the second buffer is now weighed against the resize alone.
    ===============================  =============  =============  =============  =============
    SRAM clock pins ahead by         0.221-0.348    0.206-0.288    0.061-0.155    0.072-0.160
    pins outside 0.2 to 0.3 ns       7              0              (not judged)   (not judged)
-   insertion delay                  2.457 ns       2.419 ns       1.195 ns       1.193 ns
-   registers about their mean       -0.071/+0.142  -0.090/+0.102  -0.043/+0.142  -0.040/+0.140
-   all sinks within                 0.490 ns       0.391 ns       0.297 ns       0.300 ns
+   insertion delay                  2.457 ns       2.421 ns       1.195 ns       1.193 ns
+   registers about their mean       -0.071/+0.142  -0.090/+0.104  -0.043/+0.142  -0.040/+0.140
+   all sinks within                 0.490 ns       0.393 ns       0.297 ns       0.300 ns
    slowest clock edge               0.322 ns       0.326 ns       0.243 ns       0.248 ns
-   hold buffers, share of cells     1.57%          1.49%          1.57%          1.49%
+   hold buffers, share of cells     1.57%          1.62%          1.57%          1.62%
    ===============================  =============  =============  =============  =============
 
 The window of 0.2 to 0.3 ns was derived at the slow corner, where the macros'

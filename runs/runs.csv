@@ -18,4 +18,4 @@ cts_5,8d998e6,8691387,detailed route,+0.208,0.00,-0.023,0,0,2477206,scan outputs
 cts_6,8d998e6,8691387,detailed route,+0.212,0.00,+0.107,0,0,2466611,SRAM lead 0.30 gave 0.153 to 0.398 ns; all sinks within 0.596 ns; registers +0.198 ns late
 cts_7,8d998e6,8691387,detailed route,+0.550,0.00,+0.062,0,0,2474134,SRAM lead 0.27 gave 0.221 to 0.348 ns; registers -0.071 to +0.142 ns; insertion 2.457 ns; hold buffers 1.51%; ECO added 374 hold buffers
 signoff_2,8d998e6,fa123b5,sign-off,+0.550,0.00,+0.062,0,0,,whole sign-off run OPEN with structure (res_tdata[5:2]) pending alone; structure passes once the bits are allowed
-cts_8,8d998e6,9dad3df,detailed route,+0.376,0.00,+0.093,0,0,2470707,SRAM clock leads trimmed at their leaf buffers: 0.206 to 0.288 ns; registers -0.090 to +0.102 ns; insertion 2.419 ns; hold buffers 1.49%; slack from the ECO stage log
+cts_8,8d998e6,9dad3df,detailed route,+0.376,0.00,+0.093,0,0,2470707,SRAM clock leads trimmed at their leaf buffers: 0.206 to 0.288 ns; registers -0.090 to +0.104 ns; insertion 2.421 ns; hold buffers 1.62%; slack from the ECO stage log

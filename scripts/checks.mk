@@ -7,7 +7,7 @@ include tools/checks.mk
 CONTROL_NETLIST ?= $(NETLIST)
 SCAN_LAYOUT ?= $(PLACE_DB)
 SCAN_REPORT ?= $(BUILD)/place/$(subst results/,reports/,$(RESULTS))/scan_chains.txt
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(ROUTE_DB)) $(CTS_DB))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(ECO_DB) $(ROUTE_DB)) $(CTS_DB))
 HOLD_CELL_NAMES ?= hold*
 HOLD_CELL_MASTERS ?= sg13g2_dlygate*
 
