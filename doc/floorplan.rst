@@ -102,6 +102,32 @@ channel 1 takes 325.08 um and channel 2 the rest.
 ``flow/floorplan.tcl`` computes both strips from the synthesized netlist at
 every run and prints them, so you see which one sets the outline.
 
+The requirements plan about 5.7 mm2 for the outline, from about 115,000
+placed cells and 2.07 mm2 of estimated macros. At 62% that leaves room for
+about 1.46 mm2 of cells. The block comes out at 7.95 mm2, and the table
+splits the difference by cause. Each share is the extra area divided by the
+62% utilization.
+
+.. table:: Planned and measured outline
+
+   ==================================  ===========  ===========  ==========  =====================
+   item                                planned      measured     share       run
+   ==================================  ===========  ===========  ==========  =====================
+   macros, by their LEF views          2.07 mm2     2.548 mm2    +0.77 mm2   signoff_2
+   cells at sizing, scan flops         1.46 mm2     2.283 mm2    +1.33 mm2   synth_3
+   core                                5.7 mm2      7.796 mm2    +2.10 mm2   signoff_2
+   margin between core and die         (none)       0.154 mm2    +0.15 mm2   signoff_2
+   die                                 about 5.7    7.950 mm2    +2.25 mm2   signoff_2
+   ==================================  ===========  ===========  ==========  =====================
+
+The cells are the larger share: synthesis gives 137,953 cells against the
+115,000 planned, and the swap to scan flops adds 0.26 mm2 of the 2.283 mm2.
+The cells that placement, the clock tree, repair and the ECO add later (31,040
+cells and 0.26 mm2 in run cts_8, listed in ``runs/cells_added.rst``) do not
+enlarge the outline, which is fixed at the floorplan. They raise the
+utilization from 62.0% to 64.4% instead (run signoff_2). The outline goal of
+the limits (at most 7,960,000 um2) holds this die with 0.1% to spare.
+
 Channels
 --------
 
