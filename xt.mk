@@ -41,7 +41,7 @@ XT_MEASURE ?= $(BASE_FINAL)
 xt-measure:
 	@mkdir -p $(BUILD)/xt_measure
 	@for mode in func shift; do for corner in slow fast; do \
-	    log=$(BUILD)/xt_measure/$(notdir $(XT_MEASURE))_$${mode}_$$corner.log; \
+	    log=$(BUILD)/xt_measure/$(word 2,$(subst /, ,$(XT_MEASURE)))_$${mode}_$$corner.log; \
 	    CONSTRAINT_MODE=$$mode XT_MEASURE_CORNER=$$corner ECO_INPUT=$(XT_MEASURE).odb ECO_SPEF_IN=$(XT_MEASURE).spef \
 	        $(XT_ENV) $(PNR_EXE) -exit flow/eco_xt.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	    grep -E "^measure:" $$log; \

@@ -62,16 +62,16 @@ proc measure {label} {
         set hold_ends [failing_hold_ends $corner]
         set setup [worst_slack $corner max]
         set hold [worst_slack $corner min]
-        puts [format "%s: corner %s: %d nets over their transition limit (worst slew %.3f ns), %d hold ends failing, setup %s ns, hold %s ns" \
-            $label $corner $slew_count $slew_worst $hold_ends $setup $hold]
+        set slew_text [expr {$slew_count ? [format " (worst slew %.3f ns)" $slew_worst] : ""}]
+        puts [format "%s: corner %s: %d nets over their transition limit%s, %d hold ends failing, setup %s ns, hold %s ns" \
+            $label $corner $slew_count $slew_text $hold_ends $setup $hold]
         dict set ::figures $label $corner [list $slew_count $hold_ends $setup $hold]
     }
 }
 
 # Measure the layout alone and stop, one corner at a time
 if {$measure_corner ne ""} {
-    puts "measure: mode $::env(CONSTRAINT_MODE), [file tail $::env(ECO_INPUT)]"
-    measure measure
+    measure "measure: mode $::env(CONSTRAINT_MODE)"
     exit 0
 }
 measure before
