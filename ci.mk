@@ -2,6 +2,8 @@
 
 .PHONY: ci ci-function
 
+CI_XT_TARGETS = equiv-route xt xt-route-checks xt-frozen-check xt-frozen-check-bad xt-equiv
+
 # Run the testbench, coverage and mutants under the sign-off command
 ci-function:
 	@echo "ci: testbench, coverage and mutants"
@@ -11,6 +13,12 @@ ci-function:
 ci: ci-function
 	@echo "ci: flow at full size"
 	$(MAKE) ci-flow
+	@echo "ci: routed netlist proof and the extended-temperature revision"
+	@for target in $(CI_XT_TARGETS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) $$target || exit 1; \
+	    echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
+	done
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check check-bad
 	@echo "ci: control outputs and scan shift"
