@@ -11,7 +11,9 @@ MACRO_FILES = $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 
 BENCH_RUNS = workload swapped_ref core_reset fabric_reset registers faults backpressure saturation tracking
 
+.PHONY: bench-all
 bench-all: $(addprefix bench-,$(BENCH_RUNS))
+	@echo "bench: $(words $(BENCH_RUNS)) runs passed"
 
 bench-%:
 	@echo "bench $*: simulating"
