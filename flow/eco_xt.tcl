@@ -144,15 +144,20 @@ define_process_corner -ext_model_index 0 X
 set rerouted 0
 set clock_rerouted 0
 set markers 0
+set slew_open 1
+set hold_open 1
 for {set round 1} {$round <= 3} {incr round} {
     set start [cell_states $block]
 
     # Repair transitions, then hold at both corners, and setup only where that costs it
     # The repair aims 10% under the limits, because it times the new wires by
-    # estimate and their extraction has read up to a few ps slower.
+    # estimate and their extraction has read up to a few ps slower. A later
+    # round repairs only what the last one left, because each hold repair pads
+    # the ends near its margin once more, but hold always follows a transition
+    # repair, which can speed up a hold cell.
     global_route -start_incremental
-    repair_design -slew_margin 10 -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    if {$slew_open} { repair_design -slew_margin 10 -verbose }
+    if {$slew_open || $hold_open} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose }
     repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
 
     # Legalize with the base's unchanged cells locked, so that only new and resized cells move
@@ -200,12 +205,14 @@ for {set round 1} {$round <= 3} {incr round} {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
     measure round$round
-    set open 0
+    set slew_open 0
+    set hold_open 0
     dict for {corner values} [dict get $figures round$round] {
-        lassign $values slew_count hold_ends
-        incr open [expr {$slew_count + $hold_ends}]
+        lassign $values slew_count hold_ends setup hold
+        incr slew_open $slew_count
+        incr hold_open [expr {$hold_ends + ($hold ne "none" && $hold < $::env(ECO_HOLD_MARGIN))}]
     }
-    if {$open == 0} break
+    if {$slew_open + $hold_open == 0} break
 }
 
 # Count the change against the base
