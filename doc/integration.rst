@@ -1,0 +1,372 @@
+Integration notes
+=================
+
+Bandaisan-MTR is delivered as one flat hard macro, ``bandaisan_mtr``, with
+its 20 SRAM macros inside. You place it as a block in the chip, connect its
+supply straps from the chip's TopMetal2 grid, balance the chip's clock trees
+to its insertion delay and route to its pins on Metal2 to Metal4. A second
+revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
+for the chip only in its timing views and antenna figures.
+
+The figures below name the run or file they come from. ``signoff_2`` is the
+last whole sign-off run that has ended (``build/signoff/full/report.json``).
+It judged the routed layout of the flow at ``fa123b5``, the layout of run
+``cts_7``. The hand-off views in ``build/views/base`` were built from a later
+final layout, the one that the running whole sign-off run ``signoff_3`` judges.
+
+Outline and placement
+---------------------
+
+.. table:: Outline of the base revision (``signoff_2``, LEF)
+
+   ==============  ========================  ===============================
+   item            size (um)                 note
+   ==============  ========================  ===============================
+   die             5638.56 x 1409.94         LEF ``SIZE``, origin at 0 0
+   core            5619.36 x 1387.26         9.6 um in at the sides, 11.34 um
+                                             at top and bottom
+   ==============  ========================  ===============================
+
+The LEF is of ``CLASS BLOCK`` and gives no ``SYMMETRY``, so a placer treats
+R0 as its only legal orientation. Every view assumes R0: the pin order file,
+the LEF pins and the Liberty and SPEF views that were built from the R0
+layout. A mirrored placement would need a LEF that allows it and views of
+their own, and would also move the pin edges away from the neighbours they
+are chosen for on the south, north and west sides.
+
+The LEF obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
+the whole outline. Only TopMetal2 is free above the block, and you may route
+chip signals and supply across it there. The LEF carries no halo. The core
+margin above keeps the block's own cells 9.6 um and 11.34 um from the die
+edge, and the chip places nothing over the outline below TopMetal2.
+
+Pins
+----
+
+``views/bandaisan_mtr_pins.csv`` is the reference for every signal pin.
+It gives each pin's direction, edge, layer and offset (the centre of the
+pin along its edge, measured from the die's lower left corner). Sign-off
+compares it with the pin order that ``make views`` writes from the final
+layout. Every pin is a 0.2 um by 0.72 um rectangle at the die edge.
+On the north and south edges two pins often share one offset, one on Metal2
+and one on Metal4.
+
+.. table:: Pin groups (``views/bandaisan_mtr_pins.csv``)
+
+   =====================================================  =====  ==============  ====================  =====
+   pins                                                   edge   layers          offset (um)           count
+   =====================================================  =====  ==============  ====================  =====
+   ``smp0_*``                                             south  Metal2, Metal4  174.24 to 189.60      34
+   ``clk_core``                                           south  Metal2          2282.40               1
+   ``rst_core_n``                                         south  Metal4          2426.40               1
+   ``smp1_*``                                             south  Metal2, Metal4  5448.48 to 5463.84    34
+   ``res_*``                                              north  Metal2, Metal4  2688.48 to 3036.96    67
+   ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 555.66      34
+   ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          693.42 to 1178.10     93
+   =====================================================  =====  ==============  ====================  =====
+
+The sample buses come from the digitizer on the south side, the result
+stream goes to the measurement processor on the north side, and the bus and
+test pins face west. The functions of the ports are in
+``doc/interface.rst``.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
+over the core, 2.2 um wide at a pitch of 30.24 um for each net
+(``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF,
+``VDD`` has 185 straps from x = 33.62 um to 5599.98 um and ``VSS`` has 186
+from x = 18.5 um to 5615.1 um, each reaching from about y = 11 um to
+1399 um. Inside the block the straps feed the Metal1 rails and the Metal5
+straps over the SRAMs. Every 40 um gap between macros holds at least one
+strap.
+
+Connect the chip's horizontal TopMetal2 straps to these straps with TopVia2
+at every crossing. At the chip level this is a macro grid with a TopMetal1
+to TopMetal2 connection, for example:
+
+.. code-block:: tcl
+
+   define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
+   add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
+
+The power of the workload run is 132.5 mW at the typical corner
+(``signoff_2``).
+
+The block's own static IR drop is 0.457 mV (0.0381%) on ``VSS`` and
+0.438 mV (0.0365%) on ``VDD`` against a limit of 3% (``signoff_2``). The
+analysis took ideal sources at the block's TopMetal1 pin shapes (185 for
+``VDD``, 186 for ``VSS``), so these figures are the block's share on top of
+whatever the chip's grid loses down to the straps. No share of a chip IR
+budget was assessed.
+
+Clocks
+------
+
+Both clocks have their own trees inside the block. The table gives the
+mean clock arrival at the block's registers, which is the insertion delay
+to balance the chip's trees against, and the spread of the registers that
+face the ports. The ``shift`` mode gives the same arrivals.
+
+.. table:: Clock insertion (``signoff_2``, ``clock_arrival_*`` and ``port_skew``)
+
+   ==============  ==================  ===============  ================
+   clock           corner              mean arrival     port registers
+                                                        within
+   ==============  ==================  ===============  ================
+   ``clk_core``    slow 1.08 V 125 C   2.512 ns         0.097 ns
+   ``clk_core``    typ 1.20 V 25 C     1.641 ns         0.095 ns
+   ``clk_core``    fast 1.32 V -40 C   1.135 ns         0.088 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.944 ns         0.010 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.614 ns         0.008 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.426 ns         0.007 ns
+   ==============  ==================  ===============  ================
+
+The report gives a clock skew of 0.324 ns (``signoff_2``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.490 ns at
+the slow corner, SRAM clock pins included, with an insertion delay of
+2.457 ns (``cts_7``, ``runs/clock_tree.rst``). The Liberty models carry
+the tree as minimum and maximum clock tree paths from each clock pin, so the
+chip's clock tree tool can balance to them from the models.
+
+Port timing
+-----------
+
+The budgets below are in ``constraints/bandaisan_mtr.sdc``, and the
+sign-off configuration holds the same values in its ``[[timing.port]]``
+tables. The first figure is the minimum delay and the second the maximum,
+outside the block. Every input is driven by ``sg13g2_buf_2`` and every output
+loaded with 20 fF.
+
+.. table:: Port budgets in the ``func`` mode
+
+   ================================================  ==============  ===========  ===========
+   ports                                             clock           input (ns)   output (ns)
+   ================================================  ==============  ===========  ===========
+   ``smp0_*``, ``smp1_*``                            ``clk_core``    0.0, 3.0
+   ``res_tready``                                    ``clk_core``    0.0, 3.2
+   ``res_tdata``, ``res_tvalid``, ``res_tlast``      ``clk_core``                 0.0, 3.2
+   ``ahb_*`` inputs                                  ``clk_fabric``  0.0, 9.0
+   ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``  ``clk_fabric``               0.0, 10.0
+   ``irq``                                           ``clk_fabric``               0.0, 10.0
+   ``scan_in[0]``                                    ``clk_fabric``  0.0, 5.0
+   ``scan_in[15:1]``, ``scan_en``, ``test_mode``     ``clk_core``    0.0, 2.0
+   ``scan_out``                                      ``clk_core``                 0.0, 2.0
+   ================================================  ==============  ===========  ===========
+
+``clk_core`` has a period of 8 ns and ``clk_fabric`` 20 ns. The setup
+uncertainty is 0.24 ns on ``clk_core`` and 0.6 ns on ``clk_fabric``, and the
+hold uncertainty 0.04 ns on both. In the ``shift`` mode both clocks run at
+40 ns, the scan ports get 10.0 ns on each side and the functional ports keep
+their budgets. The resets are asynchronous at the pins. Their paths into the
+synchronizers are bounded to one core period (8 ns) with no hold check.
+
+Each budget counts from the mean clock arrival at the block's registers,
+because the constraints reference a register clock pin near that mean rather
+than the clock port. The chip's flops at the other end of a port are
+therefore assumed to be clocked at the insertion delay of the table above.
+Balance the chip's tree to it, or take the difference out of the budget.
+
+Two kinds of view carry the port timing:
+
+* The standalone SDC files of each mode hold the budgets, drivers, loads,
+  clock uncertainties and the block's 5% derates, with nothing sourced.
+  Use them when you time the block flat in the chip.
+* The Liberty models carry the block's own port timing, with every input
+  taken from an ideal edge and no driver delay. Their setup and hold arcs
+  include the block's 5% derates. The clock-to-output arcs are nominal, so
+  the chip applies its own derates to them. The model writer leaves out the
+  constraints' exceptions that name an endpoint (``-to``), which can only
+  make the model tighter than the block.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the base revision in
+``build/views/base/``, and ``make views REVISION=xt`` those of the
+extended-temperature revision in ``build/views/xt/``. The files are named
+after the revision's block (``bandaisan_mtr`` or ``bandaisan_mtr_xt``).
+Nothing in that folder is committed.
+
+.. table:: Views of one revision, ``NAME`` being the block name
+
+   =======================================  ===================================================
+   file                                     contents
+   =======================================  ===================================================
+   ``NAME.gds``                             final layout merged with the layouts of the 20 SRAM
+                                            macros, copied only once every macro cell is found
+   ``NAME.lef``                             abstract with pins, supply straps, obstructions and
+                                            antenna figures
+   ``NAME_slow.lib``, ``_typ``, ``_fast``   timing model of each corner, written in a session of
+                                            its own with only that corner's libraries and no
+                                            driving cell
+   ``NAME.v``, ``NAME_pwr.v``               netlist without and with supply connections, cells
+                                            without signal pins left out
+   ``NAME_slow.spef``, ``_typ``, ``_fast``  one nominal extraction with the capacitance scaled
+                                            by 1.12, 1 and 0.88, as sign-off does
+   ``NAME_func.sdc``, ``NAME_shift.sdc``    constraints of each mode, standing alone
+   ``NAME_pins.csv``                        pin order, as committed in ``views/``
+   =======================================  ===================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAMs' -55 C libraries). ``make views-check`` holds
+the views to each other and to the layout. It compares the outline of the LEF
+and the layout, the pins with the pin order and the committed copy, the ports
+and supplies of the LEF, netlists and Liberty models, the typical model's
+arcs with a fresh timing of the routed block (within 5 ps), the slacks of
+each standalone SDC with those of the project's constraints, and the scale of
+each SPEF. ``make views-check-bad`` plants a fault in copies of the views and
+passes only when each fault is reported.
+
+Antennas
+--------
+
+The LEF carries antenna figures for every signal pin except
+``ahb_htrans[0]``, which drives no gate because the slave reads only
+``ahb_htrans[1]``. Outputs carry their driver's diffusion area, and inputs
+their gate area and the cumulative area ratio that the block's own wires
+already reach.
+
+In the base LEF (``build/views/base/bandaisan_mtr.lef``), 30 of the 146
+inputs with figures reach an area ratio of 150 to 196. Three exceed 200 and
+carry a diode inside the block:
+
+.. table:: Inputs above an area ratio of 200 (base LEF)
+
+   ===================  ==========
+   pin                  area ratio
+   ===================  ==========
+   ``scan_in[4]``       597
+   ``ahb_hwdata[28]``   248
+   ``ahb_hwdata[2]``    237
+   ===================  ==========
+
+The block's own nets break no antenna rule (``signoff_2``). The chip's wire
+to a pin adds to the ratio, though. Run the chip's antenna check with this
+LEF, and put a diode or a layer jump close to the block on the chip nets of
+the inputs listed here and of those above 150.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and independent. You
+can assert either alone, and in either order.
+
+``rst_core_n`` passes a two-flop synchronizer in the core domain on both its
+fall and its rise, and the core registers reset synchronously from it.
+Hold it low for at least three ``clk_core`` cycles with the clock running.
+A core reset returns every register to its reset value, stops a measurement,
+clears the lanes' alignment and drops a packet in progress (``res_tvalid``
+falls). The SRAM contents are kept.
+
+While the core is in reset, the fabric side holds a core-down flag and
+answers every transfer with ERROR. A transfer still waiting for the core
+ends with ERROR, and may or may not have taken effect. The flag clears three
+to five ``clk_fabric`` cycles after ``rst_core_n`` rises. A transfer whose
+address phase comes within two fabric cycles of the rise gets ERROR, and one
+that comes six or more fabric cycles after it completes normally.
+
+``rst_fabric_n`` resets the AHB-Lite slave and the fabric side of the
+crossing at once and is released through a two-flop synchronizer. The core
+keeps running. After the rise, the slave holds ``ahb_hreadyout`` low for two
+or three fabric cycles and then gives one two-cycle ERROR response, which
+ends any transfer whose address phase came during the reset.
+
+At power-up, assert both with both clocks running, release them in any
+order, and start the first register access six or more fabric cycles after
+``rst_core_n`` rises.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop in one of 16 chains, with ``scan_in[c]``
+and ``scan_out[c]`` at each end. Chains 0 to 2 hold 1,118 flops and chains 3
+to 15 hold 1,117, as the chain report of the current placement gives and as
+in ``place_5``. Chain 0 starts with the 99 flops of the fabric domain
+and passes to core flops through the lockup latch ``scan_lockup_0``
+(``sg13g2_dllrq_1``), which is open while ``clk_fabric`` is low. The other
+chains lie in the core domain.
+
+.. table:: Test pins
+
+   ===============  ============================================================
+   pin              use
+   ===============  ============================================================
+   ``scan_en``      high to shift, which also opens every clock gate
+   ``test_mode``    high in test to bypass both reset synchronizers, so that the
+                    reset pins hold the flops out of reset while shifting
+   ``scan_in``      chain inputs
+   ``scan_out``     chain outputs, gated by ``scan_en`` and low in functional use
+   ===============  ============================================================
+
+Hold ``scan_en`` and ``test_mode`` low in functional use. Shift at 25 MHz
+(40 ns) on both clock ports, the rate that the sign-off limits give, with
+both resets held high. The project's scan check shifts every chain of the
+stitched layout in this way. The capture cycle of a scan test was not
+simulated.
+
+Revisions
+---------
+
+.. table:: Revisions
+
+   ======================  ==================================  =================================================
+   item                    ``bandaisan_mtr`` (base)            ``bandaisan_mtr_xt`` (extended temperature)
+   ======================  ==================================  =================================================
+   constraints             ``constraints/bandaisan_mtr.sdc``   ``constraints/bandaisan_mtr_xt.sdc``, which
+                                                               reads the base file
+   hold uncertainty        0.04 ns                             0.06 ns on both clocks, in every mode and corner
+   max transition          1.0 ns, clock nets 0.5 ns           0.7 ns, clock nets 0.5 ns
+   layout                  full flow                           ECO on the base's final routed layout
+   sign-off configuration  ``signoff/bandaisan_mtr.toml``      ``signoff/bandaisan_mtr_xt.toml``
+   ======================  ==================================  =================================================
+
+The extended-temperature revision repairs the base's final layout to its
+tighter limits (``make xt``). It keeps the floorplan, the macros, the pins,
+the supply grid and the clock tree, and locks every unchanged cell. Only the
+nets it touches are routed again. Its sign-off configuration freezes the
+ports, pins, pin order, outline, clock tree and logic against the base, and
+allows at most 3% of the base's 161,146 placed instances to be added or
+resized and 1% to be moved. ``make xt-frozen-check`` holds its macros and
+supply wiring to the base, and ``make xt-equiv`` proves its routed netlist
+against the base's.
+
+Nothing changes for the chip at the pins. The revision has the same ports,
+pin order and outline, and the same supply straps. You need its new timing
+views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
+check, because the nets that the ECO routes again can change the antenna
+figures of the pins they reach. Its slack, clock, IR and antenna figures are
+not yet measured. They will be added when its sign-off run ends.
+
+Open items
+----------
+
+The block is not signed off. The open items are:
+
+* ``signoff_2`` ended OPEN on the ``structure`` check alone, for the four
+  result bits ``res_tdata[5:2]`` that the format holds at zero. They are now
+  allowed with that reason and a ``structure`` run on the same layout passes,
+  but the whole run ``signoff_3`` on the current layout had not ended when
+  these notes were written. Its figures will replace those of ``signoff_2``.
+* ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
+  netlist against the RTL left 1,473 compare points undecided after 30
+  minutes. CI proves the synthesized netlist against the RTL, and sign-off
+  proves the routed netlist against the synthesized one.
+* The README lists the SRAM clock lead of the project's clock check as open
+  (7 of 36 pins outside 0.2 to 0.3 ns in ``cts_7``). The trim of ``cts_8``
+  put all 36 within 0.206 to 0.288 ns at the slow corner
+  (``runs/clock_tree.rst``), but no whole sign-off run has judged that
+  layout yet.
+* The clock and IR figures above come from the ``cts_7`` layout that
+  ``signoff_2`` judged, while the hand-off views come from the later layout.
+  The views and the pin order have not yet been through a whole sign-off
+  run, and no ``make views-check`` result is recorded in ``runs/``.
+* The make files do not yet name the extended-temperature revision's layout
+  for the views, so ``make views REVISION=xt`` stops at its first check until
+  they do. None of the revision's figures are measured yet.
+* ``signoff_2`` did not run the kit's extra rules or the density check, and
+  treated the SRAM macros as black boxes in DRC and LVS. The chip's own
+  checks must cover these.
+* The block's share of a chip IR budget and the antenna ratios of the chip
+  nets at the block's inputs are left to the chip.
