@@ -1,0 +1,120 @@
+Extended-temperature ECO
+========================
+
+The extended-temperature revision ``bandaisan_mtr_xt`` is an ECO of the
+base's final routed layout. Its constraints
+(``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
+clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
+on data nets and 0.5 ns on clock nets. Run ``xt_1`` repaired the base of run
+``cts_8`` (flow at 9dad3df) with ``flow/eco_xt.tcl`` at 17e9116.
+
+Cause
+-----
+
+Measured on the base with the revision's constraints, one corner and one
+mode a session (``make xt-measure``), two nets at the slow corner were over
+0.7 ns, the worst at 0.848 ns. One is a read data bit of lane 0's
+accumulator macro (``u_sum_i``), driven by the macro itself, and the other is
+driven by a delay cell of the base's hold repair. Every hold end still met
+hold in both modes, the worst at +0.073 ns at the fast corner, so the
+20 ps of added uncertainty ate into the hold margin (0.05 ns) and left no
+end failing.
+
+Fix
+---
+
+The ECO stage removes the fill, keeps every clock net and its drivers
+untouched, and repairs transitions and then hold at both corners with the
+base's hold margin of 0.05 ns, with a setup repair that may only size cells.
+The base's unchanged cells are locked while the new and resized cells are
+legalized. Only nets whose pins changed or moved lose their wires before the
+incremental global route and detailed route, and the layout is then extracted
+and measured again. Up to three such rounds are made. A later round repairs
+only what the last one left, but hold always follows a transition repair.
+
+In the first round the repair timed the new wires by estimate, and one net
+that a hold cell drove was extracted at 0.721 ns. The repair therefore aims
+10% under the transition limits, and the second round resized that driver
+and padded the hold ends again. A try that left hold out of the second round
+kept that resize, which sped up a hold cell and took fast-corner hold from
++0.108 ns to +0.025 ns, under the margin.
+
+.. table:: Base (before) and revision (after), extracted, one corner a session
+
+   ====================================  ========  =================  =================
+   figure                                corner    before             after
+   ====================================  ========  =================  =================
+   nets over the transition limit        slow      2 (0.848 ns)       0
+   nets over the transition limit        fast      0                  0
+   hold ends failing, func and shift     both      0                  0
+   worst hold slack, func and shift      slow      +0.176 ns          +0.192 ns
+   worst hold slack, func and shift      fast      +0.073 ns          +0.108 ns
+   worst setup slack, func               slow      +0.425 ns          +0.425 ns
+   worst setup slack, func               fast      +2.954 ns          +2.955 ns
+   worst setup slack, shift              slow      +18.800 ns         +18.800 ns
+   hold cells, share of cell area                  1.62% (cts_8)      1.76%
+   ====================================  ========  =================  =================
+
+.. table:: Change against the base
+
+   ===================================  ================================  =========
+   figure                               xt_1                              allowed
+   ===================================  ================================  =========
+   base instances, fill and macros out  161,146
+   added                                471 (412 in the first round)
+   resized                              56
+   added or resized                     0.327%                            3%
+   moved                                0                                 1%
+   nets routed again                    1,050, none a clock net
+   router violations                    0                                 0
+   ===================================  ================================  =========
+
+The stage prints these lines (``build/xt/eco.log``)::
+
+   eco: 161166 instances in the base, 471 added, 56 resized, 0 moved, 0 removed, 1050 nets routed again (0 clock nets)
+   after: corner slow: 0 nets over their transition limit, 0 hold ends failing, setup +0.376 ns, hold +0.192 ns
+   after: corner fast: 0 nets over their transition limit, 0 hold ends failing, setup +2.255 ns, hold +0.108 ns
+   eco: hold cells 43551 um2, 1.76% of 2477511 um2 of standard cells (allowed under 2%)
+
+The instance count includes the 20 macros. The fast-corner setup slack reads
++2.255 ns in the stage, where both corners share one session, and +2.954 ns
+with the fast corner alone.
+
+Checks and proofs
+-----------------
+
+.. table:: Checks on run xt_1
+
+   =========================  ==========================================================  ========
+   target                     result                                                      time
+   =========================  ==========================================================  ========
+   ``xt``                     every allowance met, final views and merged GDS written     125 s
+   ``xt-route-checks``        11 of 11 in each of func and shift                          114 s
+   ``xt-frozen-check``        20 macros in place, VDD and VSS wiring equal (3 passed)     11 s
+   ``xt-frozen-check-bad``    the macro moved 10 um east is caught (``FAIL macros``)      18 s
+   ``equiv-route``            base routed netlist equal to the synthesized one            7 s
+   ``xt-equiv``               revision's routed netlist equal to the base's               8 s
+   =========================  ==========================================================  ========
+
+Both proofs hold ``scan_en`` and ``test_mode`` at 0 and take ``scan_out`` off
+both netlists. Together with the proof of the synthesized netlist against the
+RTL (``make equiv``), they cover the base's final netlist and the revision's.
+A copy of the revision's netlist with one NAND gate made a NOR was found
+different, and registers paired by name were refused for the scan lockup
+latch that only the routed netlist has.
+
+Open
+----
+
+- No sign-off run was made on the revision. Its configuration
+  (``signoff/bandaisan_mtr_xt.toml``) passes ``signoff validate`` only, so its
+  ``frozen`` and ``goals`` checks and the sign-off timing of the new limits are
+  unchecked. Sign-off has read hold about 0.03 ns lower than the flow on the
+  base.
+- The fill is placed again, so 1,440 of the base's fill cells are gone and
+  1,239 new ones carry other names. Were sign-off to count fill, the cells
+  added would come to about 1.1% of the base.
+- DRC, LVS and antennas of the revision's GDS were not checked.
+- ``xt-route-checks`` reads the revision's constraints through a file of the
+  base's name in its own folder, because the routed checks read the base's
+  constraint file by name.
