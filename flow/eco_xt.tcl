@@ -31,13 +31,16 @@ proc slew_nets {corner} {
     with_output_to_variable text {report_check_types -max_slew -violators -scenes $corner -digits 3}
     set nets {}
     set worst 0.0
+    set pins 0
     foreach line [split $text \n] {
         if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+        incr pins
         set pin [get_pins -quiet $name]
         set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
         dict set nets [expr {[llength $net] ? [get_full_name $net] : $name}] 1
         set worst [expr {max($worst, $slew)}]
     }
+    if {$pins != [regexp -all {VIOLATED} $text]} { error "slew_nets: unread lines in the transition report at $corner" }
     if {[dict size $nets]} { puts "  over the limit at $corner: [lrange [dict keys $nets] 0 9]" }
     list [dict size $nets] $worst
 }
