@@ -6,7 +6,7 @@ base's final routed layout. Its constraints
 (``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
 clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
 on data nets and 0.5 ns on clock nets. Run ``xt_1`` repaired the base of run
-``cts_8`` (flow at 9dad3df) with ``flow/eco_xt.tcl`` at 17e9116.
+``cts_8`` (flow at 9dad3df) with ``flow/eco_xt.tcl`` at 6651c7d.
 
 Cause
 -----
@@ -88,9 +88,9 @@ Checks and proofs
    =========================  ==========================================================  ========
    target                     result                                                      time
    =========================  ==========================================================  ========
-   ``xt``                     every allowance met, final views and merged GDS written     125 s
-   ``xt-route-checks``        11 of 11 in each of func and shift                          114 s
-   ``xt-frozen-check``        20 macros in place, VDD and VSS wiring equal (3 passed)     11 s
+   ``xt``                     every allowance met, final views and merged GDS written     117 s
+   ``xt-route-checks``        11 of 11 in each of func and shift                          111 s
+   ``xt-frozen-check``        20 macros in place, VDD and VSS wiring equal (3 passed)     9 s
    ``xt-frozen-check-bad``    the macro moved 10 um east is caught (``FAIL macros``)      18 s
    ``equiv-route``            base routed netlist equal to the synthesized one            7 s
    ``xt-equiv``               revision's routed netlist equal to the base's               8 s

@@ -19,4 +19,4 @@ cts_6,8d998e6,8691387,detailed route,+0.212,0.00,+0.107,0,0,2466611,SRAM lead 0.
 cts_7,8d998e6,8691387,detailed route,+0.550,0.00,+0.062,0,0,2474134,SRAM lead 0.27 gave 0.221 to 0.348 ns; registers -0.071 to +0.142 ns; insertion 2.457 ns; hold buffers 1.51%; ECO added 374 hold buffers
 signoff_2,8d998e6,fa123b5,sign-off,+0.550,0.00,+0.062,0,0,,whole sign-off run OPEN with structure (res_tdata[5:2]) pending alone; structure passes once the bits are allowed
 cts_8,8d998e6,9dad3df,detailed route,+0.376,0.00,+0.093,0,0,2470707,SRAM clock leads trimmed at their leaf buffers: 0.206 to 0.288 ns; registers -0.090 to +0.104 ns; insertion 2.421 ns; hold buffers 1.62%; slack from the ECO stage log
-xt_1,8d998e6,17e9116,ECO,+0.376,0.00,+0.108,,0,2477511,extended-temperature ECO of cts_8 (hold uncertainty 60 ps; transitions 0.7 ns and 0.5 ns on clocks); 471 cells added and 56 resized (0.327%); none moved; 2 nets over 0.7 ns before and none after; hold cells 1.76%; area of standard cells without fill; slack from the ECO stage log
+xt_1,8d998e6,6651c7d,ECO,+0.376,0.00,+0.108,,0,2477511,extended-temperature ECO of cts_8 (hold uncertainty 60 ps; transitions 0.7 ns and 0.5 ns on clocks); 471 cells added and 56 resized (0.327%); none moved; 2 nets over 0.7 ns before and none after; hold cells 1.76%; area of standard cells without fill; slack from the ECO stage log
