@@ -36,6 +36,15 @@ $(XT_GDS): $(XT_ECO_DB)
 
 $(XT_FINAL).def $(XT_FINAL).v $(XT_FINAL).odb: $(XT_GDS) ;
 
+# Final layout of the revision for its hand-off views, under the block's own cell name
+VIEWS_NAME_xt = $(DESIGN_NAME)
+VIEWS_ODB_xt = $(XT_FINAL).odb
+VIEWS_DEF_xt = $(XT_FINAL).def
+VIEWS_GDS_xt = $(XT_GDS)
+VIEWS_NETLIST_xt = $(XT_FINAL).v
+VIEWS_SDC_xt = $(XT_SDC)
+VIEWS_ROUTED_DB_xt = $(XT_ECO_DB)
+
 # Measure a final layout under the tighter limits, one corner and mode a session
 XT_MEASURE ?= $(BASE_FINAL)
 xt-measure:
