@@ -38,7 +38,7 @@ cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
 .PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture cell-kinds \
-    routed-picture route-checks ci-flow signoff clean FORCE
+    routed-picture route-checks ci-flow signoff signoff-base signoff-xt clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -216,14 +216,30 @@ include scripts/checks.mk
 
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS = own-checks check views-check
-signoff: $(GDS) views
+SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
+XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv
+signoff:
 	@status=0; \
-	for target in $(SIGNOFF_OWN_CHECKS); do \
-	    $(MAKE) $$target || { echo "signoff: own check $$target failed"; status=1; }; \
-	done; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-xt || status=1; \
 	exit $$status
+
+# Sign-off of one revision: its views, its own checks, then the whole sign-off run
+define signoff_revision
+status=0; \
+for target in $(2); do \
+    $(MAKE) $$target || { echo "signoff: own check $$target failed"; status=1; }; \
+done; \
+signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(3) $(SIGNOFF_FLAGS) || status=1; \
+exit $$status
+endef
+
+signoff-base: $(GDS) views
+	@$(call signoff_revision,$(DESIGN_NAME),$(SIGNOFF_OWN_CHECKS),full)
+
+signoff-xt: $(XT_GDS)
+	$(MAKE) views REVISION=xt
+	@$(call signoff_revision,$(XT_NAME),$(XT_SIGNOFF_OWN_CHECKS) "views-check REVISION=xt",full_xt)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/gds \

@@ -204,7 +204,8 @@ from = ["rst_fabric_n"]
 modes = ["func"]
 reason = "asserted at once and released through a two-flop synchronizer in the fabric domain"
 
-# Pin order of the hand-off views, held to the one that make builds from the final layout
+# Pin order of the hand-off views, the base's, held to the one that make builds
+# from the revision's final layout, since the pins are frozen
 [[rebuilt]]
 committed = "views/bandaisan_mtr_pins.csv"
-built = "build/views/base/bandaisan_mtr_pins.csv"
+built = "build/views/xt/bandaisan_mtr_pins.csv"
