@@ -20,6 +20,20 @@ hold in both modes, the worst at +0.073 ns at the fast corner, so the
 20 ps of added uncertainty ate into the hold margin (0.05 ns) and left no
 end failing.
 
+Size, estimated on the base
+---------------------------
+
+The figures above were measured on the base before its sign-off run, to size
+the ECO against its allowances. Strictly, the revision needs only the two
+slow nets mended, which takes one or two added or resized cells (under 0.01%
+of the 3% allowance), no hold cell and no moved cell. Hold cells then stay at
+the base's 1.62% of cell area, and the headroom under the 2% cap stays
+0.38 points. The stage as built also pads every hold end to the base's margin
+of 0.05 ns, which adds 471 cells and 0.14 points of hold-cell area: 16% of the
+cell allowance, none of the move allowance and 37% of the hold-cell headroom.
+No allowance is used beyond two thirds, so the base flow was given no extra
+margin for the ECO.
+
 Fix
 ---
 
