@@ -29,7 +29,8 @@ slow nets mended, which takes one or two added or resized cells (under 0.01%
 of the 3% allowance), no hold cell and no moved cell. Hold cells then stay at
 the base's 1.62% of cell area, and the headroom under the 2% cap stays
 0.38 points. The stage as built also pads every hold end to the base's margin
-of 0.05 ns, which adds 471 cells and 0.14 points of hold-cell area: 16% of the
+of 0.05 ns, which adds 471 cells and resizes 56 (0.33% of the base) and adds
+0.14 points of hold-cell area: 11% of the
 cell allowance, none of the move allowance and 37% of the hold-cell headroom.
 No allowance is used beyond two thirds, so the base flow was given no extra
 margin for the ECO.
