@@ -19,6 +19,8 @@ ci: ci-function
 	    $(MAKE) $$target || exit 1; \
 	    echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
 	done
+	@echo "ci: hand-off views of the base and their agreement"
+	$(MAKE) views-check views-check-bad
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check check-bad
 	@echo "ci: control outputs and scan shift"
