@@ -5,10 +5,19 @@ Three checks cover what the sign-off run does not measure. The first
 simulates the top in four states from an unknown start and watches its
 control outputs. The second shifts a pattern through every scan chain of a
 stitched layout. The third measures the clock tree and the hold cells of a
-layout at the slow corner. Each check prints its progress, ends with a line
+layout. Each check prints its progress, ends with a line
 ``N passed, N failed`` and exits non-zero when any item fails. An input that
 is missing, a run that crashes or times out, and a report line that cannot be
 read all count as failures.
+
+Four more checks hold the hand-off and the extended-temperature revision to
+the layout. ``make check`` holds the placed design to the floorplan
+(``doc/floorplan.rst``). ``make views-check`` holds the hand-off views of a
+revision to each other and to its layout (``scripts/views/check_views.py``).
+``make xt-frozen-check`` holds the revision's macros and supply wiring to the
+base (``scripts/check_xt_frozen.py``). ``make equiv-route`` and
+``make xt-equiv`` prove the base's routed netlist against its synthesized one
+and the revision's routed netlist against the base's, with the scan held off.
 
 Running the checks
 ------------------
@@ -26,7 +35,8 @@ built and never start a stage, so run ``make synth``, ``make place`` or
    ====================  ==================================  ==============================================
    ``check-control``     ``CONTROL_NETLIST``                 the synthesized netlist
    ``check-scan``        ``SCAN_LAYOUT``, ``SCAN_REPORT``    the placed database and its chain report
-   ``check-clock``       ``CLOCK_LAYOUT``                    the routed database, else the clock tree stage
+   ``check-clock``       ``CLOCK_LAYOUT``                    the database after the hold ECO, else the
+                                                             routed one, else the clock tree stage
    ``own-checks``        all of the above                    runs the three checks, even after a failure
    ``own-checks-bad``    the same inputs                     shows that each check fails on a bad input
    ====================  ==================================  ==============================================
@@ -83,7 +93,8 @@ Clock tree
 ~~~~~~~~~~
 
 ``scripts/clock_tree.tcl`` runs in the router on ``CLOCK_LAYOUT``. It reads the
-slow corner (1.08 V, 125 C) and the constraints, propagates the clocks and
+slow corner (1.08 V, 125 C), or the fast one (1.32 V, -40 C) with
+``CLOCK_CORNER=fast``, and the constraints, propagates the clocks and
 removes the early and late derates, so that the figures are those of the tree
 itself. A routed layout is extracted and a placed one is estimated from its
 placement. Each clock is walked from its port through buffers, inverters and
@@ -103,6 +114,10 @@ registers of that clock.
    ``<clock>_transition``      slew at every pin of every clock net                   0.5 ns or less
    ``hold_buffers``            area of hold cells against all standard cells          under 2%
    ==========================  =====================================================  ================
+
+The SRAM lead window was derived at the slow corner, so at the fast corner
+the leads are listed and not judged. ``CLOCK_LIST_SRAMS=1`` lists every SRAM
+clock pin's lead.
 
 A hold cell is one whose name starts with ``hold``, as the repair names the
 cells it adds, or whose master is a delay cell (``sg13g2_dlygate*``). Set
@@ -129,55 +144,61 @@ reported.
                              clock buffer with the longest net made the      ``clk_core_sram_lead``,
                              weakest, and delay cells named as hold cells    ``clk_core_transition``,
                              for 3% of the cell area                         ``hold_buffers``
+   ``moved_macro.py``        one macro of the revision moved 10 um east      ``macros``
+                             (``make xt-frozen-check-bad``)
+   ``plant_fault.py``        a pin taken out of the LEF, a Liberty arc       each one by name
+   (``scripts/views``)       moved by 50 ps, a ``source`` line in an SDC,
+                             an input made an output in the pin order
+                             (``make views-check-bad``)
    ========================  ==============================================  ===========================
+
+A copy of the revision's routed netlist with one NAND gate made a NOR was
+found different by the proof that ``make xt-equiv`` runs.
+
+Own checks at sign-off
+----------------------
+
+``make signoff`` runs, for each revision, its own checks and then the whole
+sign-off run, and fails when any of them fails. For the base these are
+``own-checks``, ``check``, ``views-check`` and ``equiv-route``, and for the
+extended-temperature revision ``xt-route-checks``, ``xt-frozen-check``,
+``xt-equiv`` and ``views-check REVISION=xt``. A failed check does not stop the
+sign-off run, so that one run shows every miss. The own checks are part of the
+Makefile itself, so a checkout without ``scripts/checks.mk`` does not build at
+all::
+
+   Makefile:215: scripts/checks.mk: No such file or directory
+   make: *** No rule to make target 'scripts/checks.mk'.  Stop.
 
 Results
 -------
 
-The results below are from the RTL at 8d998e6, its synthesized netlist, and
-the placed and clock tree databases that ``make cts`` built from that netlist
-with the flow at e232ebe and the clock tree settings that are not yet
-committed. No routed database exists yet.
+The base figures are from the own checks of ``make signoff`` in a clean clone
+at commit 29e0dcf (run ``signoff_3``), on the layout of ``cts_8``. At that
+commit the clock check still read the routed database before the hold ECO,
+and it now reads the one after it. The revision's figures are from run
+``xt_1`` (``runs/eco_xt.rst``).
 
-.. table:: Results on the current build
+.. table:: Results of the own checks
 
-   ==================  =============================================  ====================  ========
-   check               input                                          result                time
-   ==================  =============================================  ====================  ========
-   ``check-control``   RTL and synthesized netlist                    28 passed, 0 failed   6 s
-   ``check-control``   RTL and netlist written from ``4_cts.odb``     27 passed, 1 failed   12 s
-   ``check-scan``      ``3_place.odb`` with its chain report          18 passed, 0 failed   3 s
-   ``check-scan``      ``4_cts.odb`` with the same report             18 passed, 0 failed   6 s
-   ``check-clock``     ``4_cts.odb``, estimated from placement        9 passed, 1 failed    2 s
-   ==================  =============================================  ====================  ========
+   ========================  ============================================  ====================
+   check                     input                                         result
+   ========================  ============================================  ====================
+   ``check-control``         RTL and synthesized netlist                   28 passed, 0 failed
+   ``check-scan``            ``3_place.odb`` with its chain report         18 passed, 0 failed
+   ``check-clock``           routed ``5_route.odb``, slow corner           10 passed, 0 failed
+   ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
+   ``views-check``           base views and final layout                   28 passed, 0 failed
+   ``xt-route-checks``       revision, func and shift                      11 and 11 passed
+   ``xt-frozen-check``       revision against the base                     3 passed, 0 failed
+   ``equiv-route``           base routed netlist against synthesized one   equivalent
+   ``xt-equiv``              revision's routed netlist against the base's  equivalent
+   ========================  ============================================  ====================
 
-Every planted fault of the bad inputs was reported, in 10 s for the three.
-
-The control outputs stay known on the RTL and the synthesized netlist, where
-``scan_out`` is tied low. On the netlist of the clock tree stage ``scan_out``
-is unknown at every sample, because in the functional mode it shows the last
-flop of each chain, and 15 of the 16 chains end on datapath flops that have
-no reset and hold unknown data from the unwritten memories::
-
-   netlist FAIL scan_out: unknown in 7707 samples, first at 112.0 ns, bits efff unknown at times and efef at the end
-
-Every chain shifts correctly on the placed and the clock tree databases, and
-the clock tree between the flip-flops did not cost a bit. The clock tree
-meets its insertion, skew, register and transition limits, and its hold
-cells take 1.10% of the cell area. Nine SRAM clock pins lead the mean
-register arrival by more than 0.3 ns::
-
-   FAIL clk_core_sram_lead     0.210 to 0.339 ns ahead of the mean at 36 pins, 9 outside 0.2 to 0.3 ns
-
-.. table:: Clock tree of ``4_cts.odb``
-
-   ============  =========  ========  ========================  ===========  ==========
-   clock         insertion  skew      registers about the mean  SRAM lead    transition
-   ============  =========  ========  ========================  ===========  ==========
-   clk_core      2.876 ns   0.410 ns  -0.059 to +0.071 ns       0.210 to     0.328 ns
-                                                                0.339 ns
-   clk_fabric    0.843 ns   0.011 ns  -0.009 to +0.002 ns       none         0.139 ns
-   ============  =========  ========  ========================  ===========  ==========
+On the layout after the hold ECO the clock check gives, at the slow corner,
+2.421 ns of insertion, all sinks within 0.393 ns, registers -0.090 to
++0.104 ns about their mean, every SRAM clock pin 0.206 to 0.288 ns ahead and
+hold cells at 1.62% of the cell area (``runs/clock_tree.rst``).
 
 Limits
 ------
