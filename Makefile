@@ -217,7 +217,7 @@ include scripts/checks.mk
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
-XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv
+XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv "check-clock CLOCK_LAYOUT=$(XT_ECO_DB)"
 signoff:
 	@status=0; \
 	$(MAKE) signoff-base || status=1; \
