@@ -8,16 +8,15 @@ to its insertion delay and route to its pins on Metal2 to Metal4. A second
 revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
-The figures below name the run or file they come from. ``signoff_2`` is the
-last whole sign-off run that has ended (``build/signoff/full/report.json``).
-It judged the routed layout of the flow at ``fa123b5``, the layout of run
-``cts_7``. The hand-off views in ``build/views/base`` were built from a later
-final layout, the one that the running whole sign-off run ``signoff_3`` judges.
+The figures below name the run or file they come from. ``signoff_3`` is the
+whole sign-off run that signed off the base revision (``runs/signoff_3.rst``).
+It judged the final layout of commit ``29e0dcf`` (clock tree ``cts_8``),
+from which the hand-off views in ``build/views/base`` are built.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``signoff_2``, LEF)
+.. table:: Outline of the base revision (``signoff_3``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
@@ -92,10 +91,10 @@ to TopMetal2 connection, for example:
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
 The power of the workload run is 132.5 mW at the typical corner
-(``signoff_2``).
+(``signoff_3``).
 
-The block's own static IR drop is 0.457 mV (0.0381%) on ``VSS`` and
-0.438 mV (0.0365%) on ``VDD`` against a limit of 3% (``signoff_2``). The
+The block's own static IR drop is 0.461 mV (0.0384%) on ``VSS`` and
+0.430 mV (0.0358%) on ``VDD`` against a limit of 3% (``signoff_3``). The
 analysis took ideal sources at the block's TopMetal1 pin shapes (185 for
 ``VDD``, 186 for ``VSS``), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
@@ -109,24 +108,25 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (``signoff_2``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (``signoff_3``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.512 ns         0.097 ns
-   ``clk_core``    typ 1.20 V 25 C     1.641 ns         0.095 ns
-   ``clk_core``    fast 1.32 V -40 C   1.135 ns         0.088 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.944 ns         0.010 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.614 ns         0.008 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.426 ns         0.007 ns
+   ``clk_core``    slow 1.08 V 125 C   2.514 ns         0.105 ns
+   ``clk_core``    typ 1.20 V 25 C     1.642 ns         0.098 ns
+   ``clk_core``    fast 1.32 V -40 C   1.135 ns         0.089 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.969 ns         0.010 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.626 ns         0.010 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.430 ns         0.009 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.324 ns (``signoff_2``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.490 ns at
+The report gives a clock skew of 0.303 ns (``signoff_3``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.393 ns at
 the slow corner, SRAM clock pins included, with an insertion delay of
-2.457 ns (``cts_7``, ``runs/clock_tree.rst``). The Liberty models carry
+2.421 ns and every SRAM clock pin 0.206 to 0.288 ns ahead of the registers
+(``cts_8``, ``runs/clock_tree.rst``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
 
@@ -242,7 +242,7 @@ carry a diode inside the block:
    ``ahb_hwdata[2]``    237
    ===================  ==========
 
-The block's own nets break no antenna rule (``signoff_2``). The chip's wire
+The block's own nets break no antenna rule (``signoff_3``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -336,36 +336,29 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. Its slack, clock, IR and antenna figures are
-not yet measured. They will be added when its sign-off run ends.
+figures of the pins they reach. Its ECO run ``xt_1`` added 471 cells and
+resized 56 (0.33% of the base), moved none, left no net over 0.7 ns and took
+hold cells to 1.76% of the cell area (``runs/eco_xt.rst``). The sign-off
+command's ``slack`` check gives it +0.293 ns of setup and +0.074 ns of hold
+slack. Its clock tree is the base's (``make check-clock`` gives the same
+insertion delay and SRAM leads within 0.001 ns). Its IR and antenna figures
+come with its whole sign-off run.
 
 Open items
 ----------
 
-The block is not signed off. The open items are:
+The base revision is signed off (``signoff_3``). The open items are:
 
-* ``signoff_2`` ended OPEN on the ``structure`` check alone, for the four
-  result bits ``res_tdata[5:2]`` that the format holds at zero. They are now
-  allowed with that reason and a ``structure`` run on the same layout passes,
-  but the whole run ``signoff_3`` on the current layout had not ended when
-  these notes were written. Its figures will replace those of ``signoff_2``.
+* The extended-temperature revision has no whole sign-off run yet. Its ECO
+  run ``xt_1`` meets every allowance, and the sign-off command's ``frozen``,
+  ``slack``, ``electrical`` and ``sdc`` checks pass on it, with +0.293 ns of
+  setup and +0.074 ns of hold slack.
 * ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
   netlist against the RTL left 1,473 compare points undecided after 30
-  minutes. CI proves the synthesized netlist against the RTL, and sign-off
-  proves the routed netlist against the synthesized one.
-* The README lists the SRAM clock lead of the project's clock check as open
-  (7 of 36 pins outside 0.2 to 0.3 ns in ``cts_7``). The trim of ``cts_8``
-  put all 36 within 0.206 to 0.288 ns at the slow corner
-  (``runs/clock_tree.rst``), but no whole sign-off run has judged that
-  layout yet.
-* The clock and IR figures above come from the ``cts_7`` layout that
-  ``signoff_2`` judged, while the hand-off views come from the later layout.
-  The views and the pin order have not yet been through a whole sign-off
-  run, and no ``make views-check`` result is recorded in ``runs/``.
-* The make files do not yet name the extended-temperature revision's layout
-  for the views, so ``make views REVISION=xt`` stops at its first check until
-  they do. None of the revision's figures are measured yet.
-* ``signoff_2`` did not run the kit's extra rules or the density check, and
+  minutes. CI proves the synthesized netlist against the RTL and the routed
+  netlist against the synthesized one, and the sign-off ``equiv`` and ``rtl``
+  checks pass.
+* Sign-off did not run the kit's extra rules or the density check, and
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
   checks must cover these.
 * The block's share of a chip IR budget and the antenna ratios of the chip
