@@ -11,18 +11,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ROUTED_SPEF)
 
-# Read the wires, the constraints, and the wires again for the loads that they set
-read_spef $::env(ROUTED_SPEF)
-set ::clock_tree_built 1
-# Leave out each driving cell, also in files that the constraints source, because its delay would count into every arc
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} { incr ::views_dropped }
-read_sdc $::env(MODEL_SDC)
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(ROUTED_SPEF)
+# Read the wires and the constraints
+source [file dirname [info script]]/model_constraints.tcl
+read_model_constraints $::env(ROUTED_SPEF) $::env(MODEL_SDC)
 
 # Time every port from the clock edge at its clock pin, with no uncertainty and no outside load
 set_clock_uncertainty 0 [all_clocks]

@@ -6,18 +6,9 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
 
-# Read the wires, the constraints, and the wires again for the loads that they set
-read_spef $spef
-set ::clock_tree_built 1
-# Leave out each driving cell, also in files that the constraints source, because its delay would count into every arc
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} { incr ::views_dropped }
-read_sdc $::env(MODEL_SDC)
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $spef
+# Read the wires and the constraints
+source [file dirname [info script]]/model_constraints.tcl
+read_model_constraints $spef $::env(MODEL_SDC)
 report_parasitic_annotation
 
 # Require an ideal edge at every input, clocks too, so that no driver delay enters an arc
