@@ -83,7 +83,7 @@ $(VIEWS_STEM)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views/corner_spef.py
 	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*)
 
 # Liberty model of each corner, with only that corner's libraries loaded
-$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_SDC) scripts/views/timing_model.tcl
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_SDC) scripts/views/timing_model.tcl scripts/views/model_constraints.tcl
 	$(call views_router,timing_model.tcl,$(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=$* CORNER_LIBS="$(VIEWS_LIBS_$*)" \
 	    CORNER_SPEF=$< MODEL_SDC=$(VIEWS_SDC) MODEL_LIB=$@,$(VIEWS_WORK)/model_$*.log)
 
@@ -99,7 +99,8 @@ $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
 	python3 scripts/views/pin_order.py $< $@ --source "the final DEF of revision $(REVISION)"
 
 # Port timing of the routed block at the typical corner, from wires extracted afresh
-$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl
+$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl \
+    scripts/views/model_constraints.tcl
 	$(call views_router,port_timing.tcl,THREADS=$(VIEWS_THREADS) CONSTRAINT_MODE=func CORNER_LIBS="$(VIEWS_LIBS_typ)" \
 	    ROUTED_DB=$(VIEWS_ROUTED_DB) ROUTED_SPEF=$(VIEWS_WORK)/routed_typ.spef MODEL_SDC=$(VIEWS_SDC) \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PORT_TIMING=$@,$(VIEWS_WORK)/port_timing.log)
