@@ -26,7 +26,7 @@ come from the first review and rows C1 to C6 from the second.
      - The SRAM clock offset of 0.4 to 0.6 ns breaks the 0.6 ns skew target against a late gated register, and leaves a hold miss at every SRAM input at the slow corner.
      - high
      - Offset of 0.2 to 0.3 ns, registers within 0.15 ns of their mean, and one delay cell budgeted on each of about 1,060 SRAM address and data inputs (about 1% of the cell area).
-     - clock and hold-buffer check on every routed run and sign-off hold at both corners; run ``cts_4`` gives 0.48 ns between all sinks and 1.68% hold buffers, with 14 of 36 SRAM pins outside the 0.2 to 0.3 ns lead (open)
+     - clock and hold-buffer check on every routed run and sign-off hold at both corners; the tree stage trims each SRAM clock leaf after the tree is built, and run ``cts_8`` gives 0.393 ns between all sinks, 1.62% hold buffers and all 36 SRAM pins 0.206 to 0.288 ns ahead (``runs/clock_tree.rst``)
    * - R3
      - Clock-gate groups stop macros that another unit uses, so the readout reads stale sums and a correction write over the bus never acknowledges.
      - medium
