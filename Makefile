@@ -215,14 +215,16 @@ ci-flow: route-checks
 include scripts/checks.mk
 
 # Sign-off: every level built to GDS, the project's own checks, then the whole sign-off run
+# Both revisions one after the other, or side by side with SIGNOFF_JOBS=2,
+# where each sign-off run takes SIGNOFF_THREADS cores
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 1
+SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
-XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv "check-clock CLOCK_LAYOUT=$(XT_ECO_DB)"
+XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv \
+    "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CHECK_BUILD=$(BUILD)/checks_xt"
 signoff:
-	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-xt || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-xt
 
 # Sign-off of one revision: its views, its own checks, then the whole sign-off run
 define signoff_revision
@@ -230,7 +232,7 @@ status=0; \
 for target in $(2); do \
     $(MAKE) $$target || { echo "signoff: own check $$target failed"; status=1; }; \
 done; \
-signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(3) $(SIGNOFF_FLAGS) || status=1; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(3) $(SIGNOFF_FLAGS) || status=1; \
 exit $$status
 endef
 
