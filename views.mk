@@ -96,7 +96,7 @@ $(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).s
 
 # Pin order from the final DEF
 $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
-	python3 scripts/views/pin_order.py $< $@ --source "the final DEF of revision $(REVISION)"
+	python3 scripts/views/pin_order.py $< $@ --source "the final DEF, whose pins every revision keeps"
 
 # Port timing of the routed block at the typical corner, from wires extracted afresh
 $(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl \
