@@ -118,18 +118,50 @@ A copy of the revision's netlist with one NAND gate made a NOR was found
 different, and registers paired by name were refused for the scan lockup
 latch that only the routed netlist has.
 
+Whole sign-off run
+------------------
+
+Run ``signoff_xt_1`` is the first whole run of the sign-off command on the
+revision (``make signoff-xt`` with ``--record`` at ``e2c502e``, on the layout
+of ``xt_1``). Every check passed but ``rebuilt``, because the committed pin
+order named the base revision in its first line while the one built from the
+revision named the revision. The pins themselves were equal, and the first
+line now names no revision.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1445 s
+   PASS  slack        39 of 39 items passed, 916 s
+   PASS  drc          3 of 3 items passed, 4445 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  rebuilt      0 of 1 items passed, 0 s
+           fail views/bandaisan_mtr_pins.csv: differs from build/views/xt/bandaisan_mtr_pins.csv
+   SIGNOFF FAIL bandaisan_mtr_xt (not signed off): 30 passed; failed: rebuilt; not applicable: levels, faults, record
+
+.. table:: Sign-off figures of the revision against the base
+
+   =====================================  ====================  ====================
+   figure                                 signoff_3 (base)      signoff_xt_1
+   =====================================  ====================  ====================
+   setup slack, ``func``, slow corner     +0.293 ns             +0.293 ns
+   hold slack, worst (fast corner)        +0.069 ns, 40 ps      +0.074 ns, 60 ps
+   cells added, resized, moved            (base)                471, 56, 0
+   nets routed again                      (base)                1,106
+   placed cells                           161,146               161,617
+   cell area                              2,474,076 um2         2,477,511 um2
+   power, workload run                    132.5 mW              132.6 mW
+   static IR drop                         0.04% (0.461 mV)      0.04% (0.469 mV)
+   DRC, LVS, antennas, router markers     0, clean, clean, 0    0, clean, clean, 0
+   =====================================  ====================  ====================
+
 Open
 ----
 
-- No sign-off run was made on the revision. Its configuration
-  (``signoff/bandaisan_mtr_xt.toml``) passes ``signoff validate`` only, so its
-  ``frozen`` and ``goals`` checks and the sign-off timing of the new limits are
-  unchecked. Sign-off has read hold about 0.03 ns lower than the flow on the
-  base.
-- The fill is placed again, so 1,440 of the base's fill cells are gone and
-  1,239 new ones carry other names. Were sign-off to count fill, the cells
-  added would come to about 1.1% of the base.
-- DRC, LVS and antennas of the revision's GDS were not checked.
-- ``xt-route-checks`` reads the revision's constraints through a file of the
+- The xt-route-checks read the revision's constraints through a file of the
   base's name in its own folder, because the routed checks read the base's
   constraint file by name.
+- The fill is placed again, so 1,440 of the base's fill cells are gone and
+  1,239 new ones carry other names. The sign-off ``frozen`` check does not
+  count fill.
+- The kit's extra DRC rules and the density rules were left out, as for the
+  base.
