@@ -224,7 +224,19 @@ SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
 XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv \
     "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CHECK_BUILD=$(BUILD)/checks_xt"
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-xt
+	$(MAKE) $(GDS) $(XT_GDS)
+	@status=0; \
+	if [ $(SIGNOFF_JOBS) -gt 1 ]; then \
+	    $(MAKE) -j1 signoff-base > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	    $(MAKE) -j1 signoff-xt > $(BUILD)/signoff-xt.log 2>&1 & xt=$$!; \
+	    wait $$base || status=1; \
+	    wait $$xt || status=1; \
+	    grep -h -E "^(SIGNOFF|signoff:|own-checks:|views-check:)" $(BUILD)/signoff-base.log $(BUILD)/signoff-xt.log; \
+	else \
+	    $(MAKE) signoff-base || status=1; \
+	    $(MAKE) signoff-xt || status=1; \
+	fi; \
+	exit $$status
 
 # Sign-off of one revision: its views, its own checks, then the whole sign-off run
 define signoff_revision
