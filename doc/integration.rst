@@ -341,18 +341,15 @@ resized 56 (0.33% of the base), moved none, left no net over 0.7 ns and took
 hold cells to 1.76% of the cell area (``runs/eco_xt.rst``). The sign-off
 command's ``slack`` check gives it +0.293 ns of setup and +0.074 ns of hold
 slack. Its clock tree is the base's (``make check-clock`` gives the same
-insertion delay and SRAM leads within 0.001 ns). Its IR and antenna figures
-come with its whole sign-off run.
+insertion delay and SRAM leads within 0.001 ns). Its whole sign-off run
+``signoff_xt_1`` gives a static IR drop of 0.469 mV (0.039%), no antenna
+violation, no DRC marker and a clean LVS (``runs/eco_xt.rst``).
 
 Open items
 ----------
 
-The base revision is signed off (``signoff_3``). The open items are:
+Both revisions are signed off (release 1.0, ``runs/release_1.rst``). The open items are:
 
-* The extended-temperature revision has no whole sign-off run yet. Its ECO
-  run ``xt_1`` meets every allowance, and the sign-off command's ``frozen``,
-  ``slack``, ``electrical`` and ``sdc`` checks pass on it, with +0.293 ns of
-  setup and +0.074 ns of hold slack.
 * ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
   netlist against the RTL left 1,473 compare points undecided after 30
   minutes. CI proves the synthesized netlist against the RTL and the routed

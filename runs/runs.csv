@@ -22,3 +22,4 @@ cts_8,8d998e6,9dad3df,detailed route,+0.376,0.00,+0.093,0,0,2470707,SRAM clock l
 xt_1,8d998e6,6651c7d,ECO,+0.376,0.00,+0.108,,0,2477511,extended-temperature ECO of cts_8 (hold uncertainty 60 ps; transitions 0.7 ns and 0.5 ns on clocks); 471 cells added and 56 resized (0.327%); none moved; 2 nets over 0.7 ns before and none after; hold cells 1.76%; area of standard cells without fill; slack from the ECO stage log
 signoff_3,8d998e6,29e0dcf,sign-off,+0.293,0.00,+0.069,0,0,2474076,whole run of make signoff in a clean clone: SIGNOFF PASS; own checks and views check passed; 27 of 30 and 20 of 20 mutants
 signoff_xt_1,8d998e6,e2c502e,sign-off,+0.293,0.00,+0.074,0,0,2477511,whole run of the revision with --record: every check passed but rebuilt (the committed pin order named the base in its first line; fixed); frozen 471 added 56 resized 0 moved; DRC 0; LVS clean
+release_1,8d998e6,971b989,sign-off,+0.293,0.00,+0.069,0,0,2474076,release 1.0: make signoff with the release bars in a clean clone; SIGNOFF PASS for bandaisan_mtr and for bandaisan_mtr_xt (setup +0.293 ns, hold +0.074 ns, 471 added, 56 resized, 0 moved); every own check passed; 6440 s
