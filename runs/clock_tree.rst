@@ -77,7 +77,7 @@ and +0.047 ns a pin, to the placement estimate of cts_7. In cts_8, 3 of 28
 leaves took a second buffer, and the rest were resized or kept.
 
 A second tree built from corrected pin requests was tried first and dropped:
-asking each pin for the lead that the first tree missed narrowed the spread
+asking each pin again for what the first tree missed narrowed the spread
 only from 0.156 to 0.132 ns, and the builder delayed every register by
 0.67 ns to reach the new requests, which left the tree stage with setup
 missed by 1.19 ns before repair. A single trimmed run whose second buffers

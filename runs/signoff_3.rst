@@ -13,7 +13,6 @@ every stage from the clock tree to the fill.
 
    own-checks: failed: none
    views-check: 28 passed, 0 failed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      1 of 1 items passed
    PASS  slack        39 of 39 items passed, 888 s
    PASS  mutants      2 of 2 items passed, 1931 s

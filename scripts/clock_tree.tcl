@@ -165,7 +165,7 @@ foreach clock {clk_core clk_fabric} {
                 if {$misses <= 5 && !$list_srams} { puts [format "     %s leads by %.3f ns" $pin $lead] }
             }
         }
-        # The lead window was derived at the slow corner, so the fast corner's leads are only listed
+        # The SRAM window was derived at the slow corner, so the fast corner's leads are only listed
         if {$corner ne "slow"} {
             puts [format "info %-22s %.3f to %.3f ns ahead of the mean at %d pins (window judged at the slow corner)" \
                 "${clock}_sram_lead" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
