@@ -51,6 +51,19 @@ tolerance of the recorded table, which the release compares. The lock was
 compared in this run, because the clone stood beside the specification's
 lock.
 
+Two earlier starts of the release failed and changed the Makefile. The
+first, at ``9c0e062``, asked for ``--release --record`` together, which the
+sign-off command refuses::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So the revision's figures were recorded first, in its own whole run
+``signoff_xt_1``. The second, at ``264c890``, ran both revisions inside one
+parallel make, which passed its job slots to the stock flow and ran its
+routing steps out of order (``5_2_route.odb does not exist``) and looked for
+the final layouts before they were built. Make now builds both layouts first
+and then runs the two revisions in two make calls of their own.
+
 Not covered: the kit's extra DRC rules and the density rules, which the
 configuration leaves out for a block of this size, the inside of the five
 SRAM macros, which DRC and LVS take as black boxes, and the proof of the

@@ -23,3 +23,5 @@ xt_1,8d998e6,6651c7d,ECO,+0.376,0.00,+0.108,,0,2477511,extended-temperature ECO 
 signoff_3,8d998e6,29e0dcf,sign-off,+0.293,0.00,+0.069,0,0,2474076,whole run of make signoff in a clean clone: SIGNOFF PASS; own checks and views check passed; 27 of 30 and 20 of 20 mutants
 signoff_xt_1,8d998e6,e2c502e,sign-off,+0.293,0.00,+0.074,0,0,2477511,whole run of the revision with --record: every check passed but rebuilt (the committed pin order named the base in its first line; fixed); frozen 471 added 56 resized 0 moved; DRC 0; LVS clean
 release_1,8d998e6,971b989,sign-off,+0.293,0.00,+0.069,0,0,2474076,release 1.0: make signoff with the release bars in a clean clone; SIGNOFF PASS for bandaisan_mtr and for bandaisan_mtr_xt (setup +0.293 ns, hold +0.074 ns, 471 added, 56 resized, 0 moved); every own check passed; 6440 s
+release_try_1,8d998e6,9c0e062,sign-off,,,,,,,make signoff with --release --record: refused at once (a release cannot record); the revision's figures were then recorded in a run of their own
+release_try_2,8d998e6,264c890,sign-off,,,,,,,make signoff with both revisions in one parallel make: the stock flow's routing steps ran out of order and the run stopped after 236 s; make now builds both layouts first
