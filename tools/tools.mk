@@ -2,6 +2,7 @@
 
 # Synthesis, with the reference and job for the equivalence check
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_UNITS = gatesyn tools/synth_units.tcl
 EQUIV_REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --findings $(BUILD)/synth/findings.txt -o $(BUILD)/synth/reference/ref.v
 EQUIV_CHECK = eqcheck --config
 
