@@ -37,7 +37,7 @@ cp $(2) $(BUILD)/$(1)/$(RESULTS)/
 cp $(basename $(2)).sdc $(BUILD)/$(1)/$(RESULTS)/
 endef
 
-.PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture cell-kinds \
+.PHONY: synth floorplan place cts grt route eco gds equiv timing clocks congestion check check-bad early picture cell-kinds area-units repair-buffers \
     routed-picture route-checks ci-flow signoff signoff-base signoff-xt clean FORCE
 
 synth: $(NETLIST)
@@ -173,6 +173,26 @@ picture: $(PLACE_DEF)
 routed-picture: $(FINAL_DEF)
 	$(call layout_picture,$(FINAL_DEF),routed.png,wires,4,)
 	$(call layout_picture,$(FINAL_DEF),floorplan.png,wires,8,Metal4 Metal5 TopMetal1 TopMetal2)
+
+# Standard-cell area and cells by unit, from a synthesis that keeps the units apart
+UNIT_MODULES = lane pfb_filter fft256 bin_delay derotator accumulator drift_tracker readout correction_port \
+    complex_multiply vector_normalize cross_product ratio_divider result_fifo measure_ctrl reg_bank ahb_slave \
+    coef_store frame_sync lane_input
+area-units: $(RTL_FILES) constraints/bandaisan_mtr.sdc
+	mkdir -p $(BUILD)/units
+	DESIGN_TOP=$(DESIGN_NAME) SYNTH_OUT=$(BUILD)/units PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    THREADS=$(THREADS) SDC_FILE=constraints/bandaisan_mtr.sdc RTL_FILES="$(RTL_FILES)" UNIT_MODULES="$(UNIT_MODULES)" \
+	    $(SYNTHESIZE_UNITS) > $(BUILD)/units/units.log 2>&1 || (tail -20 $(BUILD)/units/units.log; exit 1)
+	python3 scripts/area_by_unit.py $(BUILD)/units/units.log --csv $(BUILD)/units/units.csv
+
+# Nets that carry the buffers of timing repair at placement
+repair-buffers: $(PLACE_DB)
+	mkdir -p $(BUILD)/repair_buffers
+	LAYOUT_DB=$(PLACE_DB) BUFFER_PATTERN='rebuffer*' BUFFER_LIST=$(BUILD)/repair_buffers/buffers.tsv \
+	    REGISTER_LIST=$(BUILD)/repair_buffers/registers.tsv $(PNR_EXE) -exit scripts/repair_buffers.tcl \
+	    > $(BUILD)/repair_buffers/list.log 2>&1 || (tail -20 $(BUILD)/repair_buffers/list.log; exit 1)
+	python3 scripts/repair_buffer_sources.py $(BUILD)/repair_buffers/buffers.tsv $(BUILD)/repair_buffers/registers.tsv \
+	    $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # Cells that each layout stage added to the synthesized netlist, by kind
 CELL_STAGES = place:$(PLACE_DB) cts:$(CTS_DB) grt:$(GRT_DB) route:$(ROUTE_DB) eco:$(ECO_DB) final:$(basename $(FINAL_DEF)).odb
