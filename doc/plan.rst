@@ -359,11 +359,53 @@ Readout starts in the cycle after the last sum of the measurement is
 written. It sends a header beat, then two beats for each bin ``k`` from 0 to
 255, T1/Ra and T2/Ra, and marks the last beat with ``res_tlast``. It reads
 the sums of one tone in two cycles from both lanes at once (receiver A, then
-B) together with the four corrections, and works at four cycles a tone, so a
-packet takes about 1,030 cycles without back-pressure. ``res_tready`` low
-stalls it without loss. ``res_tvalid`` never falls before its beat is taken,
-and ``res_tdata`` and ``res_tlast`` hold while ``res_tvalid`` is high and
-``res_tready`` low.
+B) together with the four corrections, and reads a tone every five cycles.
+``res_tready`` low stalls it without loss. ``res_tvalid`` never falls before
+its beat is taken, and ``res_tdata`` and ``res_tlast`` hold while
+``res_tvalid`` is high and ``res_tready`` low.
+
+The arithmetic of a tone is folded over five slots. Two correction
+multipliers form the nine real products of ``V`` for Ra, T1 and T2, and two
+product multipliers form the ten products of ``den`` and of both numerators.
+The divider takes the four quotients of a tone in consecutive cycles.
+
+.. table:: Slots of a tone
+
+   ====  ==========================  ======================================
+   slot  correction products         numerator and denominator products
+   ====  ==========================  ======================================
+   0     Ra k0, Ra k1                ``R'.re^2``, ``R'.im^2``
+   1     Ra k2, T1 k0                ``T1'.re R'.re``, ``T1'.im R'.im``
+   2     T1 k2, T1 k1                ``T1'.im R'.re``, ``T1'.re R'.im``
+   3     T2 k0, T2 k1                ``T2'.re R'.re``, ``T2'.im R'.im``
+   4     T2 k2                       ``T2'.im R'.re``, ``T2'.re R'.im``
+   ====  ==========================  ======================================
+
+Here ``k0 = C.re (S.re + S.im)``, ``k1 = S.re (C.im - C.re)`` and
+``k2 = S.im (C.re + C.im)``, so that ``V.re`` comes from ``k0 - k2`` and
+``V.im`` from ``k0 + k1`` before the rounding shift. The two columns run at
+different times, because normalization lies between them.
+
+Without back-pressure ``readout_cycles`` is 1,307. The last tone is read
+1,274 cycles after the header beat is taken, because the first tone is read
+one cycle before it and every later one five cycles after the one before.
+Its second beat is then taken 33 cycles after its read, the latency of the
+pipeline. This leaves a margin of 293 cycles to the limit of 1,600.
+Back-pressure does not use up that margin. ``readout_cycles`` counts only
+cycles with ``res_tready`` high, and tones are still read during a stall
+until the output FIFO has no room for two more beats. When ``res_tready``
+rises again, the next tone is read as soon as two beats have been taken, so
+a stall adds at most two counted cycles. The FIFO has 13 entries besides its
+output register, because a tone holds two places from its read until its
+second beat is taken, and with ``res_tready`` high no more than six earlier
+tones hold places when the next tone is due.
+
+Without back-pressure the readout reads the last sums 1,282 cycles after it
+starts, and the last beat is taken 1,310 cycles after it starts. Readout
+starts at most 1,152 cycles after the first word of the last accumulated
+frame ``L``, so the last sums are read at most 2,434 cycles after that word.
+This is in frame ``L + 4``, 126 cycles before frame ``L + 5`` begins, and in
+continuous mode the next measurement still begins with frame ``L + 5``.
 
 Header
 ~~~~~~
