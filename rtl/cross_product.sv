@@ -1,4 +1,4 @@
-// Numerator of a ratio: T times the conjugate of R
+// Sum or difference of two products against the reference
 
 module cross_product #(
     parameter int TAG_WIDTH = 1
@@ -7,37 +7,38 @@ module cross_product #(
     input  logic                  rst_n,
     input  logic                  in_valid,
     input  logic [TAG_WIDTH-1:0]  in_tag,
-    input  logic signed [17:0]    in_t_re,
-    input  logic signed [17:0]    in_t_im,
+    input  logic                  in_subtract,
+    input  logic signed [17:0]    in_x,
+    input  logic signed [17:0]    in_y,
     input  logic signed [17:0]    in_r_re,
     input  logic signed [17:0]    in_r_im,
     output logic                  out_valid,
     output logic [TAG_WIDTH-1:0]  out_tag,
-    output logic signed [36:0]    out_re,
-    output logic signed [36:0]    out_im
+    output logic signed [36:0]    out_value
 );
 
     logic                 middle_valid;
     logic [TAG_WIDTH-1:0] middle_tag;
+    logic                 middle_subtract;
 
-    // multiply the components
-    logic signed [35:0] re_re;
-    logic signed [35:0] im_im;
-    logic signed [35:0] im_re;
-    logic signed [35:0] re_im;
+    // multiply against both parts of the reference
+    logic signed [35:0] with_re;
+    logic signed [35:0] with_im;
 
     always_ff @(posedge clk) begin
-        re_re <= in_t_re * in_r_re;
-        im_im <= in_t_im * in_r_im;
-        im_re <= in_t_im * in_r_re;
-        re_im <= in_t_re * in_r_im;
+        with_re <= in_x * in_r_re;
+        with_im <= in_y * in_r_im;
         middle_tag <= in_tag;
+        middle_subtract <= in_subtract;
     end
 
-    // add them
+    // add or subtract them
     always_ff @(posedge clk) begin
-        out_re <= 37'(re_re) + 37'(im_im);
-        out_im <= 37'(im_re) - 37'(re_im);
+        if (middle_subtract) begin
+            out_value <= 37'(with_re) - 37'(with_im);
+        end else begin
+            out_value <= 37'(with_re) + 37'(with_im);
+        end
         out_tag <= middle_tag;
     end
 

@@ -47,13 +47,15 @@ module readout (
 
     // The output FIFO and its head register hold CAPACITY beats. A tone is
     // read only when both of its beats have room, so the datapath never
-    // stalls and back-pressure only delays the reads.
-    localparam int FIFO_DEPTH = 16;
+    // stalls and back-pressure only delays the reads. With res_tready high a
+    // tone holds two places until its second beat is taken, 33 cycles after
+    // its read, so the six tones before hold at most 12 places when the next
+    // is due and 13 entries never delay a read.
+    localparam int FIFO_DEPTH = 13;
     localparam int CAPACITY = FIFO_DEPTH + 1;
     localparam int BEAT_WIDTH = 61;
 
     localparam logic [1:0] KIND_REF = 2'd0;
-    localparam logic [1:0] KIND_T1 = 2'd1;
     localparam logic [1:0] KIND_T2 = 2'd2;
 
     localparam logic [63:0] UNITY = 64'h0000_0000_4000_0000;
@@ -70,21 +72,21 @@ module readout (
     } beat_info_t;
 
     typedef struct packed {
-        logic       ratio;
-        beat_info_t info;
-    } ratio_tag_t;
-
-    typedef struct packed {
         logic       imaginary;
         beat_info_t info;
     } division_tag_t;
+
+    typedef struct packed {
+        logic          ratio;
+        division_tag_t division;
+    } ratio_tag_t;
 
     // Packet control
 
     logic       active;
     logic       reading;
     logic [7:0] tone;
-    logic [1:0] slot;
+    logic [2:0] slot;
     logic       ref_sel;
     logic       correct;
     logic [4:0] reserved;
@@ -105,8 +107,8 @@ module readout (
     end
 
     assign start = start_request && !active;
-    assign issue_a = reading && slot == 2'd0 && reserved <= 5'(CAPACITY - 2);
-    assign issue_b = slot == 2'd1;
+    assign issue_a = reading && slot == 3'd0 && reserved <= 5'(CAPACITY - 2);
+    assign issue_b = slot == 3'd1;
     assign beat_taken = res_tvalid && res_tready;
 
     always_ff @(posedge clk) begin
@@ -129,9 +131,9 @@ module readout (
                 active <= 1'b0;
             end
 
-            // read one tone every four cycles at most
-            if (issue_a || slot != 2'd0) begin
-                slot <= slot + 2'd1;
+            // read one tone every five cycles at most
+            if (issue_a || slot != 3'd0) begin
+                slot <= slot == 3'd4 ? 3'd0 : slot + 3'd1;
             end
             if (issue_b) begin
                 tone <= tone + 8'd1;
@@ -236,11 +238,10 @@ module readout (
 
     // A word read at the issue cycle c is on the inputs at c + 3.
     logic [2:0] history_a;
-    logic [4:0] history_b;
-    logic [4:0] history_last;
+    logic [2:0] history_b;
+    logic [2:0] history_last;
     logic       arrive_a;
     logic       arrive_b;
-    logic       arrive_t2;
     logic       reading_done_q;
     logic       packet_done_q;
 
@@ -252,105 +253,93 @@ module readout (
             packet_done_q <= 1'b0;
         end else begin
             history_a <= {history_a[1:0], issue_a};
-            history_b <= {history_b[3:0], issue_b};
+            history_b <= {history_b[1:0], issue_b};
             reading_done_q <= arrive_b && history_last[2];
             packet_done_q <= beat_taken && res_tlast;
         end
     end
 
     always_ff @(posedge clk) begin
-        history_last <= {history_last[3:0], tone == 8'd255};
+        history_last <= {history_last[1:0], tone == 8'd255};
     end
 
     assign arrive_a = history_a[2];
     assign arrive_b = history_b[2];
-    assign arrive_t2 = history_b[4];
     assign reading_done = reading_done_q;
     assign packet_done = packet_done_q;
 
-    // Operand selection
+    // Operand registers
 
-    // Receiver A brings the reference and receiver B both tests. T2 is held
-    // two cycles, so each ratio's imaginary part can follow its real part
-    // into the divider.
-    logic [63:0] held_sum;
-    logic [63:0] held_correction;
+    // Receiver A brings the reference and receiver B both tests. Each value
+    // stays until the correction multiplier has taken its last product.
+    logic [63:0] ref_sum;
+    logic [63:0] ref_correction;
+    logic [63:0] t1_sum;
+    logic [63:0] t1_correction;
+    logic [63:0] t2_sum;
+    logic [63:0] t2_correction;
+    logic        multiply_start;
+    logic        multiply_last;
 
     always_ff @(posedge clk) begin
-        if (arrive_b) begin
-            held_sum <= {acc1_rd_q, acc1_rd_i};
-            held_correction <= corr1_data;
-        end
-    end
-
-    logic [63:0] select_sum;
-    logic [63:0] select_correction;
-    logic [63:0] operand_correction;
-    value_tag_t  select_tag;
-
-    always_comb begin
         if (arrive_a) begin
-            select_sum = ref_sel ? {acc1_rd_q, acc1_rd_i} : {acc0_rd_q, acc0_rd_i};
-            select_correction = ref_sel ? corr1_data : corr0_data;
-            select_tag.kind = KIND_REF;
-            select_tag.last = 1'b0;
-        end else if (arrive_b) begin
-            select_sum = {acc0_rd_q, acc0_rd_i};
-            select_correction = corr0_data;
-            select_tag.kind = KIND_T1;
-            select_tag.last = 1'b0;
-        end else begin
-            select_sum = held_sum;
-            select_correction = held_correction;
-            select_tag.kind = KIND_T2;
-            select_tag.last = history_last[4];
+            ref_sum <= ref_sel ? {acc1_rd_q, acc1_rd_i} : {acc0_rd_q, acc0_rd_i};
+            ref_correction <= !correct ? UNITY : ref_sel ? corr1_data : corr0_data;
         end
-    end
-
-    assign operand_correction = correct ? select_correction : UNITY;
-
-    logic        operand_valid;
-    value_tag_t  operand_tag;
-    logic [63:0] operand_sum;
-    logic [63:0] operand_factor;
-
-    always_ff @(posedge clk) begin
-        operand_tag <= select_tag;
-        operand_sum <= select_sum;
-        operand_factor <= operand_correction;
+        if (arrive_b) begin
+            t1_sum <= {acc0_rd_q, acc0_rd_i};
+            t1_correction <= correct ? corr0_data : UNITY;
+            t2_sum <= {acc1_rd_q, acc1_rd_i};
+            t2_correction <= correct ? corr1_data : UNITY;
+        end
+        multiply_last <= history_last[2];
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            operand_valid <= 1'b0;
+            multiply_start <= 1'b0;
         end else begin
-            operand_valid <= arrive_a || arrive_b || arrive_t2;
+            multiply_start <= arrive_a;
         end
     end
 
     // Correction and normalization
 
     logic               corrected_valid;
-    value_tag_t         corrected_tag;
+    logic [1:0]         corrected_kind;
+    logic               corrected_last;
     logic signed [34:0] corrected_re;
     logic signed [34:0] corrected_im;
 
     complex_multiply #(
-        .TAG_WIDTH ($bits(value_tag_t))
+        .TAG_WIDTH (1)
     ) u_correct (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (operand_valid),
-        .in_tag    (operand_tag),
-        .in_c_re   (operand_factor[31:0]),
-        .in_c_im   (operand_factor[63:32]),
-        .in_s_re   (operand_sum[31:0]),
-        .in_s_im   (operand_sum[63:32]),
-        .out_valid (corrected_valid),
-        .out_tag   (corrected_tag),
-        .out_re    (corrected_re),
-        .out_im    (corrected_im)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_start    (multiply_start),
+        .in_tag      (multiply_last),
+        .in_ref_c_re (ref_correction[31:0]),
+        .in_ref_c_im (ref_correction[63:32]),
+        .in_ref_s_re (ref_sum[31:0]),
+        .in_ref_s_im (ref_sum[63:32]),
+        .in_t1_c_re  (t1_correction[31:0]),
+        .in_t1_c_im  (t1_correction[63:32]),
+        .in_t1_s_re  (t1_sum[31:0]),
+        .in_t1_s_im  (t1_sum[63:32]),
+        .in_t2_c_re  (t2_correction[31:0]),
+        .in_t2_c_im  (t2_correction[63:32]),
+        .in_t2_s_re  (t2_sum[31:0]),
+        .in_t2_s_im  (t2_sum[63:32]),
+        .out_valid   (corrected_valid),
+        .out_kind    (corrected_kind),
+        .out_tag     (corrected_last),
+        .out_re      (corrected_re),
+        .out_im      (corrected_im)
     );
+
+    value_tag_t corrected_tag;
+
+    assign corrected_tag = '{kind: corrected_kind, last: corrected_last};
 
     logic               normal_valid;
     value_tag_t         normal_tag;
@@ -381,10 +370,10 @@ module readout (
     logic signed [17:0] ref_im;
     logic signed [5:0]  ref_exponent;
 
-    assign normal_is_ref = normal_tag.kind == KIND_REF;
+    assign normal_is_ref = normal_valid && normal_tag.kind == KIND_REF;
 
     always_ff @(posedge clk) begin
-        if (normal_valid && normal_is_ref) begin
+        if (normal_is_ref) begin
             ref_re <= normal_re;
             ref_im <= normal_im;
             ref_exponent <= normal_exponent;
@@ -393,81 +382,67 @@ module readout (
 
     // Numerators and denominator
 
-    // The reference against itself gives den as the real part.
+    // The reference against itself gives den. A test value gives the real
+    // part of its numerator when it arrives and the imaginary part in the
+    // next cycle, while the normalization holds it.
+    logic               second_part;
+    logic               cross_valid;
+    logic signed [17:0] cross_x;
+    logic signed [17:0] cross_y;
     logic signed [17:0] cross_r_re;
     logic signed [17:0] cross_r_im;
     ratio_tag_t         cross_tag;
 
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            second_part <= 1'b0;
+        end else begin
+            second_part <= normal_valid && !normal_is_ref;
+        end
+    end
+
+    assign cross_valid = normal_valid || second_part;
+    assign cross_x = second_part ? normal_im : normal_re;
+    assign cross_y = second_part ? normal_re : normal_im;
     assign cross_r_re = normal_is_ref ? normal_re : ref_re;
     assign cross_r_im = normal_is_ref ? normal_im : ref_im;
 
     always_comb begin
         cross_tag.ratio = !normal_is_ref;
-        cross_tag.info.zero = ref_exponent == -6'sd17;
-        cross_tag.info.exponent = 8'(normal_exponent) - 8'(ref_exponent);
-        cross_tag.info.last = normal_tag.last && normal_tag.kind == KIND_T2;
+        cross_tag.division.imaginary = second_part;
+        cross_tag.division.info.zero = ref_exponent == -6'sd17;
+        cross_tag.division.info.exponent = 8'(normal_exponent) - 8'(ref_exponent);
+        cross_tag.division.info.last = normal_tag.last && normal_tag.kind == KIND_T2;
     end
 
     logic               product_valid;
     ratio_tag_t         product_tag;
-    logic signed [36:0] product_re;
-    logic signed [36:0] product_im;
+    logic signed [36:0] product;
 
     cross_product #(
         .TAG_WIDTH ($bits(ratio_tag_t))
     ) u_cross (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (normal_valid),
-        .in_tag    (cross_tag),
-        .in_t_re   (normal_re),
-        .in_t_im   (normal_im),
-        .in_r_re   (cross_r_re),
-        .in_r_im   (cross_r_im),
-        .out_valid (product_valid),
-        .out_tag   (product_tag),
-        .out_re    (product_re),
-        .out_im    (product_im)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_valid    (cross_valid),
+        .in_tag      (cross_tag),
+        .in_subtract (second_part),
+        .in_x        (cross_x),
+        .in_y        (cross_y),
+        .in_r_re     (cross_r_re),
+        .in_r_im     (cross_r_im),
+        .out_valid   (product_valid),
+        .out_tag     (product_tag),
+        .out_value   (product)
     );
 
-    // Division feed: real part at once, imaginary part a cycle later
+    // Division: real and imaginary parts in consecutive cycles
 
-    logic [35:0]        den;
-    logic               pending_valid;
-    beat_info_t         pending_info;
-    logic signed [36:0] pending_im;
+    logic [35:0] den;
 
     always_ff @(posedge clk) begin
         if (product_valid && !product_tag.ratio) begin
-            den <= product_re[35:0];
-        end
-        if (product_valid && product_tag.ratio) begin
-            pending_info <= product_tag.info;
-            pending_im <= product_im;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            pending_valid <= 1'b0;
-        end else begin
-            pending_valid <= product_valid && product_tag.ratio;
-        end
-    end
-
-    logic               divide_valid;
-    division_tag_t      divide_tag;
-    logic signed [36:0] divide_num;
-
-    always_comb begin
-        if (pending_valid) begin
-            divide_valid = 1'b1;
-            divide_num = pending_im;
-            divide_tag = '{imaginary: 1'b1, info: pending_info};
-        end else begin
-            divide_valid = product_valid && product_tag.ratio;
-            divide_num = product_re;
-            divide_tag = '{imaginary: 1'b0, info: product_tag.info};
+            den <= product[35:0];
         end
     end
 
@@ -481,9 +456,9 @@ module readout (
     ) u_divide (
         .clk          (clk),
         .rst_n        (rst_n),
-        .in_valid     (divide_valid),
-        .in_tag       (divide_tag),
-        .in_num       (divide_num),
+        .in_valid     (product_valid && product_tag.ratio),
+        .in_tag       (product_tag.division),
+        .in_num       (product),
         .in_den       (den),
         .out_valid    (quotient_valid),
         .out_tag      (quotient_tag),

@@ -58,11 +58,15 @@ module vector_normalize #(
     assign scaled_re = $signed({middle_re, 17'd0}) >>> middle_length;
     assign scaled_im = $signed({middle_im, 17'd0}) >>> middle_length;
 
+    // The outputs hold between values, since the readout uses a test value
+    // in two cycles.
     always_ff @(posedge clk) begin
-        out_tag <= middle_tag;
-        out_re <= scaled_re[17:0];
-        out_im <= scaled_im[17:0];
-        out_exponent <= $signed(middle_length - 6'd17);
+        if (middle_valid) begin
+            out_tag <= middle_tag;
+            out_re <= scaled_re[17:0];
+            out_im <= scaled_im[17:0];
+            out_exponent <= $signed(middle_length - 6'd17);
+        end
     end
 
     always_ff @(posedge clk) begin
