@@ -25,6 +25,8 @@ extra_rules = false
 [frozen]
 start = "build/gds/results/ihp-sg13g2/bandaisan_mtr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+# The layers that carry only the supply grid: the grid over the rows and the SRAMs
+layers = ["TopMetal1", "TopVia1"]
 
 [[mode]]
 name = "func"
