@@ -97,10 +97,11 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hreadyout ahb_hrdata[*
 
 # Scan ports
 # Chain 0 starts in the fabric domain and ends in the core domain, and every
-# other chain lies in the core domain. The tester takes a quarter of the
-# period on each side.
+# other chain lies in the core domain. The tester takes a quarter of the core
+# period on each side of every scan port, chain 0's input included, so each
+# port has one budget in each mode: 2.0 ns functional, 10.0 ns shifting.
 set scan_budget [expr {0.25 * $core_period}]
-set_input_delay {*}$fabric_edge -max [expr {0.25 * $fabric_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[0]}]
 set core_scan_inputs {}
 for {set chain 1} {$chain < 16} {incr chain} {

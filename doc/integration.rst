@@ -150,7 +150,7 @@ loaded with 20 fF.
    ``ahb_*`` inputs                                  ``clk_fabric``  0.0, 9.0
    ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``  ``clk_fabric``               0.0, 10.0
    ``irq``                                           ``clk_fabric``               0.0, 10.0
-   ``scan_in[0]``                                    ``clk_fabric``  0.0, 5.0
+   ``scan_in[0]``                                    ``clk_fabric``  0.0, 2.0
    ``scan_in[15:1]``, ``scan_en``, ``test_mode``     ``clk_core``    0.0, 2.0
    ``scan_out``                                      ``clk_core``                 0.0, 2.0
    ================================================  ==============  ===========  ===========
@@ -159,7 +159,10 @@ loaded with 20 fF.
 uncertainty is 0.24 ns on ``clk_core`` and 0.6 ns on ``clk_fabric``, and the
 hold uncertainty 0.04 ns on both. In the ``shift`` mode both clocks run at
 40 ns, the scan ports get 10.0 ns on each side and the functional ports keep
-their budgets. The resets are asynchronous at the pins. Their paths into the
+their budgets. Every scan port has a quarter of the core period on the
+tester's side, 2.0 ns in the ``func`` mode and 10.0 ns in the ``shift``
+mode. This holds for ``scan_in[0]`` too, although chain 0 starts in the
+``clk_fabric`` domain. The resets are asynchronous at the pins. Their paths into the
 synchronizers are bounded to one core period (8 ns) with no hold check.
 
 Each budget counts from the mean clock arrival at the block's registers,
