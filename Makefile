@@ -99,7 +99,7 @@ $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	$(call seed,route,$(GRT_DB))
 	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl
+STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl
 $(ECO_DB): $(BUILD)/stamps/eco.sha
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco/$(RESULTS)
@@ -213,8 +213,8 @@ cell-kinds: $(FINAL_DEF)
 route-checks: $(ECO_DB)
 	@for mode in func shift; do \
 	    echo "route-checks: mode $$mode"; \
-	    CONSTRAINT_MODE=$$mode SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(ECO_DB) ROUTE_DRC=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
-	        SPEF_OUT=$(BUILD)/eco/checks_$$mode.spef \
+	    CONSTRAINT_MODE=$$mode CHECK_SDC=constraints/bandaisan_mtr.sdc SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(ECO_DB) \
+	        ROUTE_DRC=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending SPEF_OUT=$(BUILD)/eco/checks_$$mode.spef \
 	        $(PNR_EXE) -exit scripts/flow_checks.tcl > $(BUILD)/eco/checks_$$mode.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|checks:)" $(BUILD)/eco/checks_$$mode.log; \
 	    if grep -E "not found|no match" $(BUILD)/eco/checks_$$mode.log; then \
@@ -242,7 +242,7 @@ SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
 XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv \
-    "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CHECK_BUILD=$(BUILD)/checks_xt"
+    "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CLOCK_SDC=$(XT_SDC) CHECK_BUILD=$(BUILD)/checks_xt"
 signoff:
 	$(MAKE) $(GDS) $(XT_GDS)
 	@status=0; \

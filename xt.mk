@@ -18,7 +18,7 @@ XT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SYNTH_LIBS)" FAST_LIB_FI
     HOLD_CELL_NAMES='$(HOLD_CELL_NAMES)' HOLD_CELL_MASTERS='$(HOLD_CELL_MASTERS)'
 
 # Repair the base's final layout to the tighter limits
-STAGE_INPUTS_xt = $(GDS) $(FINAL_DEF) $(FLOW_SETTINGS) $(XT_SDC) flow/eco_xt.tcl
+STAGE_INPUTS_xt = $(GDS) $(FINAL_DEF) $(FLOW_SETTINGS) $(XT_SDC) flow/eco_xt.tcl flow/eco_load.tcl
 $(XT_ECO_DB): $(BUILD)/stamps/xt.sha
 	rm -rf $(XT_BUILD)
 	mkdir -p $(XT_RESULTS)
@@ -87,21 +87,19 @@ xt-frozen-check-bad: $(FINAL_DEF) $(XT_FINAL).def
 	@grep "^FAIL" $(XT_BUILD)/frozen_bad.log
 	@echo "xt-frozen-check-bad: the moved macro was caught"
 
-# Hold the routed revision to its constraints and build rules in both modes.
-# The checks read constraints/bandaisan_mtr.sdc under PROJECT_DIR, so they get
-# a folder of their own whose file of that name sources the revision's.
+# Hold the routed revision to its own constraints and build rules in both modes
 XT_CHECKS = $(XT_BUILD)/checks
 xt-route-checks: $(XT_GDS)
-	@mkdir -p $(XT_CHECKS)/constraints
-	@printf 'source %s\nputs "xt-route-checks: read %s"\n' $(CURDIR)/$(XT_SDC) $(XT_SDC) > $(XT_CHECKS)/constraints/$(DESIGN_NAME).sdc
+	@mkdir -p $(XT_CHECKS)
 	@for mode in func shift; do \
 	    echo "xt-route-checks: mode $$mode"; \
-	    PROJECT_DIR=$(CURDIR)/$(XT_CHECKS) CONSTRAINT_MODE=$$mode SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(XT_FINAL).odb \
+	    CONSTRAINT_MODE=$$mode CHECK_SDC=$(XT_SDC) SRAM_DIR=$(SRAM_DIR) LAYOUT_DB=$(XT_FINAL).odb \
 	        ROUTE_DRC=$(XT_BUILD)/eco_drc.rpt PENDING=signoff/pending SPEF_OUT=$(XT_CHECKS)/checks_$$mode.spef \
 	        $(PNR_EXE) -exit scripts/flow_checks.tcl > $(XT_CHECKS)/checks_$$mode.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|checks:)" $(XT_CHECKS)/checks_$$mode.log; \
-	    grep -q "^xt-route-checks: read $(XT_SDC)" $(XT_CHECKS)/checks_$$mode.log || { echo "xt-route-checks: $(XT_SDC) was not read"; exit 1; }; \
+	    grep -q "^checks: reading $(XT_SDC) in mode $$mode" $(XT_CHECKS)/checks_$$mode.log || { echo "xt-route-checks: $(XT_SDC) was not read"; exit 1; }; \
 	    if grep -E "not found|no match" $(XT_CHECKS)/checks_$$mode.log; then \
 	        echo "xt-route-checks: a constraint matches nothing in mode $$mode"; exit 1; fi; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+

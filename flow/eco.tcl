@@ -1,20 +1,8 @@
 # Timing repair on the routed layout
 
-set platform $::env(PLATFORM_DIR)
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-set_thread_count $::env(NUM_CORES)
+set eco_corners {slow fast}
+set eco_sdc $::env(TIMING_SDC)
+source [file join [file dirname [info script]] eco_load.tcl]
 
 # Time the routed wires as extracted
 define_process_corner -ext_model_index 0 X

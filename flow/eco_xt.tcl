@@ -1,25 +1,13 @@
 # Extended-temperature ECO on the final layout
 
-set platform $::env(PLATFORM_DIR)
 set measure_corner [expr {[info exists ::env(XT_MEASURE_CORNER)] ? $::env(XT_MEASURE_CORNER) : ""}]
 set corners [expr {$measure_corner eq "" ? {slow fast} : [list $measure_corner]}]
 
 # Read the corners, the layout and the tighter constraints
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
+set eco_corners $corners
+set eco_sdc $::env(XT_SDC)
+source [file join [file dirname [info script]] eco_load.tcl]
 set dbu [$block getDbUnitsPerMicron]
-set ::clock_tree_built 1
-read_sdc $::env(XT_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-set_thread_count $::env(NUM_CORES)
 
 # Time the routed wires as the base extracted them
 foreach corner $corners {

@@ -37,7 +37,7 @@ if {[info exists ::env(LAYOUT_EDIT)] && $::env(LAYOUT_EDIT) ne ""} {
     puts "clock tree: applying $::env(LAYOUT_EDIT)"
     source $::env(LAYOUT_EDIT)
 }
-read_sdc $::env(PROJECT_DIR)/constraints/bandaisan_mtr.sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

@@ -27,9 +27,9 @@ proc verdict {name ok text} {
 
 # Read the constraints behind the tree; a name that matches nothing is
 # reported as a warning here and caught by the caller
-puts "checks: reading the constraints in mode $mode"
+puts "checks: reading $::env(CHECK_SDC) in mode $mode"
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/bandaisan_mtr.sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
