@@ -9,7 +9,7 @@ XT_FINAL = $(XT_RESULTS)/6_final
 XT_GDS = $(XT_FINAL).gds
 BASE_FINAL = $(BUILD)/gds/$(RESULTS)/6_final
 
-.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv
+.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv hold-agreement
 
 xt: $(XT_GDS)
 
@@ -103,3 +103,12 @@ xt-route-checks: $(XT_GDS)
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Hold of the revision as the ECO stage times it, against the revision's last
+# sign-off run: how far the stage reads above sign-off near its worst end
+XT_SIGNOFF_TIMING ?= $(BUILD)/signoff/full_xt/timing/func/fast_1p32V_m40C/sta.tsv
+hold-agreement: $(XT_GDS)
+	@mkdir -p $(XT_BUILD)/agreement
+	$(XT_ENV) CONSTRAINT_MODE=func AGREEMENT_CORNERS=fast ECO_INPUT=$(XT_FINAL).odb ECO_SDC=$(XT_SDC) \
+	    AGREEMENT_SPEF=$(XT_BUILD)/agreement/final.spef AGREEMENT_OUT=$(XT_BUILD)/agreement/hold_fast.tsv AGREEMENT_BOUND=0.3 \
+	    $(PNR_EXE) -exit scripts/hold_agreement.tcl > $(XT_BUILD)/agreement/hold.log 2>&1 || (tail -20 $(XT_BUILD)/agreement/hold.log; exit 1)
+	python3 scripts/hold_agreement.py $(XT_BUILD)/agreement/hold_fast.tsv $(XT_SIGNOFF_TIMING) --corner fast
