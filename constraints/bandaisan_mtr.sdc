@@ -113,3 +113,13 @@ set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]
+
+# Layout leaves scan_en and test_mode free, and would time them to one core
+# period. They change only between shift sequences, which the tester runs at
+# 40 ns, and both sign-off modes hold them constant, so layout gives their
+# paths the shift period of five core cycles. Without this, placement repair
+# built more than 3,000 buffers into the scan enable tree.
+if {$mode eq "layout"} {
+    set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
+}
