@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 # Keep one tie cell for each group of loads in a bin, and move the loads to it
 set removed 0
 set kept 0
+set kept_whole 0
 dict for {key entries} $bins {
     set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
     for {set first 0} {$first < [llength $entries]} {incr first $fanout} {
@@ -60,6 +61,7 @@ dict for {key entries} $bins {
         }
         set keep [lindex $group 0 2]
         set keep_net [[lindex $group 0 3] getNet]
+        set macro_pins 0
         $keep setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         incr kept
         foreach entry [lrange $group 1 end] {
@@ -71,6 +73,17 @@ dict for {key entries} $bins {
             odb::dbNet_destroy $old_net
             incr removed
         }
+
+        # Keep a shared net into macro pins whole, since repair would give each pin its own tie cell again
+        foreach entry $group {
+            if {[[[[lindex $entry 3] getInst] getMaster] isBlock]} {
+                set macro_pins 1
+            }
+        }
+        if {$macro_pins} {
+            $keep_net setDoNotTouch 1
+            incr kept_whole
+        }
     }
 }
-puts "tie share: $before tie cells, $removed removed, $kept now serve up to $fanout loads each in squares of $::env(TIE_SHARE_BIN) um"
+puts "tie share: $before tie cells, $removed removed, $kept now serve up to $fanout loads each in squares of $::env(TIE_SHARE_BIN) um, $kept_whole of them into macro pins kept whole"
