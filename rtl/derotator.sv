@@ -46,17 +46,22 @@ module derotator
         end
     end
 
-    // register the multiplier operands
-    logic signed [15:0] bin_re;
-    logic signed [15:0] bin_im;
-    logic signed [15:0] cos_op;
-    logic signed [15:0] sin_op;
+    // register the operands of each multiplier
+    // Each product has its own pair of operand registers. Shared operands were
+    // placed beside their sources, and the wire from there to the farther of
+    // their two multipliers made this the lane's slowest path.
+    logic signed [15:0] bin_operand [4];
+    logic signed [15:0] phasor_operand [4];
 
     always_ff @(posedge clk) begin
-        bin_re <= in_data[15:0];
-        bin_im <= in_data[31:16];
-        cos_op <= phasor_cos;
-        sin_op <= phasor_sin;
+        bin_operand[0] <= in_data[15:0];
+        bin_operand[1] <= in_data[31:16];
+        bin_operand[2] <= in_data[31:16];
+        bin_operand[3] <= in_data[15:0];
+        phasor_operand[0] <= phasor_cos;
+        phasor_operand[1] <= phasor_sin;
+        phasor_operand[2] <= phasor_cos;
+        phasor_operand[3] <= phasor_sin;
     end
 
     // multiply
@@ -66,10 +71,10 @@ module derotator
     logic signed [31:0] re_sin;
 
     always_ff @(posedge clk) begin
-        re_cos <= bin_re * cos_op;
-        im_sin <= bin_im * sin_op;
-        im_cos <= bin_im * cos_op;
-        re_sin <= bin_re * sin_op;
+        re_cos <= bin_operand[0] * phasor_operand[0];
+        im_sin <= bin_operand[1] * phasor_operand[1];
+        im_cos <= bin_operand[2] * phasor_operand[2];
+        re_sin <= bin_operand[3] * phasor_operand[3];
     end
 
     // add with rounding, shift and clip
