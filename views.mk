@@ -31,13 +31,20 @@ VIEWS_SCALE_slow = 1.12
 VIEWS_SCALE_typ = 1
 VIEWS_SCALE_fast = 0.88
 
-# Views and their working files
-VIEWS_DIR = $(BUILD)/views/$(REVISION)
+# Views and their working files, in another folder where VIEWS_DIR is given
+VIEWS_DIR ?= $(BUILD)/views/$(REVISION)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_NAME)
 VIEWS_PINS = views/$(VIEWS_NAME)_pins.csv
+
+# Liberty model and port timing of a mode and corner. The functional models keep the names without a mode.
+views_lib = $(VIEWS_STEM)$(subst _func_,_,_$(1)_)$(2).lib
+views_timing = $(VIEWS_WORK)/port_timing_$(1)_$(2).csv
+VIEWS_LIBS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_lib,$(mode),$(corner))))
+VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner))))
+
 VIEWS_FILES = $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef $(VIEWS_STEM)_$(corner).lib) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_LIBS) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) $(VIEWS_STEM)_pins.csv
 
 VIEWS_ENV = THREADS=$(VIEWS_THREADS) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB)
@@ -82,10 +89,13 @@ $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v: $(VIEWS_WORK)/nominal.spe
 $(VIEWS_STEM)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views/corner_spef.py
 	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*)
 
-# Liberty model of each corner, with only that corner's libraries loaded
-$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_SDC) scripts/views/timing_model.tcl scripts/views/model_constraints.tcl
-	$(call views_router,timing_model.tcl,$(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=$* CORNER_LIBS="$(VIEWS_LIBS_$*)" \
-	    CORNER_SPEF=$< MODEL_SDC=$(VIEWS_SDC) MODEL_LIB=$@,$(VIEWS_WORK)/model_$*.log)
+# Liberty model of each mode and corner, with only that corner's libraries loaded
+define views_model
+$(call views_lib,$(1),$(2)): $(VIEWS_STEM)_$(2).spef $(VIEWS_SDC) scripts/views/timing_model.tcl scripts/views/model_constraints.tcl
+	$$(call views_router,timing_model.tcl,$$(VIEWS_ENV) CONSTRAINT_MODE=$(1) CORNER=$(2) CORNER_LIBS="$$(VIEWS_LIBS_$(2))" \
+	    CORNER_SPEF=$$< MODEL_SDC=$$(VIEWS_SDC) MODEL_LIB=$$@,$$(VIEWS_WORK)/model_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
 # Standalone constraints of each mode, read back in a session that sources nothing
 $(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_SDC) scripts/views/mode_timing.tcl
@@ -98,49 +108,70 @@ $(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).s
 $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
 	python3 scripts/views/pin_order.py $< $@ --source "the final DEF, whose pins every revision keeps"
 
-# Port timing of the routed block at the typical corner, from wires extracted afresh
-$(VIEWS_WORK)/port_timing_typ.csv: $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl \
-    scripts/views/model_constraints.tcl
-	$(call views_router,port_timing.tcl,THREADS=$(VIEWS_THREADS) CONSTRAINT_MODE=func CORNER_LIBS="$(VIEWS_LIBS_typ)" \
-	    ROUTED_DB=$(VIEWS_ROUTED_DB) ROUTED_SPEF=$(VIEWS_WORK)/routed_typ.spef MODEL_SDC=$(VIEWS_SDC) \
-	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PORT_TIMING=$@,$(VIEWS_WORK)/port_timing.log)
+# Port timing of the routed block at each mode and corner, each from wires extracted afresh in a session of its own
+define views_port_timing
+$(call views_timing,$(1),$(2)): $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl \
+    scripts/views/model_constraints.tcl scripts/views/corner_spef.py
+	@mkdir -p $$(VIEWS_WORK)
+	$$(call views_router,port_timing.tcl,THREADS=$$(VIEWS_THREADS) CONSTRAINT_MODE=$(1) CORNER_LIBS="$$(VIEWS_LIBS_$(2))" \
+	    ROUTED_DB=$$(VIEWS_ROUTED_DB) ROUTED_SPEF=$$(VIEWS_WORK)/routed_$(1)_$(2).spef SPEF_SCALE=$$(VIEWS_SCALE_$(2)) \
+	    MODEL_SDC=$$(VIEWS_SDC) TECH_LEF=$$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules \
+	    PORT_TIMING=$$@,$$(VIEWS_WORK)/port_timing_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_timing,$(mode),$(corner)))))
 
 # Agreement of the views with each other and with the layout
-VIEWS_CHECK_LEF = $(VIEWS_STEM).lef
-VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib)
-VIEWS_CHECK_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc)
-VIEWS_CHECK_PINS = $(VIEWS_STEM)_pins.csv
-views_check = python3 scripts/views/check_views.py --lef $(1) --def $(VIEWS_DEF) --liberty $(2) \
-    --netlists $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v $(VIEWS_NETLIST) --pins $(4) --committed-pins $(VIEWS_PINS) \
-    --port-timing $(VIEWS_WORK)/port_timing_typ.csv --sdc $(3) \
+VIEWS_CHECK = python3 scripts/views/check_views.py
+
+# With scan_en held high, the model writer makes the hold of res_tready and the clock to output of scan_out longer
+# than the block's own timing finds them on any path. These arcs may exceed the block's by up to the figure given,
+# in the pessimistic direction only.
+VIEWS_CHECK_ALLOW = shift:res_tready:hold=0.08 shift:scan_out*:late=0.01
+VIEWS_CHECK_ARGS = --lef $(VIEWS_STEM).lef --def $(VIEWS_DEF) --netlists $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v $(VIEWS_NETLIST) \
+    --pins $(VIEWS_STEM)_pins.csv --committed-pins $(VIEWS_PINS) \
+    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+        --model $(mode) $(corner) $(call views_lib,$(mode),$(corner)) $(call views_timing,$(mode),$(corner)))) \
+    --sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) \
     --slacks $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slacks_$(mode).csv $(VIEWS_WORK)/slacks_$(mode)_readback.csv) \
-    --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef=$(VIEWS_SCALE_$(corner)))
+    --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef=$(VIEWS_SCALE_$(corner))) \
+    --allow $(VIEWS_CHECK_ALLOW)
 
-views-check: views $(VIEWS_WORK)/port_timing_typ.csv
+views-check: views $(VIEWS_TIMING)
 	@sha256sum --quiet -c $(VIEWS_WORK)/layout.sha || { echo "views-check: the views are older than the layout"; exit 1; }
-	$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS))
+	$(VIEWS_CHECK) $(VIEWS_CHECK_ARGS)
 
-# Plant one fault at a time in copies of the views, and require the check to name each
+# Faults planted one at a time in copies of the views, each with the file it replaces and the failure that names it
 VIEWS_BAD = $(VIEWS_DIR)/bad
-VIEWS_BAD_FAULTS = lef_port liberty_arc sdc_source pin_direction
-views-check-bad: views $(VIEWS_WORK)/port_timing_typ.csv
+VIEWS_BAD_FAULTS = lef_port liberty_arc liberty_hold_fast recovery_label sdc_source pin_direction
+VIEWS_BAD_FILE_lef_port = $(VIEWS_STEM).lef
+VIEWS_BAD_FILE_liberty_arc = $(call views_lib,func,typ)
+VIEWS_BAD_FILE_liberty_hold_fast = $(call views_lib,func,fast)
+VIEWS_BAD_FILE_recovery_label = $(call views_lib,shift,slow)
+VIEWS_BAD_FILE_sdc_source = $(VIEWS_STEM)_func.sdc
+VIEWS_BAD_FILE_pin_direction = $(VIEWS_STEM)_pins.csv
+VIEWS_BAD_SEEN_lef_port = ports netlist.*extra \['res_tlast'\]
+VIEWS_BAD_SEEN_liberty_arc = timing func typ
+VIEWS_BAD_SEEN_liberty_hold_fast = timing func fast
+VIEWS_BAD_SEEN_recovery_label = timing coverage shift slow.*rst_fabric_n clk_fabric recovery rise
+VIEWS_BAD_SEEN_sdc_source = standalone $(VIEWS_NAME)_func.sdc
+VIEWS_BAD_SEEN_pin_direction = ports pin order
+
+# Check the views with one file swapped for its faulty copy, and require the failure
+define views_bad_check
+	@$(VIEWS_CHECK) $(patsubst $(VIEWS_BAD_FILE_$(1)),$(VIEWS_BAD)/$(1)/$(notdir $(VIEWS_BAD_FILE_$(1))),$(VIEWS_CHECK_ARGS)) \
+	    > $(VIEWS_BAD)/$(1).log 2>&1 && { echo "views-check-bad: $(1) passed"; exit 1; } || true
+	@grep -q "^FAIL $(VIEWS_BAD_SEEN_$(1))" $(VIEWS_BAD)/$(1).log || { echo "views-check-bad: $(1) not caught"; exit 1; }
+	@echo "views-check-bad: $(1) caught"
+
+endef
+
+views-check-bad: views $(VIEWS_TIMING)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@for fault in $(VIEWS_BAD_FAULTS); do \
 	    python3 scripts/views/plant_fault.py $$fault $(VIEWS_DIR) $(VIEWS_NAME) $(VIEWS_BAD)/$$fault || exit 1; \
 	done
-	@$(call views_check,$(VIEWS_BAD)/lef_port/$(VIEWS_NAME).lef,$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS)) \
-	    > $(VIEWS_BAD)/lef_port.log 2>&1 && { echo "views-check-bad: lef_port passed"; exit 1; } || true
-	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_STEM)_slow.lib $(VIEWS_BAD)/liberty_arc/$(VIEWS_NAME)_typ.lib $(VIEWS_STEM)_fast.lib,$(VIEWS_CHECK_SDC),$(VIEWS_CHECK_PINS)) \
-	    > $(VIEWS_BAD)/liberty_arc.log 2>&1 && { echo "views-check-bad: liberty_arc passed"; exit 1; } || true
-	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_BAD)/sdc_source/$(VIEWS_NAME)_func.sdc $(VIEWS_STEM)_shift.sdc,$(VIEWS_CHECK_PINS)) \
-	    > $(VIEWS_BAD)/sdc_source.log 2>&1 && { echo "views-check-bad: sdc_source passed"; exit 1; } || true
-	@$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(VIEWS_CHECK_SDC),$(VIEWS_BAD)/pin_direction/$(VIEWS_NAME)_pins.csv) \
-	    > $(VIEWS_BAD)/pin_direction.log 2>&1 && { echo "views-check-bad: pin_direction passed"; exit 1; } || true
-	@grep -q "^FAIL ports netlist.*extra \['res_tlast'\]" $(VIEWS_BAD)/lef_port.log || { echo "views-check-bad: lef_port not caught"; exit 1; }
-	@grep -q "^FAIL timing typical" $(VIEWS_BAD)/liberty_arc.log || { echo "views-check-bad: liberty_arc not caught"; exit 1; }
-	@grep -q "^FAIL standalone $(VIEWS_NAME)_func.sdc" $(VIEWS_BAD)/sdc_source.log || { echo "views-check-bad: sdc_source not caught"; exit 1; }
-	@grep -q "^FAIL ports pin order" $(VIEWS_BAD)/pin_direction.log || { echo "views-check-bad: pin_direction not caught"; exit 1; }
-	@grep -h "^FAIL" $(foreach fault,$(VIEWS_BAD_FAULTS),$(VIEWS_BAD)/$(fault).log)
+	$(foreach fault,$(VIEWS_BAD_FAULTS),$(call views_bad_check,$(fault)))
+	@grep -h "^FAIL" $(foreach fault,$(VIEWS_BAD_FAULTS),$(VIEWS_BAD)/$(fault).log) | cut -c1-200
 	@echo "views-check-bad: inputs driven in the model's constraints"
 	@printf 'source %s\nset_drive 0.5 [all_inputs]\n' $(abspath $(VIEWS_SDC)) > $(VIEWS_BAD)/driven.sdc
 	@! $(VIEWS_ENV) CONSTRAINT_MODE=func CORNER=typ CORNER_LIBS="$(VIEWS_LIBS_typ)" CORNER_SPEF=$(VIEWS_STEM)_typ.spef \

@@ -176,51 +176,147 @@ Two kinds of view carry the port timing:
 * The standalone SDC files of each mode hold the budgets, drivers, loads,
   clock uncertainties and the block's 5% derates, with nothing sourced.
   Use them when you time the block flat in the chip.
-* The Liberty models carry the block's own port timing, with every input
-  taken from an ideal edge and no driver delay. Their setup and hold arcs
-  include the block's 5% derates. The clock-to-output arcs are nominal, so
-  the chip applies its own derates to them. The model writer leaves out the
-  constraints' exceptions that name an endpoint (``-to``), which can only
-  make the model tighter than the block.
+* The Liberty models carry the block's own port timing at each corner, in
+  one set for each mode. Use them when you time the chip with the block as
+  a cell. What they hold is described under `Timing models`_ below.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of the base revision in
 ``build/views/base/``, and ``make views REVISION=xt`` those of the
-extended-temperature revision in ``build/views/xt/``. The files are named
-after the revision's block (``bandaisan_mtr`` or ``bandaisan_mtr_xt``).
-Nothing in that folder is committed.
+extended-temperature revision in ``build/views/xt/``. Give ``VIEWS_DIR`` to
+build them in another folder, for example
+``make views VIEWS_DIR=build/views_try``. Both revisions name their files
+after the block's cell, ``bandaisan_mtr``. Nothing in these folders is
+committed.
 
 .. table:: Views of one revision, ``NAME`` being the block name
 
-   =======================================  ===================================================
-   file                                     contents
-   =======================================  ===================================================
-   ``NAME.gds``                             final layout merged with the layouts of the 20 SRAM
-                                            macros, copied only once every macro cell is found
-   ``NAME.lef``                             abstract with pins, supply straps, obstructions and
-                                            antenna figures
-   ``NAME_slow.lib``, ``_typ``, ``_fast``   timing model of each corner, written in a session of
-                                            its own with only that corner's libraries and no
-                                            driving cell
-   ``NAME.v``, ``NAME_pwr.v``               netlist without and with supply connections, cells
-                                            without signal pins left out
-   ``NAME_slow.spef``, ``_typ``, ``_fast``  one nominal extraction with the capacitance scaled
-                                            by 1.12, 1 and 0.88, as sign-off does
-   ``NAME_func.sdc``, ``NAME_shift.sdc``    constraints of each mode, standing alone
-   ``NAME_pins.csv``                        pin order, as committed in ``views/``
-   =======================================  ===================================================
+   ============================================  ===================================================
+   file                                          contents
+   ============================================  ===================================================
+   ``NAME.gds``                                  final layout merged with the layouts of the 20 SRAM
+                                                 macros, copied only once every macro cell is found
+   ``NAME.lef``                                  abstract with pins, supply straps, obstructions and
+                                                 antenna figures
+   ``NAME_slow.lib``, ``_typ``, ``_fast``        timing model of the ``func`` mode at each corner
+   ``NAME_shift_slow.lib``, ``_typ``, ``_fast``  timing model of the ``shift`` mode at each corner
+   ``NAME.v``, ``NAME_pwr.v``                    netlist without and with supply connections, cells
+                                                 without signal pins left out
+   ``NAME_slow.spef``, ``_typ``, ``_fast``       one nominal extraction with the capacitance scaled
+                                                 by 1.12, 1 and 0.88, as sign-off does
+   ``NAME_func.sdc``, ``NAME_shift.sdc``         constraints of each mode, standing alone
+   ``NAME_pins.csv``                             pin order, as committed in ``views/``
+   ============================================  ===================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C, with the SRAMs' -55 C libraries). ``make views-check`` holds
-the views to each other and to the layout. It compares the outline of the LEF
-and the layout, the pins with the pin order and the committed copy, the ports
-and supplies of the LEF, netlists and Liberty models, the typical model's
-arcs with a fresh timing of the routed block (within 5 ps), the slacks of
-each standalone SDC with those of the project's constraints, and the scale of
-each SPEF. ``make views-check-bad`` plants a fault in copies of the views and
-passes only when each fault is reported.
+(1.32 V, -40 C, with the SRAMs' -55 C libraries).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one cell, ``bandaisan_mtr``, written from the final layout in
+a session of its own with only the libraries of its corner loaded, since
+the fast model would otherwise take slow delays. The library inside is
+named after the file (``bandaisan_mtr_shift_slow``). Use the ``func`` set
+for the chip's functional timing and the ``shift`` set for scan shift at
+40 ns.
+
+Every input is taken from an ideal edge with no driver delay. The setup,
+hold and recovery arcs include the block's 5% derates. The clock-to-output
+arcs are nominal, so the chip applies its own derates to them.
+
+.. table:: Arcs of the timing models
+
+   =========================================================  ===============================  =============================
+   ports                                                      ``func``                         ``shift``
+   =========================================================  ===============================  =============================
+   ``smp0_*``, ``smp1_*``, ``res_tready``                     setup and hold, ``clk_core``     as ``func``
+   ``ahb_*`` inputs                                           setup and hold, ``clk_fabric``   as ``func``
+   ``scan_in[0]``                                             setup and hold, ``clk_fabric``   as ``func``
+   ``scan_in[15:1]``                                          setup and hold, ``clk_core``     as ``func``
+   ``res_tdata``, ``res_tvalid``, ``res_tlast``               clock to output, ``clk_core``    as ``func``
+   ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``  clock to output, ``clk_fabric``  as ``func``
+   ``scan_out``                                               none                             clock to output, ``clk_core``
+   ``rst_core_n``                                             setup, ``clk_core``, and         as ``func``
+                                                              recovery, ``clk_fabric``
+   ``rst_fabric_n``                                           recovery, ``clk_fabric``         as ``func``
+   ``clk_core``, ``clk_fabric``                               period, pulse width, minimum     as ``func``
+                                                              and maximum clock tree path
+   =========================================================  ===============================  =============================
+
+The resets get the checks that the block's own timing puts on them. In
+both modes, ``rst_core_n`` reaches the D input of the first flop of its
+synchronizer, which gives a setup arc on both edges, and the asynchronous
+clear of the two flops of the core-down flag in the AHB slave, which gives
+a recovery arc on the rising edge. ``rst_fabric_n`` clears the flops of its
+synchronizer, and in the ``shift`` mode, where ``test_mode`` bypasses the
+synchronizers, also every fabric flop with a reset. The model writer
+writes a recovery check as a setup arc, so ``make views`` finds in the same
+session which checks each reset reaches and labels those arcs
+``recovery_rising``. The values are the writer's.
+
+The following is left out of the models:
+
+* Hold and removal arcs at the resets, because the constraints set no hold
+  check on the reset paths. The synchronizers resolve a release close to a
+  clock edge.
+* The constraints' bound of one core period on the reset paths, which
+  counts from the pin and not from a clock edge. No Liberty arc can carry
+  it, so the models time the resets against the clock instead.
+* Arcs of ``scan_en`` and ``test_mode``, which each mode holds constant.
+  Neither the constraints nor the models time them.
+* Arcs of ``scan_out`` in the ``func`` mode, where ``scan_en`` holds it low,
+  of ``res_tdata[5:2]``, which are constant, and of ``ahb_htrans[0]``, which
+  drives no gate.
+* The constraints' exceptions that name an endpoint (``-to``), which can
+  only make a model tighter than the block.
+
+With ``scan_en`` held high, the writer makes two kinds of arc longer than
+the block's own timing finds them on any path. The hold arc of
+``res_tready`` in the ``shift`` models exceeds the block's by 30 ps (fast)
+to 78 ps (slow), and the clock-to-output arcs of ``scan_out`` by up to 8 ps
+at the slow corner. Both err on the pessimistic side. The functional models
+show neither.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` holds the views to each other and to the layout. It
+compares the outline of the LEF and the layout, the pins with the pin order
+and the committed copy, the ports and supplies of the LEF, netlists and
+every Liberty model, the slacks of each standalone SDC with those of the
+project's constraints, and the scale of each SPEF.
+
+It also holds each of the six models to the block's own timing at the same
+mode and corner. Each timing runs in a session of its own, on wires
+extracted afresh from the routed layout and scaled as the corner's SPEF.
+Every port is timed from the clock edge at its clock pin, with no
+uncertainty and no outside load, and the resets without their bound of one
+core period. An arc passes within 5 ps of the block. The two arcs of the
+``shift`` models named above may exceed the block by up to 80 ps
+(``res_tready`` hold) and 10 ps (``scan_out`` clock to output), in the
+pessimistic direction only. The check also fails on a missing arc and on an
+arc of a kind that the block does not time, such as a recovery check
+written as setup.
+
+.. table:: Largest difference of each model from the routed block (base revision, ps)
+
+   =========  ===============  ===============  ===============
+   mode       slow             typical          fast
+   =========  ===============  ===============  ===============
+   ``func``   4.27             3.78             2.60
+   ``shift``  4.91, allowed    3.79, allowed    2.59, allowed
+              77.6 and 8.1     47.4             29.9
+   =========  ===============  ===============  ===============
+
+``make views-check-bad`` plants one fault at a time in copies of the views
+and passes only when each is reported: a pin taken out of the LEF, a setup
+arc of the typical model moved 50 ps later, a hold arc of the fast model
+moved 50 ps earlier, the recovery arc of ``rst_fabric_n`` in the slow
+``shift`` model written as setup, a sourced file in the functional SDC and
+an input turned into an output in the pin order.
 
 Antennas
 --------

@@ -9,6 +9,8 @@ import re
 import sys
 
 SUPPLY_USES = ("POWER", "GROUND")
+CHECKS = ("setup_rising", "hold_rising", "recovery_rising", "removal_rising")
+CORNERS = ("slow", "typ", "fast")
 
 
 class Report:
@@ -130,7 +132,7 @@ class Liberty:
                 capacitance = float(first(pin, f"{edge}_capacitance", first(pin, "capacitance", 0)))
                 values = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
                           "input_net_transition": 0.0, "total_output_net_capacitance": capacitance}
-                if kind in ("setup_rising", "hold_rising") and table["kind"] in ("rise_constraint", "fall_constraint"):
+                if kind in CHECKS and table["kind"] in ("rise_constraint", "fall_constraint"):
                     found.setdefault((kind.split("_")[0], edge), []).append(self.lookup(table, values))
                 elif kind == "rising_edge" and table["kind"] in ("cell_rise", "cell_fall"):
                     found.setdefault(("delay", edge), []).append(self.lookup(table, values))
@@ -244,13 +246,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
-    parser.add_argument("--liberty", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"))
+    parser.add_argument("--model", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "LIBERTY", "PORT_TIMING"),
+                        help="a Liberty model and the port timing of the routed block at its mode and corner")
     parser.add_argument("--netlists", nargs="+", required=True, help="netlists; supplies are held to the LEF in those named *_pwr.v")
     parser.add_argument("--pins", required=True, help="pin order built from the layout")
     parser.add_argument("--committed-pins", help="pin order committed in views/")
-    parser.add_argument("--port-timing", required=True, help="port timing of the routed block at the typical corner")
-    parser.add_argument("--ports", default="smp*,res_*,ahb_*,irq", help="ports whose Liberty timing is compared")
+    parser.add_argument("--ports", default="smp*,res_*,ahb_*,irq,scan_*,rst_*", help="ports whose Liberty timing is compared")
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns between the Liberty and the routed block")
+    parser.add_argument("--allow", nargs="*", default=[], metavar="MODE:PORTS:CHECK=NS",
+                        help="arcs that the model may make more pessimistic than the routed block, by up to NS")
     parser.add_argument("--sdc", nargs="+", required=True, help="the standalone constraints of each mode")
     parser.add_argument("--slacks", nargs="+", required=True, help="pairs of port slack tables: as read, read back")
     parser.add_argument("--spef", nargs="+", required=True, help="SPEF=SCALE for each corner")
@@ -268,19 +272,20 @@ def main():
 def check(report, args):
     # Read every view
     top, size, lef_ports, lef_supplies, lef_shapes = read_lef(args.lef)
-    libraries = [Liberty(path) for path in args.liberty]
-    print(f"views-check: {top}, {len(lef_ports)} signal pins in the LEF")
+    models = {(mode, corner): (Liberty(path), timing) for mode, corner, path, timing in args.model}
+    libraries = [library for library, _ in models.values()]
+    print(f"views-check: {top}, {len(lef_ports)} signal pins in the LEF, {len(models)} Liberty models")
 
     # Hold every view to the LEF's ports
     report.item("names", all(library.cell == top for library in libraries),
                 f"LEF macro {top}, Liberty cells {sorted({library.cell for library in libraries})}")
-    for library, corner in zip(libraries, ("slow", "typical", "fast")):
-        compare_ports(report, f"Liberty {corner}", lef_ports, library.ports())
+    for (mode, corner), (library, _) in models.items():
+        compare_ports(report, f"Liberty {mode} {corner}", lef_ports, library.ports())
         declared = {base: (abs(bits[0] - bits[1]) + 1, direction) for base, (bits, direction) in library.buses.items() if bits}
         derived = {base: (width, direction) for base, (width, direction) in buses(library.ports()).items() if width > 1}
-        report.item(f"buses Liberty {corner}", declared == derived and len(declared) == len(library.buses),
+        report.item(f"buses Liberty {mode} {corner}", declared == derived and len(declared) == len(library.buses),
                     f"{len(declared)} bus groups")
-        report.item(f"supplies Liberty {corner}", library.supplies == lef_supplies, f"{sorted(library.supplies)}")
+        report.item(f"supplies Liberty {mode} {corner}", library.supplies == lef_supplies, f"{sorted(library.supplies)}")
     for path in args.netlists:
         netlist = read_verilog_ports(path, top)
         supplies = {port for port in netlist if port in lef_supplies}
@@ -309,49 +314,24 @@ def check(report, args):
         except OSError:
             report.item("pin order committed", False, f"{args.committed_pins} is not committed")
 
-    # Hold the typical model's port timing to the routed block's
-    with open(args.port_timing) as table:
-        reference = list(csv.DictReader(table))
+    # Hold each model's port timing to the routed block's at its mode and corner
     patterns = args.ports.split(",")
-    typical = libraries[1]
-    compared, off, lacking = 0, [], []
-    worst = 0.0
-    for row in reference:
-        if not any(fnmatch.fnmatchcase(row["port"], pattern) for pattern in patterns):
-            continue
-        arcs = typical.arcs(row["port"], row["clock"]) if row["port"] in typical.pins else {}
-        key = (row["check"], row["edge"])
-        if key not in arcs:
-            lacking.append(f"{row['port']} {row['check']} {row['edge']}")
-            continue
-        difference = arcs[key] - float(row["value"])
-        compared += 1
-        worst = max(worst, abs(difference))
-        if abs(difference) > args.tolerance:
-            off.append(f"{row['port']} {row['check']} {row['edge']} {arcs[key]:.4f} against {float(row['value']):.4f}")
-    covered = {pattern: sum(1 for row in reference if fnmatch.fnmatchcase(row["port"], pattern)) for pattern in patterns}
-    report.item("timing coverage", compared > 0 and all(covered.values()) and not lacking,
-                f"{compared} arcs compared, " + ", ".join(f"{pattern} {count}" for pattern, count in covered.items())
-                + (f", no arc for {lacking[:5]}" if lacking else ""))
-    report.item("timing typical", compared > 0 and not off,
-                f"worst {worst * 1000:.2f} ps from the routed block, within {args.tolerance * 1000:.1f} ps" if not off
-                else f"{len(off)} arcs off by more than {args.tolerance * 1000:.1f} ps: {off[:3]}")
+    allowances = []
+    for entry in args.allow:
+        where, limit = entry.rsplit("=", 1)
+        mode, ports, check = where.split(":")
+        allowances.append((mode, ports, check, float(limit)))
+    for (mode, corner), (library, timing) in models.items():
+        allowed = [(ports, check, limit) for allowed_mode, ports, check, limit in allowances if allowed_mode == mode]
+        compare_timing(report, f"{mode} {corner}", library, timing, patterns, args.tolerance, allowed)
 
-    # Order the corners' clock to output
-    unordered = []
-    outputs = [port for port, direction in lef_ports.items() if direction == "output"]
-    ordered = 0
-    for port in outputs:
-        for clock in {first(timing, "related_pin") for timing in groups(typical.pins[port], "timing")}:
-            values = [library.arcs(port, clock) if port in library.pins else {} for library in libraries]
-            for key in values[1]:
-                if key[0] != "late":
-                    continue
-                ordered += 1
-                if not all(key in value for value in values) or not values[0][key] > values[1][key] > values[2][key]:
-                    unordered.append(f"{port} {key[1]}")
-    report.item("corners", ordered > 0 and not unordered,
-                f"clock to output slow > typical > fast on {ordered} arcs" if not unordered else f"out of order: {unordered[:5]}")
+    # Order the corners' clock to output in each mode
+    for mode in dict.fromkeys(mode for mode, _ in models):
+        ordered_libraries = [models[(mode, corner)][0] for corner in CORNERS if (mode, corner) in models]
+        if len(ordered_libraries) != len(CORNERS):
+            report.item(f"corners {mode}", False, f"models of {[corner for corner in CORNERS if (mode, corner) in models]} only")
+            continue
+        order_corners(report, mode, lef_ports, ordered_libraries)
 
     # Standalone constraints
     for path in args.sdc:
@@ -385,6 +365,73 @@ def check(report, args):
         unit = re.search(r"^\*C_UNIT (\S+) PF", head, re.M)
         report.item(f"parasitics {path.split('/')[-1]}", bool(unit) and abs(float(unit.group(1)) - float(scale)) < 1e-9,
                     f"C_UNIT {unit.group(1) if unit else 'missing'} PF, {scale} asked")
+
+
+def compare_timing(report, label, library, path, patterns, tolerance, allowed):
+    with open(path) as table:
+        reference = [row for row in csv.DictReader(table)
+                     if any(fnmatch.fnmatchcase(row["port"], pattern) for pattern in patterns)]
+    measured = {}
+    for row in reference:
+        measured.setdefault((row["port"], row["clock"]), {})[(row["check"], row["edge"])] = float(row["value"])
+
+    # Compare every measured value with the model's arc, and look for arcs of a kind that the block does not time
+    compared, off, lacking, extra, pessimistic = 0, [], [], [], []
+    worst = 0.0
+    for (port, clock), values in measured.items():
+        arcs = library.arcs(port, clock) if port in library.pins else {}
+        for (check, edge), value in values.items():
+            if (check, edge) not in arcs:
+                lacking.append(f"{port} {clock} {check} {edge}")
+                continue
+            difference = arcs[(check, edge)] - value
+            compared += 1
+            if abs(difference) <= tolerance:
+                worst = max(worst, abs(difference))
+                continue
+
+            # Accept a known excess of the writer only where it makes the model more pessimistic
+            excess = -difference if check == "early" else difference
+            limits = [limit for ports, kind, limit in allowed if kind == check and fnmatch.fnmatchcase(port, ports)]
+            if limits and 0 < excess <= max(limits):
+                pessimistic.append((excess, f"{port} {check} {edge} {excess * 1000:.1f} ps"))
+            else:
+                off.append(f"{port} {check} {edge} {arcs[(check, edge)]:.4f} against {value:.4f}")
+        extra += [f"{port} {clock} {check} {edge}" for check, edge in arcs if (check, edge) not in values]
+    for port, pin in library.pins.items():
+        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            continue
+        for timing in groups(pin, "timing"):
+            clock = first(timing, "related_pin")
+            if first(timing, "timing_type") in CHECKS + ("rising_edge",) and (port, clock) not in measured:
+                extra.append(f"{port} {clock} {first(timing, 'timing_type')}")
+
+    covered = {pattern: sum(1 for row in reference if fnmatch.fnmatchcase(row["port"], pattern)) for pattern in patterns}
+    report.item(f"timing coverage {label}", compared > 0 and all(covered.values()) and not lacking and not extra,
+                f"{compared} arcs compared, " + ", ".join(f"{pattern} {count}" for pattern, count in covered.items())
+                + (f", no arc for {lacking[:5]}" if lacking else "") + (f", arcs the block does not time {extra[:5]}" if extra else ""))
+    pessimistic = [text for _, text in sorted(pessimistic, reverse=True)]
+    allowance = f", {len(pessimistic)} more pessimistic within their allowance: {pessimistic[:3]}" if pessimistic else ""
+    report.item(f"timing {label}", compared > 0 and not off,
+                f"worst {worst * 1000:.2f} ps from the routed block, within {tolerance * 1000:.1f} ps{allowance}" if not off
+                else f"{len(off)} arcs off by more than {tolerance * 1000:.1f} ps: {off[:3]}")
+
+
+def order_corners(report, mode, lef_ports, libraries):
+    typical = libraries[1]
+    unordered = []
+    ordered = 0
+    for port in (port for port, direction in lef_ports.items() if direction == "output"):
+        for clock in {first(timing, "related_pin") for timing in groups(typical.pins[port], "timing")}:
+            values = [library.arcs(port, clock) if port in library.pins else {} for library in libraries]
+            for key in values[1]:
+                if key[0] != "late":
+                    continue
+                ordered += 1
+                if not all(key in value for value in values) or not values[0][key] > values[1][key] > values[2][key]:
+                    unordered.append(f"{port} {key[1]}")
+    report.item(f"corners {mode}", ordered > 0 and not unordered,
+                f"clock to output slow > typical > fast on {ordered} arcs" if not unordered else f"out of order: {unordered[:5]}")
 
 
 def same_slack(one, other):

@@ -14,9 +14,25 @@ def plant(text, pattern, replace, what):
     return changed
 
 
+def pin_group(text, pin):
+    start = text.index(f'pin("{pin}")')
+    following = re.compile(r"\n\s*(?:pin|bus|pg_pin)\(").search(text, start + 1)
+    return start, following.start() if following else len(text)
+
+
+def shift_arc(text, pin, kind, delta):
+    start, end = pin_group(text, pin)
+    arc = re.compile(rf'(timing_type : {kind};\s*rise_constraint\([^)]*\) \{{\s*values\()("[^;]*?)(\);)', re.S)
+    match = arc.search(text, start, end)
+    if not match:
+        sys.exit(f"plant_fault: found no {kind} arc of {pin}")
+    shifted = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + delta:.5f}", match.group(2))
+    return text[:match.start(2)] + shifted + text[match.end(2):]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["lef_port", "liberty_arc", "sdc_source", "pin_direction"])
+    parser.add_argument("fault", choices=["lef_port", "liberty_arc", "liberty_hold_fast", "recovery_label", "sdc_source", "pin_direction"])
     parser.add_argument("views")
     parser.add_argument("name")
     parser.add_argument("out")
@@ -31,14 +47,19 @@ def main():
     # Move the setup of one sample bit 50 ps later
     elif args.fault == "liberty_arc":
         file = f"{args.name}_typ.lib"
+        text = shift_arc(open(f"{args.views}/{file}").read(), "smp0_data[0]", "setup_rising", 0.05)
+
+    # Move the hold of one bus input 50 ps earlier in the fast model
+    elif args.fault == "liberty_hold_fast":
+        file = f"{args.name}_fast.lib"
+        text = shift_arc(open(f"{args.views}/{file}").read(), "ahb_hwdata[0]", "hold_rising", -0.05)
+
+    # Label the fabric reset's recovery arc as setup in the slow shift model
+    elif args.fault == "recovery_label":
+        file = f"{args.name}_shift_slow.lib"
         text = open(f"{args.views}/{file}").read()
-        start = text.index('pin("smp0_data[0]")')
-        arc = re.compile(r'(timing_type : setup_rising;\s*rise_constraint\([^)]*\) \{\s*values\()("[^;]*?)(\);)', re.S)
-        match = arc.search(text, start)
-        if not match:
-            sys.exit("plant_fault: found no setup arc of smp0_data[0]")
-        shifted = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + 0.05:.5f}", match.group(2))
-        text = text[:match.start(2)] + shifted + text[match.end(2):]
+        start, end = pin_group(text, "rst_fabric_n")
+        text = text[:start] + plant(text[start:end], r"recovery_rising", "setup_rising", "a recovery arc of rst_fabric_n") + text[end:]
 
     # Let the functional constraints source the sign-off file again
     elif args.fault == "sdc_source":

@@ -9,7 +9,12 @@ source [file dirname [info script]]/lef_vias.tcl
 set_lef_via_resistance $::env(TECH_LEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ROUTED_SPEF)
+set nominal [file rootname $::env(ROUTED_SPEF)]_nominal.spef
+write_spef $nominal
+
+# Scale the capacitance to the corner
+puts [exec python3 [file dirname [info script]]/corner_spef.py $nominal $::env(ROUTED_SPEF) $::env(SPEF_SCALE)]
+file delete $nominal
 
 # Read the wires and the constraints
 source [file dirname [info script]]/model_constraints.tcl
@@ -21,10 +26,13 @@ set_load 0 [all_outputs]
 set table [open $::env(PORT_TIMING) w]
 puts $table "port,clock,check,edge,value"
 
+# Find the inputs that reach a recovery or removal check
+set resets [reset_checks]
+
 # Find setup and hold of each clocked input, with the constraints' derates
 set clocked [dict create]
 foreach port [lsort [all_inputs]] {
-    if {[get_property $port direction] ne "input"} continue
+    if {[get_property $port direction] ne "input" || [dict exists $resets [get_full_name $port]]} continue
     set clocks [get_property $port clock_domains]
     if {[llength $clocks] != 1} continue
     set clock [lindex $clocks 0]
@@ -43,6 +51,30 @@ dict for {clock ports} $clocked {
             if {$setup eq "" || $hold eq "" || abs($setup) > 1e9} continue
             puts $table "[get_full_name $port],$clock,setup,$edge,[expr {$period - $setup}]"
             puts $table "[get_full_name $port],$clock,hold,$edge,[expr {-$hold}]"
+        }
+    }
+}
+
+# Find each reset check from the clock edge at the port, without the constraints' bound on the reset paths, which no
+# Liberty arc can carry. Paths launched by the other clock are left out, since they only meet the crossing's bound.
+dict for {port clocks} $resets {
+    unset_path_exceptions -setup -from [get_ports $port]
+    dict for {clock roles} $clocks {
+        set period [get_property [get_clocks $clock] period]
+        set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+        foreach edge {rise fall} {
+            set worst [dict create]
+            foreach {delay offset} [list max $period min 0] {
+                foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+                    if {[$end source_clk] eq "NULL" || [$end target_clk] eq "NULL"} continue
+                    if {[get_name [$end source_clk]] ne $clock || [get_name [$end target_clk]] ne $clock} continue
+                    set value [expr {$offset - [sta::time_sta_ui [$end slack]]}]
+                    set role [$end check_role]
+                    if {![dict exists $worst $role] || $value > [dict get $worst $role]} { dict set worst $role $value }
+                }
+            }
+            dict for {role value} $worst { puts $table "$port,$clock,$role,$edge,$value" }
         }
     }
 }
