@@ -4,7 +4,9 @@
 # hold the reset pin of a flop that has no reset. After global placement, the
 # loads of each polarity are binned into squares of TIE_SHARE_BIN um, and each
 # bin is served by one tie cell for every TIE_SHARE_FANOUT loads, placed at
-# their centre. The Liberty fanout limit is 8.
+# their centre. The Liberty fanout limit is 8. Macro pins keep their own tie
+# cells: a tie net joining several SRAM pins could not be routed to pins that
+# are reached only from outside the macro's edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {round($::env(TIE_SHARE_BIN) * $dbu)}]
@@ -41,6 +43,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set load [lindex $loads 0]
+    if {[[[$load getInst] getMaster] isBlock]} {
+        continue
+    }
     lassign [[$load getInst] getLocation] x y
     dict lappend bins [list $master [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $inst $load]
 }
@@ -48,7 +53,6 @@ foreach inst [$block getInsts] {
 # Keep one tie cell for each group of loads in a bin, and move the loads to it
 set removed 0
 set kept 0
-set kept_whole 0
 dict for {key entries} $bins {
     set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
     for {set first 0} {$first < [llength $entries]} {incr first $fanout} {
@@ -61,7 +65,6 @@ dict for {key entries} $bins {
         }
         set keep [lindex $group 0 2]
         set keep_net [[lindex $group 0 3] getNet]
-        set macro_pins 0
         $keep setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         incr kept
         foreach entry [lrange $group 1 end] {
@@ -73,17 +76,6 @@ dict for {key entries} $bins {
             odb::dbNet_destroy $old_net
             incr removed
         }
-
-        # Keep a shared net into macro pins whole, since repair would give each pin its own tie cell again
-        foreach entry $group {
-            if {[[[[lindex $entry 3] getInst] getMaster] isBlock]} {
-                set macro_pins 1
-            }
-        }
-        if {$macro_pins} {
-            $keep_net setDoNotTouch 1
-            incr kept_whole
-        }
     }
 }
-puts "tie share: $before tie cells, $removed removed, $kept now serve up to $fanout loads each in squares of $::env(TIE_SHARE_BIN) um, $kept_whole of them into macro pins kept whole"
+puts "tie share: $before tie cells, $removed removed, $kept now serve up to $fanout loads each in squares of $::env(TIE_SHARE_BIN) um"
