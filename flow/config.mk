@@ -62,13 +62,11 @@ export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gap_density.tcl
 export GAP_DENSITY = 40
 export GAP_DENSITY_MARGIN = 40
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_global_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
-export TIE_SHARE_BIN = 40
-export TIE_SHARE_FANOUT = 8
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACED_UTILIZATION_CEILING = 0.70
 
