@@ -14,7 +14,7 @@ cells' LEF outlines.
    ==========================================  ==========  ========  ==========
    kind                                        stage       cells     um2
    ==========================================  ==========  ========  ==========
-   tie cells of flops without a reset          placement   7,468     54,200
+   tie cells (flop resets and SRAM pins)       placement   7,468     54,200
    design repair: port buffers                 placement   142       1,187
    design repair: fanout, slew, capacitance    placement   1,371     11,658
    design repair: fanout, slew, capacitance    global rt.  1,081     7,962
@@ -41,7 +41,10 @@ cells) is not counted.
 
 The largest share is timing repair at placement, 13,372 rebuffering cells,
 which carry the long nets of the readout and of the lane datapaths across a
-strip 5.6 mm long. The tie cells come from the flops whose reset pin is tied
-off, because every flop of the library has a reset. Hold buffers (3,510
+strip 5.6 mm long. Of the tie cells, 2,579 hold the reset pins of the 17,832
+flops without a reset, which every flop of the library has, and repair
+already lets each serve up to eight of them. The other 4,862 each hold one
+constant SRAM input (the BIST and bit-mask pins), and 27 hold other
+constant inputs. Hold buffers (3,510
 cells, 38,832 um2, 1.6% of the standard-cell area) mostly guard the SRAM
 inputs, whose hold time at the slow corner is close to 1 ns.

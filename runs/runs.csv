@@ -25,3 +25,6 @@ signoff_xt_1,8d998e6,e2c502e,sign-off,+0.293,0.00,+0.074,0,0,2477511,whole run o
 release_1,8d998e6,971b989,sign-off,+0.293,0.00,+0.069,0,0,2474076,release 1.0: make signoff with the release bars in a clean clone; SIGNOFF PASS for bandaisan_mtr and for bandaisan_mtr_xt (setup +0.293 ns, hold +0.074 ns, 471 added, 56 resized, 0 moved); every own check passed; 6440 s
 release_try_1,8d998e6,9c0e062,sign-off,,,,,,,make signoff with --release --record: refused at once (a release cannot record); the revision's figures were then recorded in a run of their own
 release_try_2,8d998e6,264c890,sign-off,,,,,,,make signoff with both revisions in one parallel make: the stock flow's routing steps ran out of order and the run stopped after 236 s; make now builds both layouts first
+r11_1,f5aa3dd,371fcb5,detailed route,+0.547,0.00,+0.103,,,2385243,readout at five cycles a tone; tie cells shared after global placement; test inputs over the shift period in layout; slack from the ECO stage log; derotator +0.641 and +0.649 ns; die 7817615 um2
+r11_2,0c6e647,4b3c62f,detailed route,,,,,,,SRAM tie pins shared as well: detailed route stopped near 100 violations after six passes on tie nets of eight SRAM pins; run stopped
+r11_3,0c6e647,09cd882,detailed route,+0.651,0.00,+0.101,,,2384521,derotator operands per product: derotator +0.872 and +0.734 ns; worst path an accumulator SRAM read; slack from the ECO stage log; die 7848167 um2
