@@ -367,7 +367,8 @@ its beat is taken, and ``res_tdata`` and ``res_tlast`` hold while
 The arithmetic of a tone is folded over five slots. Two correction
 multipliers form the nine real products of ``V`` for Ra, T1 and T2, and two
 product multipliers form the ten products of ``den`` and of both numerators.
-The divider takes the four quotients of a tone in consecutive cycles.
+The divider takes the four quotients of a tone in consecutive cycles and
+makes three of its 24 restoring steps in each of its eight register stages.
 
 .. table:: Slots of a tone
 
@@ -386,22 +387,22 @@ Here ``k0 = C.re (S.re + S.im)``, ``k1 = S.re (C.im - C.re)`` and
 ``V.im`` from ``k0 + k1`` before the rounding shift. The two columns run at
 different times, because normalization lies between them.
 
-Without back-pressure ``readout_cycles`` is 1,307. The last tone is read
+Without back-pressure ``readout_cycles`` is 1,303. The last tone is read
 1,274 cycles after the header beat is taken, because the first tone is read
 one cycle before it and every later one five cycles after the one before.
-Its second beat is then taken 33 cycles after its read, the latency of the
-pipeline. This leaves a margin of 293 cycles to the limit of 1,600.
+Its second beat is then taken 29 cycles after its read, the latency of the
+pipeline. This leaves a margin of 297 cycles to the limit of 1,600.
 Back-pressure does not use up that margin. ``readout_cycles`` counts only
 cycles with ``res_tready`` high, and tones are still read during a stall
 until the output FIFO has no room for two more beats. When ``res_tready``
 rises again, the next tone is read as soon as two beats have been taken, so
-a stall adds at most two counted cycles. The FIFO has 13 entries besides its
+a stall adds at most two counted cycles. The FIFO has 11 entries besides its
 output register, because a tone holds two places from its read until its
-second beat is taken, and with ``res_tready`` high no more than six earlier
+second beat is taken, and with ``res_tready`` high no more than five earlier
 tones hold places when the next tone is due.
 
 Without back-pressure the readout reads the last sums 1,282 cycles after it
-starts, and the last beat is taken 1,310 cycles after it starts. Readout
+starts, and the last beat is taken 1,306 cycles after it starts. Readout
 starts at most 1,152 cycles after the first word of the last accumulated
 frame ``L``, so the last sums are read at most 2,434 cycles after that word.
 This is in frame ``L + 4``, 126 cycles before frame ``L + 5`` begins, and in
