@@ -48,10 +48,10 @@ module readout (
     // The output FIFO and its head register hold CAPACITY beats. A tone is
     // read only when both of its beats have room, so the datapath never
     // stalls and back-pressure only delays the reads. With res_tready high a
-    // tone holds two places until its second beat is taken, 33 cycles after
-    // its read, so the six tones before hold at most 12 places when the next
-    // is due and 13 entries never delay a read.
-    localparam int FIFO_DEPTH = 13;
+    // tone holds two places until its second beat is taken, 29 cycles after
+    // its read, so the five tones before hold at most 10 places when the next
+    // is due and 11 entries never delay a read.
+    localparam int FIFO_DEPTH = 11;
     localparam int CAPACITY = FIFO_DEPTH + 1;
     localparam int BEAT_WIDTH = 61;
 
@@ -452,7 +452,7 @@ module readout (
 
     ratio_divider #(
         .TAG_WIDTH ($bits(division_tag_t)),
-        .STEPS     (2)
+        .STEPS     (3)
     ) u_divide (
         .clk          (clk),
         .rst_n        (rst_n),
