@@ -28,3 +28,6 @@ release_try_2,8d998e6,264c890,sign-off,,,,,,,make signoff with both revisions in
 r11_1,f5aa3dd,371fcb5,detailed route,+0.547,0.00,+0.103,,,2385243,readout at five cycles a tone; tie cells shared after global placement; test inputs over the shift period in layout; slack from the ECO stage log; derotator +0.641 and +0.649 ns; die 7817615 um2
 r11_2,0c6e647,4b3c62f,detailed route,,,,,,,SRAM tie pins shared as well: detailed route stopped near 100 violations after six passes on tie nets of eight SRAM pins; run stopped
 r11_3,0c6e647,09cd882,detailed route,+0.651,0.00,+0.101,,,2384521,derotator operands per product: derotator +0.872 and +0.734 ns; worst path an accumulator SRAM read; slack from the ECO stage log; die 7848167 um2
+r11_4,846556b,f5375b6,detailed route,+0.551,0.00,+0.081,3,0,2361055,divider at three steps a stage and FIFO of 11; tie cells left to repair; slack from the ECO stage log; die 7811573 um2; hold cells 1.31%
+quick_4,846556b,f5375b6,sign-off,+0.513,0.00,+0.069,,,2361100,sign-off --only slack electrical placement on r11_4: all passed; worst setup a divider stage; derotator +0.615 ns
+xt_2,846556b,f5375b6,ECO,+0.551,0.00,+0.099,,0,2364258,extended-temperature ECO of r11_4 with the hold margin of 0.05 ns: 435 added and 72 resized (0.329% of 154156); none moved; hold cells 1.47%

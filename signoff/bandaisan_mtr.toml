@@ -96,6 +96,16 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 20
 
+# Release 1.1: routed standard-cell area 10% below release 1.0's 2,474,076 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 2226668
+
+# Release 1.1: the outline derived from its synthesis at 62%, 5585.28 by 1398.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 7811600
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -1,0 +1,92 @@
+Area recovery, release 1.1
+==========================
+
+Release 1.1 aims at a routed standard-cell area (sign-off's
+``cell_area_um2``, fill left out, scan flops in) of at most 2,226,668 um2,
+10% below release 1.0's 2,474,076 um2, without cutting any function, with
+both lanes and the same macros. runs/area_by_unit.rst gives the area by unit
+and by what layout adds, which is where each attempt below started.
+
+Attempts
+--------
+
+Each attempt went at a different cause that the report showed, and each was
+judged on a full layout with the router's own area count, which equals
+sign-off's ``cell_area_um2`` on release 1.0's layout.
+
+1. **Readout folded to five cycles a tone** (RTL, commits f5aa3dd and
+   846556b). The readout was a quarter of the synthesized area for a unit
+   that used 1,051 of the 1,600 cycles it may take. Two correction
+   multipliers instead of three, two product multipliers instead of four,
+   a divider of eight stages instead of twelve and an output FIFO of 11
+   entries instead of 16 took the readout from 512,892 to 419,501 um2 in
+   the unit count. The packet takes 1,303 cycles. The change was specified
+   and reviewed before it was built (doc/design_review.rst).
+2. **Tie cells shared** (layout, commits 371fcb5, 4b3c62f and 09cd882, taken
+   out again by f5375b6). The count of 7,468 tie cells looked like one for
+   each flop without a reset. It is not: repair already lets 2,579 tie
+   cells serve the 17,832 flop resets, 2,081 of them at the Liberty fanout
+   limit of eight (the least possible is 2,229), and the other 4,862 each
+   hold one constant SRAM pin. Sharing after global placement left about
+   3,000 tie cells on the flops, more than repair leaves. Sharing the SRAM
+   pins' tie cells as well (eight pins within 40 um) stopped detailed
+   routing near 100 violations, with nets of eight SRAM pins that it could
+   not join, since each pin is reached only from outside the macro's edge.
+   Nothing was gained, and the step is not in the flow.
+3. **Scan enable timed over the shift period in layout** (constraints,
+   commit 371fcb5). ``scan_en`` carried 3,117 of the 13,651 rebuffering
+   cells at placement, because layout timed it to one core period. Its
+   17,875 loads need at least 2,550 buffers at the fanout limit. Timed over
+   the 40 ns shift period, it carried 2,799 (18,677 um2 against 23,834).
+
+A synthesis that may join equal and constant registers was also measured.
+It gives 634 fewer flops and 88,721 um2 less, but most of the joined flops
+are lane 0's, merged into their equals in lane 1, 2.8 mm away, and the
+derotator's per-product operand registers go with them, so it was not
+tried in layout.
+
+Result
+------
+
+.. table:: Routed standard-cell area, router's count of the final layout
+
+   ==========================  ==========  ==========  =========  ===========
+   build                       cells       um2         vs 1.0     die um2
+   ==========================  ==========  ==========  =========  ===========
+   release 1.0 (signoff_3)     161,146     2,474,076               7,950,031
+   r11_1: attempts 1 to 3      154,421     2,385,243   -3.6%      7,817,615
+   r11_3: derotator operands   153,550     2,384,521   -3.6%      7,848,167
+   r11_4: divider, FIFO 11     154,156     2,361,055   -4.6%      7,811,573
+   ==========================  ==========  ==========  =========  ===========
+
+Sign-off's own count of r11_4 (``--only slack,electrical,placement``, run
+quick_4) is 2,361,100 um2 (``cell_area_um2``), with setup +0.513 ns and
+hold +0.069 ns. The build r11_2 (SRAM tie pins shared) was stopped in
+detailed routing and has no figure.
+
+What limits it
+--------------
+
+The best layout is 134,387 um2, 6.0%, over the aim, so the goal of 2,226,668
+um2 stands in signoff/pending with this figure. What the block holds after
+the three attempts, from runs/cells_added.rst's count of r11_4 and the unit
+count of its RTL:
+
+* Flip-flops. 17,157 flops are about 43% of the synthesized cell area, and the
+  scan swap adds 249,170 um2 (10.6% of the routed area) to them. Of these,
+  3,968 are the FFT's register delay lines and 1,440 the bin delays that
+  hold each lane's bins for the 20 cycles of the tracker. Both are set by
+  the architecture, and the SRAMs that could hold them are fixed.
+* Constant SRAM pins. 4,862 tie cells (35,298 um2) each hold one SRAM input
+  that the design leaves constant, and they cannot share a tie cell and
+  still route.
+* Placement repair. 11,834 rebuffering cells (84,901 um2) replace 6,558
+  synthesized cells, carried by the datapath logic of all units in about
+  the proportion of their size and by ``scan_en``.
+* Clock tree and hold. 3,008 clock buffers (39,396 um2) and 2,756 hold
+  cells (30,883 um2), set by the Liberty fanout limit of eight and by the
+  SRAM inputs' hold times.
+
+Cutting further would take the register delays out of the FFT or the bin
+delay, which needs other memories, or fewer pipeline registers in units
+that already run close to the 8 ns period.
