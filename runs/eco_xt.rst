@@ -5,11 +5,82 @@ The extended-temperature revision ``bandaisan_mtr_xt`` is an ECO of the
 base's final routed layout. Its constraints
 (``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
 clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
-on data nets and 0.5 ns on clock nets. Run ``xt_1`` repaired the base of run
-``cts_8`` (flow at 9dad3df) with ``flow/eco_xt.tcl`` at 6651c7d.
+on data nets and 0.5 ns on clock nets. Release 1.1 runs the same stage
+(``flow/eco_xt.tcl``) on its own base: run ``xt_2`` repaired the base of
+build ``r11_4`` (flow at f5375b6). The record of release 1.0's run ``xt_1``
+follows it.
+
+Release 1.1
+-----------
+
+Measured by the stage on the new base, with both corners in one session,
+three nets at the slow corner were over 0.7 ns (the worst at 0.796 ns) and
+no hold end failed, the worst at +0.061 ns at the fast corner.
+
+.. table:: Base and revision of release 1.1, as the stage times them
+
+   ====================================  ========  =================  =================
+   figure                                corner    before             after
+   ====================================  ========  =================  =================
+   nets over the transition limit        slow      3 (0.796 ns)       0
+   nets over the transition limit        fast      0                  0
+   hold ends failing                     both      0                  0
+   worst hold slack                      slow      +0.146 ns          +0.214 ns
+   worst hold slack                      fast      +0.061 ns          +0.099 ns
+   worst setup slack                     slow      +0.551 ns          +0.551 ns
+   hold cells, share of cell area                  1.31% (r11_4)      1.47%
+   ====================================  ========  =================  =================
+
+.. table:: Change against the base of release 1.1
+
+   ===================================  ================================  =========
+   figure                               xt_2                              allowed
+   ===================================  ================================  =========
+   base instances, fill and macros out  154,156
+   added                                435
+   resized                              72
+   added or resized                     0.329%                            3%
+   moved                                0                                 1%
+   nets routed again                    995, none a clock net
+   router violations                    0                                 0
+   ===================================  ================================  =========
+
+Hold margin
+~~~~~~~~~~~
+
+The stage repairs hold with a margin (``ECO_HOLD_MARGIN``), because it times
+the layout with its own extraction and sign-off times it with another.
+``make hold-agreement`` measures the difference end by end: it times the
+revision's final layout as a round of the stage does and compares every hold
+end under 0.3 ns at the fast corner with the revision's last sign-off run.
+On release 1.0's revision (``xt_1`` against ``signoff_xt_1``) it gave:
+
+.. code-block:: text
+
+   hold agreement at fast: 29240 ends in both, round reads +0.0030 ns above sign-off at the median, +0.1061 at most, -0.0741 at least
+   hold agreement at fast: worst end +0.1080 ns in the round, +0.0744 ns at sign-off
+   hold agreement at fast: 228 ends within 0.03 ns of the round's worst, the round reads up to +0.0461 ns above sign-off
+
+A margin only acts on the ends that the stage times near its worst, and
+there the stage read up to 0.046 ns more than sign-off. The margin is
+therefore 0.05 ns, the figure the stage already had, now derived. Two other
+margins were tried on release 1.0's base to bound the choice. With 0 ns the
+stage added 11 cells, for the slow nets alone, and left the worst end at
++0.073 ns, which sign-off may read as low as +0.027 ns. With 0.09 ns, the
+largest difference among ends under 0.2 ns, it added 1,637 cells and took
+hold cells to 2.11%, over the 2% cap. Most cells that a margin of 0.05 ns
+adds are the router's own padding of ends that meet it narrowly
+(``RSZ-9495`` in the stage log), and they keep 0.5 points of the 2% cap
+free.
+
+Release 1.0
+-----------
+
+Run ``xt_1`` repaired the base of run ``cts_8`` (flow at 9dad3df) with
+``flow/eco_xt.tcl`` at 6651c7d.
 
 Cause
------
+~~~~~
 
 Measured on the base with the revision's constraints, one corner and one
 mode a session (``make xt-measure``), two nets at the slow corner were over
@@ -21,7 +92,7 @@ hold in both modes, the worst at +0.073 ns at the fast corner, so the
 end failing.
 
 Size, estimated on the base
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures above were measured on the base before its sign-off run, to size
 the ECO against its allowances. Strictly, the revision needs only the two
@@ -36,7 +107,7 @@ No allowance is used beyond two thirds, so the base flow was given no extra
 margin for the ECO.
 
 Fix
----
+~~~
 
 The ECO stage removes the fill, keeps every clock net and its drivers
 untouched, and repairs transitions and then hold at both corners with the
@@ -96,7 +167,7 @@ The instance count includes the 20 macros. The fast-corner setup slack reads
 with the fast corner alone.
 
 Checks and proofs
------------------
+~~~~~~~~~~~~~~~~~
 
 .. table:: Checks on run xt_1
 
