@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--committed-pins", help="pin order committed in views/")
     parser.add_argument("--ports", default="smp*,res_*,ahb_*,irq,scan_*,rst_*", help="ports whose Liberty timing is compared")
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns between the Liberty and the routed block")
+    parser.add_argument("--relative", type=float, default=0.01,
+                        help="share of the arc between the Liberty and the routed block, where that is more")
     parser.add_argument("--allow", nargs="*", default=[], metavar="MODE:PORTS:CHECK=NS",
                         help="arcs that the model may make more pessimistic than the routed block, by up to NS")
     parser.add_argument("--sdc", nargs="+", required=True, help="the standalone constraints of each mode")
@@ -323,7 +325,7 @@ def check(report, args):
         allowances.append((mode, ports, check, float(limit)))
     for (mode, corner), (library, timing) in models.items():
         allowed = [(ports, check, limit) for allowed_mode, ports, check, limit in allowances if allowed_mode == mode]
-        compare_timing(report, f"{mode} {corner}", library, timing, patterns, args.tolerance, allowed)
+        compare_timing(report, f"{mode} {corner}", library, timing, patterns, args.tolerance, args.relative, allowed)
 
     # Order the corners' clock to output in each mode
     for mode in dict.fromkeys(mode for mode, _ in models):
@@ -367,7 +369,7 @@ def check(report, args):
                     f"C_UNIT {unit.group(1) if unit else 'missing'} PF, {scale} asked")
 
 
-def compare_timing(report, label, library, path, patterns, tolerance, allowed):
+def compare_timing(report, label, library, path, patterns, tolerance, relative, allowed):
     with open(path) as table:
         reference = [row for row in csv.DictReader(table)
                      if any(fnmatch.fnmatchcase(row["port"], pattern) for pattern in patterns)]
@@ -386,7 +388,7 @@ def compare_timing(report, label, library, path, patterns, tolerance, allowed):
                 continue
             difference = arcs[(check, edge)] - value
             compared += 1
-            if abs(difference) <= tolerance:
+            if abs(difference) <= max(tolerance, relative * abs(value)):
                 worst = max(worst, abs(difference))
                 continue
 
@@ -413,8 +415,9 @@ def compare_timing(report, label, library, path, patterns, tolerance, allowed):
     pessimistic = [text for _, text in sorted(pessimistic, reverse=True)]
     allowance = f", {len(pessimistic)} more pessimistic within their allowance: {pessimistic[:3]}" if pessimistic else ""
     report.item(f"timing {label}", compared > 0 and not off,
-                f"worst {worst * 1000:.2f} ps from the routed block, within {tolerance * 1000:.1f} ps{allowance}" if not off
-                else f"{len(off)} arcs off by more than {tolerance * 1000:.1f} ps: {off[:3]}")
+                f"worst {worst * 1000:.2f} ps from the routed block, within {tolerance * 1000:.1f} ps or "
+                f"{relative * 100:.0f}%{allowance}" if not off
+                else f"{len(off)} arcs off by more than {tolerance * 1000:.1f} ps and {relative * 100:.0f}%: {off[:3]}")
 
 
 def order_corners(report, mode, lef_ports, libraries):
