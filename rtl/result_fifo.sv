@@ -26,7 +26,7 @@ module result_fifo #(
 
     // store entries
     always_ff @(posedge clk) begin
-        if (in_valid) begin
+        if (in_valid && in_range(write_pointer)) begin
             storage[write_pointer] <= in_data;
         end
     end
@@ -34,7 +34,7 @@ module result_fifo #(
     // move the oldest entry into the head register
     always_ff @(posedge clk) begin
         if (load) begin
-            out_data <= storage[read_pointer];
+            out_data <= in_range(read_pointer) ? storage[read_pointer] : '0;
         end
     end
 
@@ -57,6 +57,13 @@ module result_fifo #(
             count <= count + (POINTER_WIDTH+1)'(in_valid) - (POINTER_WIDTH+1)'(load);
         end
     end
+
+    // A pointer at or past DEPTH is never reached from reset, but the netlist
+    // must not write or read a row for it either, so that the equivalence
+    // proof finds the same storage from any start.
+    function automatic logic in_range(input logic [POINTER_WIDTH-1:0] pointer);
+        return {1'b0, pointer} < (POINTER_WIDTH+1)'(DEPTH);
+    endfunction
 
     function automatic logic [POINTER_WIDTH-1:0] following(input logic [POINTER_WIDTH-1:0] pointer);
         if (pointer == POINTER_WIDTH'(DEPTH - 1)) begin
