@@ -82,3 +82,65 @@ come from the first review and rows C1 to C6 from the second.
      - medium
      - A fault discards unfinished sums and restarts all frames after warm-up and acquire (``RESTARTED`` in the header). A packet already begun completes, and the next measurement waits for the warm-up.
      - testbench run ``faults`` (gap during accumulation, fault during a readout)
+
+Readout at five cycles a tone
+-----------------------------
+
+The readout change of release 1.1 (a tone every five cycles, three divider
+steps in each stage and an output FIFO of 11 entries) was reviewed by
+reviewers who had only the requirements and the changed plan, and who worked
+concrete cases through it. Their figures assumed the earlier 13 entries and a
+latency of 33 cycles, so the rows below give the figures of the design as
+built. Every finding was a gap in the text. The RTL already behaved as the
+specification now states, and no RTL was changed. Rows F1 to F3 are faults
+of the text, and rows Q1 to Q4 are open questions that led to new text.
+
+.. list-table:: Findings on the readout
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The header beat was not counted among the places. With ``res_tready`` low for 100 cycles from the readout start, six tones would be read while the header waits, and 13 beats would meet 12 places. In continuous mode with ``FRAMES`` = 1 and the stream stalled over the packet boundary, the next packet could start while the last one still held places, and its header could fall behind its own beats.
+     - high
+     - Gap in the text. The RTL already counts a place for the header from the start, and the measurement control holds the next readout start until the last beat of the packet before is taken. The Readout section states both rules and that two packets never share the FIFO.
+     - unit bench ``readout``: the stream low for 100 cycles from the start (513 beats in order, the header and five tones in 11 places at the end of the stall), a stall from the last read of one packet past its end and again over the start of the next, and an assertion that the FIFO is never written while full. An RTL copy that leaves the header out of the count fails the first two and the assertion. Unit bench ``measure_ctrl`` checks that no readout starts during a readout.
+   * - F2
+     - The plan gave the FIFO depth but neither the number of places nor the rule for a read. Read as 11 places, reads are delayed, ``readout_cycles`` rises from 1,303 to 1,456 and the last sums are read at start + 1,431 instead of 1,278.
+     - medium
+     - Gap in the text. The RTL holds 12 places (11 entries and the output register) and reads a tone only with two places free. The Readout section states the places, the read rule, the latency of 29 cycles that the depth assumes, and the two entries needed for every five cycles added to the pipeline.
+     - unit bench ``readout``, packets without back-pressure: 255 intervals of exactly five cycles between tone reads, ``readout_cycles`` exactly 1,303 and the last read at start + 1,278. An RTL copy with 10 entries fails all three.
+   * - F3
+     - The plan gave the last read as start + 1,282 in one place and implied start + 1,277 or 1,278 in another, and the model used 1,275. This cycle decides when the next continuous measurement latches its settings.
+     - low
+     - Gap in the text. The RTL reads the receiver B sums of tone 255 at start + 1,278 and starts the next measurement four cycles later. The Readout section defines the last sums read as that read and gives both cycles. The model's lower bound for the last read is now 1,278, and the generated cases are unchanged.
+     - unit bench ``readout``: last read at start + 1,278 and ``reading_done`` at start + 1,282 in the packets without back-pressure. Model self-check and the case generator with ``--verify``.
+   * - Q1
+     - Under back-pressure a tone can be read later than its slot. A bus access to a correction memory granted by slot position could then meet a delayed read.
+     - low
+     - The RTL grants the bus in every cycle without a readout read and gives the read priority. The Readout section states this and the wait of at most two cycles.
+     - unit bench ``readout``: bus reads and writes during random back-pressure, acknowledged within six cycles of the request (four without a wait)
+   * - Q2
+     - A place freed by a handshake could be reused for a read in the same cycle, which would put ``res_tready`` in front of the memory enables and the bus arbitration.
+     - low
+     - The RTL decides a read from counts registered at the start of the cycle. The Readout section states it.
+     - unit bench ``readout``, packets without back-pressure (``readout_cycles`` exactly 1,303)
+   * - Q3
+     - With ``CORRECT`` latched at 0, the plan did not say whether the correction memories are still read, which decides the cycles left to the bus.
+     - low
+     - The RTL reads them only with ``CORRECT`` at 1. The Readout section states it.
+     - unit bench ``readout``: 512 cycles with correction reads in each packet with corrections and none in each packet without. An RTL copy that always reads fails.
+   * - Q4
+     - The bound on back-pressure was given for each stall, so many stalls could seem to add up.
+     - low
+     - The Readout section gives the bound for a packet: no pattern of back-pressure makes ``readout_cycles`` exceed 1,303.
+     - unit bench ``readout``, every packet (random, long and short stalls, a stall from the start and one over a packet boundary)
+
+No fault was found in the other cases, which covered the timing with and
+without back-pressure, the slot and divider schedules, bus writes in the free
+slots, both references, ``CORRECT`` at 0, zero references, resets and sample
+faults during a packet, and the start of the next continuous measurement.

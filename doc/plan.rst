@@ -387,26 +387,70 @@ Here ``k0 = C.re (S.re + S.im)``, ``k1 = S.re (C.im - C.re)`` and
 ``V.im`` from ``k0 + k1`` before the rounding shift. The two columns run at
 different times, because normalization lies between them.
 
-Without back-pressure ``readout_cycles`` is 1,303. The last tone is read
-1,274 cycles after the header beat is taken, because the first tone is read
-one cycle before it and every later one five cycles after the one before.
-Its second beat is then taken 29 cycles after its read, the latency of the
-pipeline. This leaves a margin of 297 cycles to the limit of 1,600.
-Back-pressure does not use up that margin. ``readout_cycles`` counts only
-cycles with ``res_tready`` high, and tones are still read during a stall
-until the output FIFO has no room for two more beats. When ``res_tready``
-rises again, the next tone is read as soon as two beats have been taken, so
-a stall adds at most two counted cycles. The FIFO has 11 entries besides its
-output register, because a tone holds two places from its read until its
-second beat is taken, and with ``res_tready`` high no more than five earlier
-tones hold places when the next tone is due.
+Without back-pressure the readout keeps to the cycles below, counted from its
+start ``s``. A read is counted in the cycle in which the readout issues it,
+and its enables reach the memories from a register in the next cycle.
 
-Without back-pressure the readout reads the last sums 1,282 cycles after it
-starts, and the last beat is taken 1,306 cycles after it starts. Readout
-starts at most 1,152 cycles after the first word of the last accumulated
-frame ``L``, so the last sums are read at most 2,434 cycles after that word.
-This is in frame ``L + 4``, 126 cycles before frame ``L + 5`` begins, and in
-continuous mode the next measurement still begins with frame ``L + 5``.
+.. table:: Readout cycles without back-pressure
+
+   ===================================================  ==============
+   event                                                cycle
+   ===================================================  ==============
+   start                                                ``s``
+   receiver A read of tone ``k``                        ``s + 2 + 5k``
+   header beat taken                                    ``s + 3``
+   receiver B read of tone 255 (last sums read)         ``s + 1,278``
+   next continuous measurement starts                   ``s + 1,282``
+   last beat taken                                      ``s + 1,306``
+   ===================================================  ==============
+
+The second beat of a tone is taken 29 cycles after its receiver A read, the
+latency of the pipeline. ``readout_cycles`` is therefore 1,303, which leaves
+a margin of 297 cycles to the limit of 1,600. Where this specification says
+that the readout has read the last sums, it means the receiver B read of tone
+255. The next continuous measurement starts, and latches its settings, four
+cycles after that read, in the cycle after its data reaches the readout.
+
+Readout starts at most 1,152 cycles after the first word of the last
+accumulated frame ``L``. The last sums are then read at most 2,430 cycles
+after that word, and the next measurement starts at most 2,434 cycles after
+it. This is in frame ``L + 4``, 126 cycles before frame ``L + 5`` begins, so
+in continuous mode the next measurement still begins with frame ``L + 5``.
+
+The output FIFO has 11 entries. Together with its output register it holds
+12 beats, and each of them is called a place here. The header beat holds a
+place from the start until it is taken. A tone is read only when two places
+are free, and each of its beats keeps its place until it is taken, so the
+FIFO never overflows and the pipeline never waits. The decision to read uses
+only counts registered at the start of the cycle. A place freed by a
+handshake therefore counts from the next cycle, and ``res_tready`` does not
+reach the memory enables or the bus arbitration in the same cycle.
+
+With ``res_tready`` high, the five tones read before a tone hold 10 places
+when it is due, so 12 places never delay a read. This holds only while the
+second beat of a tone is taken at most 29 cycles after its read. If you
+lengthen the pipeline, add two entries for every five cycles, or part of
+five, that it gains. With 10 entries reads are delayed and
+``readout_cycles`` becomes 1,456.
+
+Back-pressure does not use up the margin. ``readout_cycles`` counts only
+cycles with ``res_tready`` high, and during a stall tones are still read
+until fewer than two places are free. Reading resumes as soon as two places
+are free again. No pattern of back-pressure makes ``readout_cycles`` exceed
+1,303 for a packet.
+
+A packet starts only after the last beat of the packet before has been
+taken. In continuous mode the next measurement can finish while a stalled
+packet still holds places, and its readout then waits. Two packets never
+share the FIFO, and every header comes ahead of the beats of its packet.
+
+The correction memories are read in the same cycles as the sums, and only
+when ``CORRECT`` is latched at 1. A bus access to a correction memory is
+granted in every cycle in which the readout does not read it. A readout
+read has priority, and the two reads of a tone come in consecutive cycles
+with at least three free cycles before the next tone, so a bus access waits
+at most two cycles. This also holds under back-pressure, where a tone can be
+read later than its five-cycle slot.
 
 Header
 ~~~~~~

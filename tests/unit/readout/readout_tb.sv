@@ -7,6 +7,13 @@ module readout_tb;
     localparam int READOUT_LIMIT = 1600;
     localparam int BUS_WAIT_LIMIT = 6;
     localparam int PACKET_TIMEOUT = 200000;
+    localparam int PLACES = 12;
+    localparam int READ_PITCH = 5;
+    localparam int FREE_READY_CYCLES = 1303;
+    localparam int LAST_READ_AFTER_START = 1278;
+    localparam int READING_DONE_AFTER_START = 1282;
+    localparam int START_STALL = 100;
+    localparam int BOUNDARY_STALL = 1300;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -134,6 +141,11 @@ module readout_tb;
     int reading_done_count = 0;
     int cycle = 0;
     bit order_ok = 1'b1;
+    int first_read_cycle = -1;
+    int tone_read_cycle = -1;
+    int tone_gaps = 0;
+    int tone_gap_min = 0;
+    int tone_gap_max = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -149,6 +161,20 @@ module readout_tb;
             next_read = int'(acc0_rd_addr) + 1;
             if (acc0_rd_addr[0]) begin
                 tones_read = int'(acc0_rd_addr[8:1]) + 1;
+            end else begin
+                // measure the spacing of tone reads
+                if (tone_read_cycle < 0) begin
+                    first_read_cycle = cycle;
+                end else begin
+                    if (tone_gaps == 0 || cycle - tone_read_cycle < tone_gap_min) begin
+                        tone_gap_min = cycle - tone_read_cycle;
+                    end
+                    if (tone_gaps == 0 || cycle - tone_read_cycle > tone_gap_max) begin
+                        tone_gap_max = cycle - tone_read_cycle;
+                    end
+                    tone_gaps++;
+                end
+                tone_read_cycle = cycle;
             end
             last_read_cycle = cycle;
         end
@@ -173,9 +199,38 @@ module readout_tb;
         end
     end
 
+    // Output FIFO
+
+    // The FIFO has no guard of its own, so a write while it is full would
+    // overwrite the oldest beat.
+    int fifo_peak = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(dut.u_fifo.in_valid && dut.u_fifo.count == dut.u_fifo.DEPTH)) else begin
+                failed++;
+                $error("%0t: output FIFO written while full", $time);
+            end
+            if (int'(dut.u_fifo.count) + int'(res_tvalid) > fifo_peak) begin
+                fifo_peak = int'(dut.u_fifo.count) + int'(res_tvalid);
+            end
+        end
+    end
+
+    // count the cycles that read the correction memories
+    int correction_reads = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && (dut.u_corr0_port.read || dut.u_corr1_port.read)) begin
+            correction_reads++;
+        end
+    end
+
     // Result stream
 
-    logic [63:0] expected [BEATS];
+    logic [63:0] expected [2 * BEATS];
+    int          stream_beats = BEATS;
+    int          boundary_cycle = -1;
     int          beat_index = 0;
     int          header_cycle = 0;
     int          last_cycle = 0;
@@ -197,11 +252,11 @@ module readout_tb;
             held = res_tvalid && !res_tready;
             held_beat = {res_tlast, res_tdata};
 
-            if (in_packet && beat_index > 0 && beat_index < BEATS && res_tready) begin
+            if (in_packet && beat_index % BEATS != 0 && beat_index < stream_beats && res_tready) begin
                 ready_cycles++;
             end
             if (res_tvalid && res_tready) begin
-                if (!in_packet || beat_index >= BEATS) begin
+                if (!in_packet || beat_index >= stream_beats) begin
                     failed++;
                     $error("%0t: beat outside a packet", $time);
                 end else begin
@@ -213,13 +268,16 @@ module readout_tb;
                     end else begin
                         passed++;
                     end
-                    if (res_tlast !== (beat_index == BEATS - 1)) begin
+                    if (res_tlast !== (beat_index % BEATS == BEATS - 1)) begin
                         failed++;
                         $error("%0t: tlast %0b on beat %0d", $time, res_tlast, beat_index);
                     end
-                    if (beat_index == 0) begin
+                    if (beat_index % BEATS == 0) begin
                         header_cycle = cycle;
                         ready_cycles = 0;
+                    end
+                    if (beat_index == BEATS - 1 && stream_beats > BEATS) begin
+                        boundary_cycle = cycle;
                     end
                     last_cycle = cycle;
                     beat_index++;
@@ -244,6 +302,18 @@ module readout_tb;
             0: res_tready <= 1'b1;
             1: res_tready <= ($urandom_range(99) < 70);
             2: res_tready <= ($urandom_range(99) < 30);
+            // low from the readout start
+            4: res_tready <= cycle - start_cycle >= START_STALL;
+            // low from the last read of the first packet, and again after its last beat
+            5: begin
+                if (boundary_cycle >= 0) begin
+                    res_tready <= cycle - boundary_cycle > START_STALL;
+                end else if (tones_read == WORDS / 2 && stream_beats > BEATS) begin
+                    res_tready <= cycle - last_read_cycle >= BOUNDARY_STALL;
+                end else begin
+                    res_tready <= 1'b1;
+                end
+            end
             default: begin
                 if (burst == 0) begin
                     burst = $urandom_range(60, 1);
@@ -312,6 +382,7 @@ module readout_tb;
     int    plan_ready [64];
     int    plan_reset [64];
     int    plan_writes [64];
+    int    plan_follow [64];
     int    write_packet [1024];
     int    write_lane [1024];
     int    write_address [1024];
@@ -329,10 +400,10 @@ module readout_tb;
         end
         fields = $fscanf(plan, "%d\n", packet_count);
         for (int packet = 0; packet < packet_count; packet++) begin
-            fields = $fscanf(plan, "%d %d %d %d %d %d %d %d %d %d\n", index, plan_ref[packet],
+            fields = $fscanf(plan, "%d %d %d %d %d %d %d %d %d %d %d\n", index, plan_ref[packet],
                              plan_correct[packet], plan_count[packet], plan_frames[packet],
                              plan_first[packet], plan_flags[packet], plan_ready[packet],
-                             plan_reset[packet], plan_writes[packet]);
+                             plan_reset[packet], plan_writes[packet], plan_follow[packet]);
             write_total += plan_writes[packet];
         end
         for (int entry = 0; entry < write_total; entry++) begin
@@ -366,6 +437,7 @@ module readout_tb;
 
     // bus traffic while the packet is read: planned writes and random reads
     bit aborted = 1'b0;
+    bit gave_up = 1'b0;
 
     task automatic bus_traffic(input int packet);
         int first_write;
@@ -374,12 +446,12 @@ module readout_tb;
             first_write += plan_writes[earlier];
         end
         for (int entry = first_write; entry < first_write + plan_writes[packet]; entry++) begin
-            while (tones_read < write_after[entry] && reading_done_count == 0 && !aborted) begin
+            while (tones_read < write_after[entry] && reading_done_count == 0 && !aborted && !gave_up) begin
                 bus_access($urandom_range(1), 1'b0, $urandom_range(WORDS - 1), '0);
             end
             bus_access(write_lane[entry], 1'b1, write_address[entry], write_data[entry]);
         end
-        while (in_packet && beat_index < BEATS && !aborted) begin
+        while (in_packet && beat_index < BEATS && !aborted && !gave_up) begin
             bus_access($urandom_range(1), 1'b0, $urandom_range(WORDS - 1), '0);
             repeat ($urandom_range(6)) @(posedge clk);
         end
@@ -387,28 +459,10 @@ module readout_tb;
 
     // Packets
 
-    task automatic run_packet(input int packet);
-        int waited;
-        int bus_before;
+    logic [127:0] sums_next [WORDS];
 
-        $readmemh($sformatf("%s/sums_%0d.hex", folder, packet), sums);
-        $readmemh($sformatf("%s/expect_%0d.hex", folder, packet), expected);
-        load_table(packet);
-
-        ready_mode = plan_ready[packet];
-        beat_index = 0;
-        next_read = 0;
-        tones_read = 0;
-        reading_done_count = 0;
-        packet_done_count = 0;
-        beat_mismatches = 0;
-        bus_wait_max = 0;
-        bus_read_errors = 0;
-        bus_before = bus_accesses;
-        aborted = 1'b0;
-
-        // start with the header fields held until the packet is done
-        @(negedge clk);
+    // start with the header fields held until the packet is done
+    task automatic start_readout(input int packet);
         meas_count = 16'(plan_count[packet]);
         hdr_frames = 16'(plan_frames[packet]);
         hdr_first_frame = 16'(plan_first[packet]);
@@ -419,9 +473,90 @@ module readout_tb;
         readout_start = 1'b1;
         in_packet = 1'b1;
         start_cycle = cycle;
+        next_read = 0;
+        tones_read = 0;
+        reading_done_count = 0;
+        first_read_cycle = -1;
+        tone_read_cycle = -1;
+        tone_gaps = 0;
+        fifo_peak = 0;
+        correction_reads = 0;
         @(negedge clk);
         readout_start = 1'b0;
+    endtask
 
+    task automatic check_packet(input int packet, input int part, input int bus_before);
+        check(beat_index == (part + 1) * BEATS,
+              $sformatf("packet %0d has %0d beats", packet, beat_index - part * BEATS));
+        check(beat_mismatches == 0, $sformatf("packet %0d beats all match", packet));
+        check(order_ok && next_read == WORDS, $sformatf("packet %0d read every word once in order", packet));
+        check(reading_done_count == 1 && reading_done_cycle > last_read_cycle + 2,
+              $sformatf("packet %0d reading_done once, after the last sums", packet));
+        check(packet_done_count == part + 1 && packet_done_cycle == last_cycle + 1,
+              $sformatf("packet %0d packet_done once, after the last beat", packet));
+        check(ready_cycles <= READOUT_LIMIT,
+              $sformatf("packet %0d readout_cycles %0d within %0d", packet, ready_cycles, READOUT_LIMIT));
+        check(ready_cycles <= FREE_READY_CYCLES,
+              $sformatf("packet %0d readout_cycles %0d, back-pressure adds none", packet, ready_cycles));
+        check(bus_read_errors == 0, $sformatf("packet %0d correction reads", packet));
+        check(correction_reads == (plan_correct[packet] ? WORDS : 0),
+              $sformatf("packet %0d read the correction memories in %0d cycles", packet, correction_reads));
+        check(bus_wait_max <= BUS_WAIT_LIMIT,
+              $sformatf("packet %0d bus waits %0d cycles at most", packet, bus_wait_max));
+
+        // check the figures without back-pressure
+        if (plan_ready[packet] == 0) begin
+            check(tone_gaps == WORDS / 2 - 1 && tone_gap_min == READ_PITCH && tone_gap_max == READ_PITCH,
+                  $sformatf("packet %0d tone reads %0d to %0d cycles apart over %0d intervals",
+                            packet, tone_gap_min, tone_gap_max, tone_gaps));
+            check(ready_cycles == FREE_READY_CYCLES,
+                  $sformatf("packet %0d readout_cycles %0d, expected %0d", packet, ready_cycles,
+                            FREE_READY_CYCLES));
+            // The enables reach the port from a register, a cycle after the read.
+            check(last_read_cycle - 1 - start_cycle == LAST_READ_AFTER_START,
+                  $sformatf("packet %0d last read at start + %0d, expected %0d", packet,
+                            last_read_cycle - 1 - start_cycle, LAST_READ_AFTER_START));
+            check(reading_done_cycle - start_cycle == READING_DONE_AFTER_START,
+                  $sformatf("packet %0d reading_done at start + %0d, expected %0d", packet,
+                            reading_done_cycle - start_cycle, READING_DONE_AFTER_START));
+        end
+
+        $display("packet %0d: %0d beats, readout_cycles %0d, header to last %0d, start to done %0d, last read at start + %0d, %0d beats queued at most, %0d bus accesses, longest %0d",
+                 packet, beat_index - part * BEATS, ready_cycles, last_cycle - header_cycle,
+                 packet_done_cycle - start_cycle, last_read_cycle - 1 - start_cycle, fifo_peak,
+                 bus_accesses - bus_before, bus_wait_max);
+    endtask
+
+    task automatic run_packet(input int packet);
+        int waited;
+        int bus_before;
+        int parts;
+
+        parts = plan_follow[packet] ? 2 : 1;
+        $readmemh($sformatf("%s/sums_%0d.hex", folder, packet), sums);
+        $readmemh($sformatf("%s/expect_%0d.hex", folder, packet), expected, 0, BEATS - 1);
+        if (parts == 2) begin
+            $readmemh($sformatf("%s/sums_%0d.hex", folder, packet + 1), sums_next);
+            $readmemh($sformatf("%s/expect_%0d.hex", folder, packet + 1), expected, BEATS, 2 * BEATS - 1);
+        end
+        load_table(packet);
+
+        ready_mode = plan_ready[packet];
+        stream_beats = parts * BEATS;
+        boundary_cycle = -1;
+        beat_index = 0;
+        packet_done_count = 0;
+        beat_mismatches = 0;
+        bus_wait_max = 0;
+        bus_read_errors = 0;
+        bus_before = bus_accesses;
+        aborted = 1'b0;
+        gave_up = 1'b0;
+
+        @(negedge clk);
+        start_readout(packet);
+
+        waited = 0;
         fork
             begin
                 if (plan_writes[packet] > 0) begin
@@ -429,13 +564,41 @@ module readout_tb;
                 end
             end
             begin
-                waited = 0;
-                while (packet_done_count == 0 && waited < PACKET_TIMEOUT) begin
+                while (packet_done_count < parts && waited < PACKET_TIMEOUT) begin
                     @(posedge clk);
                     waited++;
                     if (plan_reset[packet] > 0 && beat_index == plan_reset[packet]) begin
                         aborted = 1'b1;
                         break;
+                    end
+                end
+                gave_up = waited >= PACKET_TIMEOUT;
+            end
+            begin
+                // check the places held at the end of a stall from the start
+                if (ready_mode == 4) begin
+                    while (cycle < start_cycle + START_STALL - 1) begin
+                        @(negedge clk);
+                    end
+                    check(tones_read == (PLACES - 1) / 2 && fifo_peak == 1 + 2 * tones_read && beat_index == 0,
+                          $sformatf("packet %0d stalled with the header and %0d tones, %0d beats queued",
+                                    packet, tones_read, fifo_peak));
+                end
+            end
+            begin
+                // start the next packet two cycles after packet_done, as the measurement control does
+                if (parts == 2) begin
+                    while (packet_done_count == 0 && waited < PACKET_TIMEOUT) begin
+                        @(posedge clk);
+                    end
+                    if (packet_done_count != 0) begin
+                        check_packet(packet, 0, bus_before);
+                        do begin
+                            @(negedge clk);
+                        end while (cycle < packet_done_cycle + 2);
+                        sums = sums_next;
+                        bus_before = bus_accesses;
+                        start_readout(packet + 1);
                     end
                 end
             end
@@ -460,22 +623,12 @@ module readout_tb;
 
         repeat (2) @(posedge clk);
         in_packet = 1'b0;
-        check(waited < PACKET_TIMEOUT, $sformatf("packet %0d finished", packet));
-        check(beat_index == BEATS, $sformatf("packet %0d has %0d beats", packet, beat_index));
-        check(beat_mismatches == 0, $sformatf("packet %0d beats all match", packet));
-        check(order_ok && next_read == WORDS, $sformatf("packet %0d read every word once in order", packet));
-        check(reading_done_count == 1 && reading_done_cycle > last_read_cycle + 2,
-              $sformatf("packet %0d reading_done once, after the last sums", packet));
-        check(packet_done_count == 1 && packet_done_cycle == last_cycle + 1,
-              $sformatf("packet %0d packet_done once, after the last beat", packet));
-        check(ready_cycles <= READOUT_LIMIT,
-              $sformatf("packet %0d readout_cycles %0d within %0d", packet, ready_cycles, READOUT_LIMIT));
-        check(bus_read_errors == 0, $sformatf("packet %0d correction reads", packet));
-        check(bus_wait_max <= BUS_WAIT_LIMIT,
-              $sformatf("packet %0d bus waits %0d cycles at most", packet, bus_wait_max));
-        $display("packet %0d: %0d beats, readout_cycles %0d, header to last %0d, start to done %0d, %0d bus accesses, longest %0d",
-                 packet, beat_index, ready_cycles, last_cycle - header_cycle, packet_done_cycle - start_cycle,
-                 bus_accesses - bus_before, bus_wait_max);
+        check(waited < PACKET_TIMEOUT, $sformatf("packet %0d finished", packet + parts - 1));
+        check_packet(packet + parts - 1, parts - 1, bus_before);
+        if (parts == 2) begin
+            check(first_read_cycle > boundary_cycle && header_cycle > boundary_cycle,
+                  $sformatf("packet %0d read after the last beat of packet %0d", packet + 1, packet));
+        end
     endtask
 
     initial begin
@@ -490,7 +643,7 @@ module readout_tb;
         rst_n = 1'b1;
         repeat (4) @(posedge clk);
 
-        for (int packet = 0; packet < packet_count; packet++) begin
+        for (int packet = 0; packet < packet_count; packet += 1 + plan_follow[packet]) begin
             run_packet(packet);
         end
 

@@ -112,6 +112,8 @@ class Packet:
         self.ready_mode = 0
         self.reset_beat = 0
         self.bus_mode = 0
+        self.follow = 0
+        self.writes = []
 
     def fill(self, rng, sum_maker, corr_maker):
         for lane in range(2):
@@ -258,6 +260,27 @@ def build(rng):
                 packet.writes.append((lane, address, after.corr[lane][address], address // 2 + 1))
             else:
                 packet.writes.append((lane, address, packet.corr[lane][address], 0))
+
+    # stall cases on their own generator, so the packets above keep their words
+    rng = random.Random(20251221)
+
+    # stream stalled for 100 cycles from the readout start
+    packet = add()
+    packet.fill(rng, random_sum, near_unity)
+    packet.ready_mode = 4
+
+    # stall from the last read to past the end, then at the start of the next
+    packet = add()
+    packet.fill(rng, random_sum, near_unity)
+    packet.ready_mode = 5
+    packet.follow = 1
+
+    # the following packet keeps the corrections in force
+    follower = add()
+    follower.fill(rng, random_sum, near_unity)
+    follower.corr = [list(words) for words in packet.corr]
+    follower.header["ref"] = 1
+    follower.ready_mode = 5
     return packets
 
 
@@ -268,7 +291,8 @@ def write_outputs(folder, packets):
         for packet in packets:
             h = packet.header
             plan.write(f"{packet.index} {h['ref']} {h['correct']} {h['count']} {h['frames']} {h['first']} "
-                       f"{h['flags']} {packet.ready_mode} {packet.reset_beat} {len(packet.writes)}\n")
+                       f"{h['flags']} {packet.ready_mode} {packet.reset_beat} {len(packet.writes)} "
+                       f"{packet.follow}\n")
         for packet in packets:
             for lane, address, value, after_tone in packet.writes:
                 plan.write(f"{packet.index} {lane} {address} "
