@@ -622,6 +622,20 @@ conflict handling.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8d998e6``, the RTL of the first routed layout
-and of the first whole sign-off run. A later change to the RTL needs a reason
-from a report, a review or a failing test, and the run record that shows it.
+Release 1.0 froze the RTL at commit ``8d998e6``, the RTL of the first routed
+layout and of the first whole sign-off run. A later change to the RTL needs a
+reason from a report, a review or a failing test, and the run record that
+shows it. Release 1.1 changed it for these reasons:
+
+.. table:: RTL changes of release 1.1
+
+   ==========================================  ============================================
+   change                                      reason and record
+   ==========================================  ============================================
+   readout at five cycles a tone, divider of   area by unit (``runs/area_by_unit.rst``),
+   eight stages, FIFO of 11 entries            reviewed (Design review), ``runs/area_recovery.rst``
+   derotator operands per product              worst setup path of release 1.0
+                                               (``runs/setup_margin.rst``)
+   FIFO rows guarded past the depth            the proof of the synthesized netlist gave no
+                                               answer with 11 entries (``runs/area_recovery.rst``)
+   ==========================================  ============================================

@@ -90,3 +90,21 @@ count of its RTL:
 Cutting further would take the register delays out of the FFT or the bin
 delay, which needs other memories, or fewer pipeline registers in units
 that already run close to the 8 ns period.
+
+Proofs after the fold
+---------------------
+
+With the FIFO at 13 and then 11 entries, ``make equiv`` (the synthesized
+netlist against the RTL) ended without an answer after 10 minutes, where it
+had taken 45 seconds at 16 entries:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+A 4-bit pointer can hold values past the last row, which reset never
+reaches, but a proof that starts from any state must. The RTL then stores
+nothing for such a pointer while the netlist stores into some row, so no
+relation between the two stores exists. Naming the reset in the proof did
+not help. The FIFO now writes and reads a row only for a pointer inside its
+depth (commit ea88a5f), and the proof is found again in under two minutes.
