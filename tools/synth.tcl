@@ -32,6 +32,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Build each reset synchronizer as a module of its own, in place, so that the
+# test-mode bypass stays one multiplexer and the raw reset pin reaches only
+# the synchronizer's stages and that multiplexer. Built flat, the core
+# reset's bypass was given a glitch-free form with the pin and the last stage
+# in a gate of their own, which the functional mode's case analysis cannot
+# cut, and the pin then reached the clock gates and 749 other registers.
+set_keep_hierarchy -in_place {reset_sync_both reset_sync}
+
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
