@@ -81,7 +81,8 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha
 
 $(PLACE_DB): $(PLACE_DEF) ;
 
-STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock_trim.tcl tools/tools.mk
+STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock_trim.tcl \
+    flow/sram_clock_leaves.tcl tools/tools.mk
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
 	$(call seed,cts,$(PLACE_DB))
@@ -99,7 +100,8 @@ $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	$(call seed,route,$(GRT_DB))
 	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl
+STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl flow/sram_clock_retrim.tcl \
+    flow/sram_clock_leaves.tcl
 $(ECO_DB): $(BUILD)/stamps/eco.sha
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco/$(RESULTS)

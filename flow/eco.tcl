@@ -23,6 +23,9 @@ proc cell_places {block} {
 remove_fillers
 set before [cell_places $block]
 
+# Trim the SRAM clock leads on the extracted wires
+source [file join [file dirname [info script]] sram_clock_retrim.tcl]
+
 # Repair hold, and setup where hold buffers cost it, on the extracted wires
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -62,4 +65,10 @@ write_spef $::env(ECO_SPEF)
 read_spef $::env(ECO_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Report the SRAM clock leads on the new wires
+unset_timing_derate
+dict for {leaf lead} [leaf_leads $retrim_leaves] {
+    puts [format "sram clock lead: %-36s %.3f ns" $leaf $lead]
+}
 write_db $::env(ECO_OUTPUT)
