@@ -95,9 +95,9 @@ larger, and its core height H follows from
    (4 H_{die} - 2 \times 9.6)(H_{die} - 2 \times 11.34) = \frac{A_{cells} + A_{macros}}{0.62}
 
 with the core then rounded up to whole sites and rows. The synthesis of
-release 1.1 gives 2.191 mm2 of cells with scan flops, so the 62% strip is
-the larger: a die of 5585.28 um by 1398.60 um with a core of 5566.08 um by
-1375.92 um, at 61.9% once rounded to whole rows. The rows then leave
+release 1.1 gives 2.183 mm2 of cells with scan flops, so the 62% strip is
+the larger: a die of 5580.48 um by 1398.60 um with a core of 5561.28 um by
+1375.92 um, at 61.8% once rounded to whole rows. The rows then leave
 799.41 um of core height, of which channel 1 takes 321.30 um and channel 2
 the rest. Release 1.0 had 2.283 mm2 of cells and a die of 5638.56 um by
 1409.94 um.
@@ -106,7 +106,7 @@ every run and prints them, so you see which one sets the outline.
 
 The requirements plan about 5.7 mm2 for the outline, from about 115,000
 placed cells and 2.07 mm2 of estimated macros. At 62% that leaves room for
-about 1.46 mm2 of cells. The block comes out at 7.81 mm2, and the table
+about 1.46 mm2 of cells. The block comes out at 7.80 mm2, and the table
 splits the difference by cause. Each share is the extra area divided by the
 62% utilization.
 
@@ -115,20 +115,20 @@ splits the difference by cause. Each share is the extra area divided by the
    ==================================  ===========  ===========  ==========  ===========  ===========
    item                                planned      release 1.1  share       release 1.0  run (1.1)
    ==================================  ===========  ===========  ==========  ===========  ===========
-   macros, by their LEF views          2.07 mm2     2.548 mm2    +0.77 mm2   2.548 mm2    r11_4
-   cells at sizing, scan flops         1.46 mm2     2.191 mm2    +1.18 mm2   2.283 mm2    r11_4
-   core                                5.7 mm2      7.659 mm2    +1.96 mm2   7.796 mm2    r11_4
-   margin between core and die         (none)       0.153 mm2    +0.15 mm2   0.154 mm2    r11_4
-   die                                 about 5.7    7.812 mm2    +2.11 mm2   7.950 mm2    r11_4
+   macros, by their LEF views          2.07 mm2     2.548 mm2    +0.77 mm2   2.548 mm2    r11_5
+   cells at sizing, scan flops         1.46 mm2     2.183 mm2    +1.17 mm2   2.283 mm2    r11_5
+   core                                5.7 mm2      7.652 mm2    +1.95 mm2   7.796 mm2    r11_5
+   margin between core and die         (none)       0.153 mm2    +0.15 mm2   0.154 mm2    r11_5
+   die                                 about 5.7    7.805 mm2    +2.10 mm2   7.950 mm2    r11_5
    ==================================  ===========  ===========  ==========  ===========  ===========
 
-The cells are the larger share: synthesis gives 132,448 cells against the
-115,000 planned, and the swap to scan flops adds 0.25 mm2 of the 2.191 mm2.
+The cells are the larger share: synthesis gives 131,517 cells against the
+115,000 planned, and the swap to scan flops adds 0.25 mm2 of the 2.183 mm2.
 The cells that placement, the clock tree, repair and the ECO add later
-(28,286 cells and 0.23 mm2 in run r11_4) do not enlarge the outline, which
-is fixed at the floorplan. They raise the utilization from 61.9% to about
+(30,182 cells and 0.25 mm2 in build r11_5) do not enlarge the outline, which
+is fixed at the floorplan. They raise the utilization from 61.8% to about
 64% instead. The outline goal of the limits (at most 7,960,000 um2) holds
-this die with 1.9% to spare, and the project's own goal holds it at its new
+this die with 2.0% to spare, and the project's own goal holds it at its new
 figure.
 
 Channels

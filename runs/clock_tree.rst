@@ -121,3 +121,43 @@ The trim keeps no margin to speak of at the low end (0.206 ns at the tracker's
 macro), because the step between two buffer sizes is about 0.02 to 0.04 ns
 and the routed wires move a pin by up to 0.05 ns from the estimate. An ECO
 trim on the extracted routed layout would be exact but is not made.
+
+Release 1.1
+-----------
+
+On release 1.1's first layout (build r11_4) the tree stage's trim left all
+28 SRAM clock leaves within 0.204 to 0.265 ns on estimated wires, but the
+routed and extracted layout put 11 of the 36 pins outside the window
+(0.176 to 0.324 ns at the slow corner, ``make check-clock``). Routing moved
+each lead by -0.04 to +0.08 ns from the estimate, more than the 0.1 ns
+window leaves.
+
+The base's ECO stage therefore trims the leads again on the extracted
+wires (``flow/sram_clock_retrim.tcl``): each leaf within 0.02 ns of an edge
+takes the cell, of the leaf buffers and a delay gate
+(``SRAM_CLOCK_RETRIM_CELLS``), that brings it closest to 0.25 ns, and its
+nets are routed again with the hold repair. On build r11_5 it tried 16 of
+the 28 leaves and left 34 of the 36 pins within 0.201 to 0.289 ns. One
+leaf, which the tree builds at level ten under lane 1's FFT delay macro
+``u_delay256``, stays at 0.179 ns: its strongest size is already in place,
+and a trim can only delay a leaf.
+
+Three ways to move that leaf earlier were tried and dropped, each because
+it left more pins outside:
+
+.. table:: Attempts at the late leaf, routed leads of the 36 pins at the slow corner
+
+   ===================================================  ================  ================
+   attempt                                              pins outside      leads (ns)
+   ===================================================  ================  ================
+   ECO trim of sizes and delay gate (kept)              2                 0.179 to 0.289
+   tree request of 0.30 ns instead of 0.27, late
+   leaves taken out of the tree in the ECO              not counted       0.157 to 0.287
+   late leaves moved one level up at the tree stage     at least 2        0.183 to 0.286
+   late leaves moved one level up in the ECO            at least 3        0.157 to 0.288
+   ===================================================  ================  ================
+
+The miss stands in signoff/pending (``check_clock_sram_lead``). The macro's
+hold into its inputs and the skew to its read-data registers are timed by
+sign-off like every other path, so the 0.021 ns shortfall costs margin, not
+function.

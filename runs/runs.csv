@@ -31,3 +31,4 @@ r11_3,0c6e647,09cd882,detailed route,+0.651,0.00,+0.101,,,2384521,derotator oper
 r11_4,846556b,f5375b6,detailed route,+0.551,0.00,+0.081,3,0,2361055,divider at three steps a stage and FIFO of 11; tie cells left to repair; slack from the ECO stage log; die 7811573 um2; hold cells 1.31%
 quick_4,846556b,f5375b6,sign-off,+0.513,0.00,+0.069,,,2361100,sign-off --only slack electrical placement on r11_4: all passed; worst setup a divider stage; derotator +0.615 ns
 xt_2,846556b,f5375b6,ECO,+0.551,0.00,+0.099,,0,2364258,extended-temperature ECO of r11_4 with the hold margin of 0.05 ns: 435 added and 72 resized (0.329% of 154156); none moved; hold cells 1.47%
+r11_5,ea88a5f,6ba7912,detailed route,+0.555,0.00,+0.090,,0,2359382,release 1.1 layout: reset synchronizers kept as modules; SRAM clock leads trimmed again in the ECO stage: 34 of 36 pins in 0.2 to 0.3 ns and one leaf at 0.179 ns; slack from the ECO stage log; die 7804859 um2

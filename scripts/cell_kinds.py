@@ -32,6 +32,8 @@ def read_list(path):
 
 
 def kind_of(name, cell):
+    # Cells that repair puts inside a kept module carry its path in front
+    name = name.rsplit("/", 1)[-1]
     for kind, pattern in ADDED_KINDS:
         if pattern.search(name):
             return kind
