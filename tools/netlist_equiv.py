@@ -12,10 +12,14 @@ import time
 from pathlib import Path
 
 
-def drop_ports(text, ports):
+def drop_ports(text, ports, top):
     """Turn each named output of the top module into an inner wire."""
-    header_end = text.index(";", text.index("module"))
-    header = text[:header_end]
+    start = re.search(r"^\s*module\s+" + re.escape(top) + r"\b", text, flags=re.M)
+    if start is None:
+        raise SystemExit(f"equiv: no module {top} in the netlist")
+    header_end = text.index(";", start.start())
+    module_end = text.index("endmodule", header_end)
+    header = text[start.start():header_end]
     for port in ports:
         header, count = re.subn(r"(\(\s*|,\s*)" + re.escape(port) + r"(\s*(?=[,)]))", r"\1", header)
         if count != 1:
@@ -23,13 +27,13 @@ def drop_ports(text, ports):
         header = re.sub(r",\s*,", ",", header)
         header = re.sub(r"\(\s*,", "(", header)
         header = re.sub(r",\s*\)", ")", header)
-    body = text[header_end:]
+    body = text[header_end:module_end]
     for port in ports:
         body, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;",
                               r"\1wire\2" + port + ";", body, count=1, flags=re.M)
         if count != 1:
             raise SystemExit(f"equiv: no output declaration of {port}")
-    return header + body
+    return text[:start.start()] + header + body + text[module_end:]
 
 
 def quoted(items):
@@ -58,7 +62,7 @@ def main():
         print(f"equiv: {side} {source}, without {' '.join(args.drop_port) or 'no port'}", flush=True)
         (folder / side).mkdir(parents=True)
         text = Path(source).read_text()
-        (folder / side / f"{args.top}.v").write_text(drop_ports(text, args.drop_port))
+        (folder / side / f"{args.top}.v").write_text(drop_ports(text, args.drop_port, args.top))
 
     # Write the job
     holds = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.hold))
