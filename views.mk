@@ -86,8 +86,10 @@ $(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) scripts/views/layout.tcl scripts/views/
 $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v: $(VIEWS_WORK)/nominal.spef ;
 
 # Parasitics of each corner
+# The reset synchronizers stand in the netlist as modules of their own
+VIEWS_KEPT_MODULES = u_core_reset u_fabric_reset
 $(VIEWS_STEM)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views/corner_spef.py
-	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*)
+	python3 scripts/views/corner_spef.py $< $@ $(VIEWS_SCALE_$*) --modules $(VIEWS_KEPT_MODULES)
 
 # Liberty model of each mode and corner, with only that corner's libraries loaded
 define views_model

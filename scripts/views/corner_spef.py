@@ -12,6 +12,8 @@ def main():
     parser.add_argument("nominal")
     parser.add_argument("corner")
     parser.add_argument("scale", type=float)
+    parser.add_argument("--modules", nargs="*", default=[],
+                        help="instances that the netlist keeps as modules, whose names carry a slash")
     args = parser.parse_args()
 
     # Read the header, up to the first net
@@ -30,9 +32,12 @@ def main():
             sys.exit(f"corner_spef: {args.nominal} does not give capacitance in 1 PF")
         text = text[:unit.start()] + f"*C_UNIT {args.scale:g} PF" + text[unit.end():]
 
-        # Refuse a flat name with a bare slash, which the reader would take for a module
-        if re.search(r"^\*\d+ \S*[^\\\s]/", text[:text.index("*D_NET")], re.M):
-            sys.exit(f"corner_spef: {args.nominal} has names with a bare slash")
+        # Refuse a flat name with a bare slash, which the reader would take for a
+        # module, but for names inside the modules that the netlist keeps
+        kept = tuple(f"{module}/" for module in args.modules)
+        for name in re.findall(r"^\*\d+ (\S*[^\\\s]/\S*)", text[:text.index("*D_NET")], re.M):
+            if not name.startswith(kept) or "/" in name[len(next(m for m in kept if name.startswith(m))):]:
+                sys.exit(f"corner_spef: {args.nominal} has a name with a bare slash: {name}")
 
         with open(args.corner, "wb") as target:
             target.write(text.encode("latin-1"))
