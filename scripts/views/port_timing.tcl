@@ -13,7 +13,8 @@ set nominal [file rootname $::env(ROUTED_SPEF)]_nominal.spef
 write_spef $nominal
 
 # Scale the capacitance to the corner
-puts [exec python3 [file dirname [info script]]/corner_spef.py $nominal $::env(ROUTED_SPEF) $::env(SPEF_SCALE)]
+puts [exec python3 [file dirname [info script]]/corner_spef.py $nominal $::env(ROUTED_SPEF) $::env(SPEF_SCALE) \
+    --modules {*}$::env(KEPT_MODULES)]
 file delete $nominal
 
 # Read the wires and the constraints
