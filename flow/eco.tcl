@@ -26,6 +26,28 @@ set before [cell_places $block]
 # Trim the SRAM clock leads on the extracted wires
 source [file join [file dirname [info script]] sram_clock_retrim.tcl]
 
+# Put a buffer back between each input port and the gates that it reaches
+# directly. Repair takes port buffers out where slack allows, and a port that
+# meets a gate with no buffer between fails sign-off's electrical check.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
+        lappend gates [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $gates]} continue
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $gates \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers]
+    if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+    set_dont_touch [get_cells $name]
+    incr port_buffers
+}
+puts "eco: $port_buffers input ports given a buffer before their gates"
+
 # Repair hold, and setup where hold buffers cost it, on the extracted wires
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
