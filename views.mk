@@ -126,12 +126,12 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # Agreement of the views with each other and with the layout
 VIEWS_CHECK = python3 scripts/views/check_views.py
 
-# With scan_en held high, the model writer makes the hold of res_tready and the clock to output of scan_out longer
-# than the block's own timing finds them on any path. These arcs may exceed the block's by up to the figure given,
-# in the pessimistic direction only. On release 1.1's layout the setup arcs of ahb_haddr come out up to 89 ps
-# longer than the block's own timing in both modes, a cause not found; they stand open in signoff/pending.
-VIEWS_CHECK_ALLOW = shift:res_tready:hold=0.08 shift:scan_out*:late=0.01 func:ahb_haddr*:setup=0.1 \
-    shift:ahb_haddr*:setup=0.1
+# An arc may exceed the block's own timing by a bounded figure, in the pessimistic direction only, with
+# entries MODE:PORTS:CHECK=NS. None is needed: on release 1.1's layout r11_5, whose input ports drove their gates
+# without a buffer, the setup arcs of ahb_haddr, the shift hold of res_tready and the shift clock to output of
+# scan_out came out longer in the models; with the port buffers of the ECO stage every arc agrees within the
+# tolerance (run record_1_1).
+VIEWS_CHECK_ALLOW =
 VIEWS_CHECK_ARGS = --lef $(VIEWS_STEM).lef --def $(VIEWS_DEF) --netlists $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v $(VIEWS_NETLIST) \
     --pins $(VIEWS_STEM)_pins.csv --committed-pins $(VIEWS_PINS) \
     $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\

@@ -273,13 +273,6 @@ The following is left out of the models:
 * The constraints' exceptions that name an endpoint (``-to``), which can
   only make a model tighter than the block.
 
-With ``scan_en`` held high, the writer makes two kinds of arc longer than
-the block's own timing finds them on any path. The hold arc of
-``res_tready`` in the ``shift`` models exceeds the block's by 30 ps (fast)
-to 78 ps (slow), and the clock-to-output arcs of ``scan_out`` by up to 8 ps
-at the slow corner. Both err on the pessimistic side. The functional models
-show neither.
-
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -296,31 +289,25 @@ Every port is timed from the clock edge at its clock pin, with no
 uncertainty and no outside load, and the resets without their bound of one
 core period. An arc passes within 5 ps of the block or within 1% of its
 value, whichever is larger, which is what sign-off allows between a rebuilt
-Liberty file and its committed copy. The two arcs of the ``shift`` models
-named above may exceed the block by up to 80 ps (``res_tready`` hold) and
-10 ps (``scan_out`` clock to output), and the setup arcs of ``ahb_haddr``
-by up to 100 ps in both modes, in the pessimistic direction only. The check also fails on a missing arc and on an
-arc of a kind that the block does not time, such as a recovery check
-written as setup.
+Liberty file and its committed copy, with no allowance for any arc. The
+check also fails on a missing arc and on an arc of a kind that the block
+does not time, such as a recovery check written as setup.
 
-.. table:: Largest difference of each model from the routed block (base revision of release 1.1, ps)
+.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1, ps)
 
-   =========  ===================  ===================  ===================
-   mode       slow                 typical              fast
-   =========  ===================  ===================  ===================
-   ``func``   6.99                 4.35                 4.86
-              ``ahb_haddr`` 87.7   ``ahb_haddr`` 71.3   ``ahb_haddr`` 58.3
-   ``shift``  9.94                 6.53                 4.86
-              ``ahb_haddr`` 87.7   ``ahb_haddr`` 71.3   ``ahb_haddr`` 58.3
-   =========  ===================  ===================  ===================
+   =========  ========  ========  ========
+   mode       slow      typical   fast
+   =========  ========  ========  ========
+   ``func``   6.99      2.12      1.57
+   ``shift``  9.90      6.53      2.38
+   =========  ========  ========  ========
 
-The second figure of each cell is the largest excess of an ``ahb_haddr``
-setup arc. On release 1.1's layout these arcs are longer in the models than
-the block's own timing finds them, in both modes, where release 1.0's
-agreed within 5 ps. The cause is not found. ``views-check`` allows these
-arcs up to 0.1 ns more than the block, on the pessimistic side only, and
-the excess stands as an open item. Use the standalone SDC files where you
-need the exact budget of these inputs.
+On the earlier layout r11_5, whose input ports reached their gates without a
+buffer, the setup arcs of ``ahb_haddr`` came out up to 88 ps longer in the
+models than in the block's own timing, and two arcs of the shift models
+(``res_tready`` hold, ``scan_out`` clock to output) were longer as well. With
+the ECO stage's buffer at every input port all arcs agree within the
+tolerance, and the check allows no excess.
 
 ``make views-check-bad`` plants one fault at a time in copies of the views
 and passes only when each is reported: a pin taken out of the LEF, a setup
