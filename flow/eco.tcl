@@ -26,9 +26,10 @@ set before [cell_places $block]
 # Trim the SRAM clock leads on the extracted wires
 source [file join [file dirname [info script]] sram_clock_retrim.tcl]
 
-# Put a buffer back between each input port and the gates that it reaches
-# directly. Repair takes port buffers out where slack allows, and a port that
-# meets a gate with no buffer between fails sign-off's electrical check.
+# Put a buffer back between each input port and the gates and flops that it
+# reaches directly. Repair takes port buffers out where slack allows, and a
+# port that meets logic with no buffer between fails sign-off's electrical
+# check; scan_in[0] reaches the scan input of a reset synchronizer's flop.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -36,7 +37,7 @@ foreach bterm [$block getBTerms] {
     set gates {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] || [regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
+        if {[regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} continue
         lappend gates [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     if {![llength $gates]} continue
@@ -46,7 +47,7 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_cells $name]
     incr port_buffers
 }
-puts "eco: $port_buffers input ports given a buffer before their gates"
+puts "eco: $port_buffers input ports given a buffer before their logic"
 
 # Repair hold, and setup where hold buffers cost it, on the extracted wires
 global_route -start_incremental
