@@ -45,6 +45,11 @@ export MACRO_ROW_MIDDLE = u_lane0/u_fft/u_delay64:S u_lane0/u_fft/u_delay128:S u
 export MACRO_ROW_NORTH = u_lane0/u_accumulator/u_sum_i:S u_lane0/u_accumulator/u_sum_q:S u_readout/u_corr0:S gap \
     u_readout/u_corr1:S u_lane1/u_accumulator/u_sum_q:S u_lane1/u_accumulator/u_sum_i:S
 export MACRO_GAP = 40
+# Neighbours of two kinds in a group stand this far apart: abutted, the wells
+# at their edges break the kit's nBuLay and NWell spacing rules (NBL.b 1.5 um,
+# NBL.c 3.2 um, NW.b1 1.8 um), which sign-off's DRC found between an
+# accumulator and a correction SRAM
+export MACRO_MIXED_GAP = 4.8
 export MACRO_HALO = 10
 export MACRO_CHANNEL_SPLIT = 0.4
 export MACRO_PLACE_HALO = 0 0

@@ -33,18 +33,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the widest macro row with its gaps
+# Find the widest macro row with its gaps, between groups and between neighbours of two kinds
 set gap $::env(MACRO_GAP)
 set row_width 0.0
 foreach row {MACRO_ROW_SOUTH MACRO_ROW_MIDDLE MACRO_ROW_NORTH} {
     set width [expr {2 * $gap}]
+    set last ""
     foreach entry $::env($row) {
         if {$entry eq "gap"} {
             set width [expr {$width + $gap}]
+            set last ""
             continue
         }
-        set inst [find_macro [lindex [split $entry :] 0]]
-        set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]
+        set master [[find_macro [lindex [split $entry :] 0]] getMaster]
+        if {$last ne "" && [$master getName] ne $last} { set width [expr {$width + $::env(MACRO_MIXED_GAP)}] }
+        set last [$master getName]
+        set width [expr {$width + double([$master getWidth]) / $dbu}]
     }
     set row_width [expr {max($row_width, $width)}]
 }

@@ -11,6 +11,7 @@ set core_bottom [$core yMin]
 set core_top [$core yMax]
 set centre [expr {($core_left + $core_right) / 2}]
 set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
+set mixed_gap [expr {round($::env(MACRO_MIXED_GAP) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Find each row's macros and group them between the gaps
@@ -58,7 +59,12 @@ proc pin_edge {master} {
 foreach row {south middle north} {
     set width 0
     foreach group $groups($row) {
-        foreach inst $group { incr width [[$inst getMaster] getWidth] }
+        set last ""
+        foreach inst $group {
+            incr width [[$inst getMaster] getWidth]
+            if {$last ne "" && [[$inst getMaster] getName] ne $last} { incr width $mixed_gap }
+            set last [[$inst getMaster] getName]
+        }
     }
     set spacing [expr {($core_right - $core_left - $width) / ([llength $groups($row)] + 1)}]
     if {$spacing < $gap - 10} {
@@ -68,8 +74,12 @@ foreach row {south middle north} {
     set x [expr {$core_left + $spacing}]
     foreach group $groups($row) {
         set x [expr {$x - $x % 10}]
+        set last ""
         foreach inst $group {
             set master [$inst getMaster]
+            # Macros of one kind abut; macros of two kinds keep their edge wells apart
+            if {$last ne "" && [$master getName] ne $last} { incr x $mixed_gap }
+            set last [$master getName]
             # Turn the pins to the planned side, mirror the east half
             set orient [expr {[pin_edge $master] eq $faces($inst) ? "R0" : "MX"}]
             if {$x + [$master getWidth] / 2 > $centre + 1} {
