@@ -66,6 +66,13 @@ beside DRIFT therefore grow too, and these carry most of the traffic between
 the tracker and readout above and the filter banks and coefficient store
 below. Each macro has a placement keep-out of 10 um on every side.
 
+Macros of one kind abut within a group. Where two kinds meet (ACCLQ beside
+CORRL in the north row), they stand 4.8 um apart (``MACRO_MIXED_GAP``):
+abutted, the wells along the two masters' edges break the kit's nBuLay and
+NWell spacing rules (NBL.b, 1.5 um, which sign-off's DRC reported in run
+record_try_2 at commit d1cb100; NBL.c needs 3.2 um between nBuLay regions of
+two nets). The keep-outs cover the strip, so no cell stands in it.
+
 Outline
 -------
 
@@ -81,7 +88,8 @@ The south row is the widest:
 
    W_{south} = 6 \times 685.49 + 784.48 + 4 \times 40 = 5057.42\ \mathrm{um}
 
-against 4973.46 um for the middle row and 4430.92 um for the north row. The
+against 4973.46 um for the middle row and 4440.52 um for the north row
+(4430.92 um of macros and gaps and the two strips of 4.8 um). The
 core lies 9.6 um inside the die at the sides and 11.34 um at the top and
 bottom, which keeps the rows on the grid of the tracks (0.48 um sites and
 3.78 um rows). So the row-limited strip has a core of 5057.76 um by 1247.40 um
