@@ -298,8 +298,8 @@ does not time, such as a recovery check written as setup.
    =========  ========  ========  ========
    mode       slow      typical   fast
    =========  ========  ========  ========
-   ``func``   6.99      2.12      1.57
-   ``shift``  9.90      6.53      2.38
+   ``func``   3.60      2.36      1.82
+   ``shift``  8.99      3.00      2.01
    =========  ========  ========  ========
 
 On the earlier layout r11_5, whose input ports reached their gates without a
@@ -307,7 +307,8 @@ buffer, the setup arcs of ``ahb_haddr`` came out up to 88 ps longer in the
 models than in the block's own timing, and two arcs of the shift models
 (``res_tready`` hold, ``scan_out`` clock to output) were longer as well. With
 the ECO stage's buffer at every input port all arcs agree within the
-tolerance, and the check allows no excess.
+tolerance (also on the layout of run record_try_1, before the macro gap),
+and the check allows no excess.
 
 ``make views-check-bad`` plants one fault at a time in copies of the views
 and passes only when each is reported: a pin taken out of the LEF, a setup

@@ -57,7 +57,8 @@ Result
    r11_1: attempts 1 to 3      154,421     2,385,243   -3.6%      7,817,615
    r11_3: derotator operands   153,550     2,384,521   -3.6%      7,848,167
    r11_4: divider, FIFO 11     154,156     2,361,055   -4.6%      7,811,573
-   r11_5: release 1.1 layout   153,759     2,359,382   -4.6%      7,804,859
+   r11_5: first 1.1 layout     153,759     2,359,382   -4.6%      7,804,859
+   record_1_1 (sign-off)       153,455     2,354,222   -4.8%      7,804,859
    ==========================  ==========  ==========  =========  ===========
 
 Sign-off's own count of r11_4 (``--only slack,electrical,placement``, run
@@ -68,7 +69,9 @@ detailed routing and has no figure.
 What limits it
 --------------
 
-The best layout, r11_5, is 132,714 um2, 6.0%, over the aim, so the goal of
+The release layout (run record_1_1: r11_5 with its input ports buffered
+again and the macros of two kinds 4.8 um apart, counted by sign-off) is
+127,554 um2, 5.7%, over the aim, so the goal of
 2,226,668 um2 stands in signoff/pending with this figure. What the block holds after
 the three attempts, from runs/cells_added.rst's count of r11_4 and the unit
 count of its RTL:

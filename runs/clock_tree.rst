@@ -157,6 +157,25 @@ it left more pins outside:
    late leaves moved one level up in the ECO            at least 3        0.157 to 0.288
    ===================================================  ================  ================
 
+The final layout of release 1.1 (run record_1_1, with the macros of two
+kinds 4.8 um apart) came out worse: 9 of the 36 pins lead by 0.162 to
+0.193 ns, under the window, and the others by 0.204 to 0.249 ns. Its tree
+differs from r11_5's (insertion 2.100 ns against 2.478 ns). The tree stage's
+trim put a series buffer on eight leaves that led by 0.305 to 0.347 ns on
+estimated wires, and the smallest series buffer moved six of them 0.11 to
+0.12 ns, to 0.184 to 0.196 ns, past the far edge of the 0.1 ns window:
+
+.. code-block:: text
+
+   sram clock trim: sram_clock_trim_342763  sg13g2_buf_1  0.308 -> 0.184 ns  u_lane1.u_accumulator.u_sum_q.u_macro/A_CLK
+   sram clock trim: sram_clock_trim_642766  sg13g2_buf_1  0.312 -> 0.192 ns  u_readout.u_corr1.u_macro/A_CLK
+
+The routed trim can only resize a leaf, and for these leaves the smallest
+size was already the earliest. Taking such a series buffer out again in the
+ECO stage, or a finer delay step at the tree stage, is the next step; it was
+not tried, because any change to the layout would have needed a new
+sign-off run that did not fit before the release.
+
 The miss stands in signoff/pending (``check_clock_sram_lead``). The macro's
 hold into its inputs and the skew to its read-data registers are timed by
 sign-off like every other path, so the 0.021 ns shortfall costs margin, not

@@ -6,44 +6,55 @@ base's final routed layout. Its constraints
 (``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
 clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
 on data nets and 0.5 ns on clock nets. Release 1.1 runs the same stage
-(``flow/eco_xt.tcl``) on its own base: run ``xt_2`` repaired the base of
-build ``r11_4`` (flow at f5375b6). The record of release 1.0's run ``xt_1``
-follows it.
+(``flow/eco_xt.tcl``) on its own base: in run ``record_1_1`` (commit
+``8b21197``, a clean clone) it repaired that run's base layout, the layout
+of release 1.1. Earlier tries repaired build ``r11_4`` (``xt_2``, flow at
+f5375b6) and the layouts of runs ``record_try_1`` and ``record_try_2``
+(runs/runs.csv); the last added 657 cells and resized 75. The record of
+release 1.0's run ``xt_1`` follows.
 
 Release 1.1
 -----------
 
 Measured by the stage on the new base, with both corners in one session,
-three nets at the slow corner were over 0.7 ns (the worst at 0.796 ns) and
-no hold end failed, the worst at +0.061 ns at the fast corner.
+one net at the slow corner was over 0.7 ns (0.718 ns) and no hold end
+failed, the worst at +0.071 ns at the fast corner.
 
-.. table:: Base and revision of release 1.1, as the stage times them
+.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1)
 
    ====================================  ========  =================  =================
    figure                                corner    before             after
    ====================================  ========  =================  =================
-   nets over the transition limit        slow      3 (0.796 ns)       0
+   nets over the transition limit        slow      1 (0.718 ns)       0
    nets over the transition limit        fast      0                  0
    hold ends failing                     both      0                  0
-   worst hold slack                      slow      +0.146 ns          +0.214 ns
-   worst hold slack                      fast      +0.061 ns          +0.099 ns
-   worst setup slack                     slow      +0.551 ns          +0.551 ns
-   hold cells, share of cell area                  1.31% (r11_4)      1.47%
+   worst hold slack                      slow      +0.182 ns          +0.232 ns
+   worst hold slack                      fast      +0.071 ns          +0.102 ns
+   worst setup slack                     slow      +0.492 ns          +0.492 ns
+   hold cells, share of cell area                  1.48% (base)       1.59%
    ====================================  ========  =================  =================
 
 .. table:: Change against the base of release 1.1
 
    ===================================  ================================  =========
-   figure                               xt_2                              allowed
+   figure                               record_1_1                        allowed
    ===================================  ================================  =========
-   base instances, fill and macros out  154,156
-   added                                435
-   resized                              72
-   added or resized                     0.329%                            3%
+   base instances, fill and macros out  153,475
+   added                                329
+   resized                              55
+   added or resized                     0.250%                            3%
    moved                                0                                 1%
-   nets routed again                    995, none a clock net
+   nets routed again                    748, none a clock net
    router violations                    0                                 0
    ===================================  ================================  =========
+
+Repair of the slow nets resized 3 cells and added 3 buffers. Hold repair
+found no end under the margin in its own timing, and padded 434 ends that
+meet hold narrowly (``RSZ-9495`` in the stage log) with 326 buffers and 59
+resized cells; in its own count the worst end moved from +0.055 ns (a data input of the
+tracker's state SRAM) to +0.102 ns. The
+base's 1.48% of hold cells come from the hold repair at the tree and in its
+own ECO stage.
 
 Hold margin
 ~~~~~~~~~~~
