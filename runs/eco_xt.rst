@@ -84,6 +84,23 @@ adds are the router's own padding of ends that meet it narrowly
 (``RSZ-9495`` in the stage log), and they keep 0.5 points of the 2% cap
 free.
 
+On release 1.1's revision (the ECO stage of run ``record_1_1`` against that
+run's sign-off of the revision) the same measurement gives:
+
+.. code-block:: text
+
+   hold agreement at fast: 28041 ends in both, round reads +0.0031 ns above sign-off at the median, +0.0898 at most, -0.0633 at least
+   hold agreement at fast: worst end +0.1019 ns in the round, +0.0577 ns at sign-off
+   hold agreement at fast: 128 ends within 0.03 ns of the round's worst, the round reads up to +0.0677 ns above sign-off (u_lane1.u_pfb.tap_word[2][19]$_DFF_P_/D)
+
+Here the stage read up to 0.068 ns more than sign-off near its worst, more
+than the margin of 0.05 ns that it ran with, so on this layout the margin is
+not derived from the measurement: the measurement would ask for 0.07 ns.
+Sign-off's hold slack of the revision is still +0.058 ns with the 60 ps of
+uncertainty, because the stage's worst end lies 0.052 ns above its margin.
+The stage was not run again with 0.07 ns, since that would have changed the
+revision after its recording run; it is an open point of this record.
+
 Release 1.0
 -----------
 

@@ -36,3 +36,4 @@ record_try_1,ea88a5f,aa28aa1,sign-off,+0.555,0.00,+0.090,,0,2359464,make signoff
 quick_7,ea88a5f,8bb165b,sign-off,+0.538,0.00,+0.079,,,2359473,sign-off --only electrical slack placement on the layout with 10 input ports buffered: all passed; placed cells 153769
 record_try_2,ea88a5f,d1cb100,sign-off,+0.538,0.00,+0.079,,0,2359473,make signoff --record in a clean clone (named record_1_1 in the message of 6018543): base FAIL on drc (NBL.b at the abutment of an accumulator and a correction SRAM) with the area goal open; revision FAIL on the same drc item and 30 passed; clock own check failed on the SRAM lead in both; CI passed at this commit in 1682 s; 5654 s
 quick_8,ea88a5f,6018543,sign-off,+0.447,0.00,+0.060,,,2354222,sign-off --only electrical slack placement with macros of two kinds 4.8 um apart: all passed; placed cells 153455; ECO stage buffered 12 input ports
+record_1_1,ea88a5f,8b21197,sign-off,+0.447,0.00,+0.060,,0,2354222,make signoff --record in a clean clone (5243 s): base FAIL on rebuilt (committed pin order of the earlier layout) with the area goal open and 28 passed; revision FAIL on the same item with 30 passed; DRC and LVS clean in both; revision 329 added and 55 resized (0.250%); hold cells 1.48% and 1.59%; 9 of 36 SRAM clock pins under 0.2 ns

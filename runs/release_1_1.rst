@@ -1,0 +1,117 @@
+Release 1.1
+===========
+
+Release 1.1 was signed off from clean clones beside the specification's
+lock, with an empty build folder, eight threads for the flow and the two
+revisions side by side with seven cores each
+(``make signoff SIGNOFF_JOBS=2 SIGNOFF_THREADS=7 THREADS=8``). Four such
+runs were made; the first two found faults that changed the flow, the third
+recorded the figures, and the fourth applies the release bars.
+
+.. table:: Whole sign-off runs of release 1.1
+
+   ==============  =======  ===========  ==================================================
+   run             commit   flags        outcome
+   ==============  =======  ===========  ==================================================
+   record_try_1    aa28aa1  --record     stopped: electrical failed on ``scan_in[0]``
+   record_try_2    d1cb100  --record     base and revision FAIL on one DRC item
+   record_1_1      8b21197  --record     base FAIL (rebuilt) and OPEN (area goal),
+                                         revision FAIL (rebuilt) with 30 passed
+   release_1_1     3df2ba9  --release    see below
+   ==============  =======  ===========  ==================================================
+
+record_try_1
+------------
+
+At ``aa28aa1`` the ECO stage had put a buffer back before the gates of
+9 input ports, but not before flops. ``scan_in[0]`` reaches the scan input
+of the fabric reset synchronizer's second flop directly, so the electrical
+check failed in both revisions::
+
+   FAIL  electrical   18 of 19 items passed, 842 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+
+The run was stopped before DRC and LVS. Its views agreed with the block's
+own timing with no allowance for any arc, which removed the allowances of
+the first layout (commit ``6270f58``). The stage now buffers a port before
+flops too (commit ``8bb165b``).
+
+record_try_2
+------------
+
+At ``d1cb100`` every check of the revision passed but one, and the base
+failed the same item with its area goal open (5,654 s)::
+
+   FAIL  drc          3 of 4 items passed, 4713 s
+           fail rule/NBL.b: 1 of '5.3.NBL.b : Min. nBuLay space or notch (same net) is 1.5 um' at (3783.36, 1211.99) in bandaisan_mtr
+
+The point lies where lane 1's accumulator SRAM abuts the second correction
+SRAM in the north row. The same deck on the wells alone also reported NBL.b
+and NW.b1 at the mirrored abutment in lane 0. Macros of two kinds now stand
+4.8 um apart (commit ``6018543``, ``doc/floorplan.rst``); the wells deck
+then reported no item on the new layout. CI passed at this commit in
+1,682 s.
+
+record_1_1
+----------
+
+At ``8b21197``, in 5,243 s. It wrote ``runs/signoff.csv`` (commit
+``3df2ba9``).
+
+.. code-block:: text
+
+   own-checks: failed: clock
+   views-check: 47 passed, 1 failed
+   FAIL  rebuilt      0 of 1 items passed, 0 s
+           fail views/bandaisan_mtr_pins.csv: differs from build/views/base/bandaisan_mtr_pins.csv
+   PASS  drc          3 of 3 items passed, 4270 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF FAIL bandaisan_mtr (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: frozen, levels, faults, record
+
+   views-check: 47 passed, 1 failed
+   FAIL  rebuilt      0 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 1707 s
+   SIGNOFF FAIL bandaisan_mtr_xt (not signed off): 30 passed; failed: rebuilt; not applicable: levels, faults, record
+
+The macro gap moved the pin placer's choice of offset or layer for 148 of
+the 264 pins, each on its planned edge, so the committed pin order no
+longer matched the built one, in ``rebuilt`` and in ``views-check``. It was
+renewed from this run's layout (commit ``d24cae2``); the pin order is no
+input of the flow, so the layout stays the same. The clock own check failed
+on the SRAM clock lead in both revisions (9 of 36 pins under 0.2 ns,
+``runs/clock_tree.rst``). The goal that stays open::
+
+   fail cell_area_um2: 2.3542e+06 (at most 2.2267e+06) [open: ...]
+
+.. table:: Sign-off figures of release 1.1 (run record_1_1)
+
+   =====================================  ====================  ====================
+   figure                                 bandaisan_mtr         bandaisan_mtr_xt
+   =====================================  ====================  ====================
+   setup slack, ``func``, slow corner     +0.447 ns             +0.447 ns
+   hold slack, worst (fast corner)        +0.060 ns, 40 ps      +0.058 ns, 60 ps
+   cells added, resized, moved            (base)                329, 55, 0
+   placed cells                           153,455               153,784
+   cell area                              2,354,222 um2         2,356,653 um2
+   utilization                            64.1%                 64.1%
+   power, workload run                    133.9 mW              133.9 mW
+   static IR drop                         0.04% (0.446 mV)      0.04% (0.446 mV)
+   DRC, LVS, antennas, router markers     0, clean, clean, 0    0, clean, clean, 0
+   lines and branches covered             99.5%, 98.4%          99.5%, 98.4%
+   mutants caught, all and control        26 of 30, 20 of 20    26 of 30, 20 of 20
+   =====================================  ====================  ====================
+
+The mutants that survive are 8, 16, 19 and 25 (``tb/README.rst``). The
+hold agreement of this run's revision is in ``runs/eco_xt.rst``.
+
+Not covered, as in release 1.0: the kit's extra DRC rules and the density
+rules, which the configuration leaves out for a block of this size, the
+inside of the SRAM macros, which DRC and LVS take as black boxes, and the
+proof of the routed netlist directly against the RTL (``signoff/pending``).
+
+release_1_1
+-----------
+
+The run with the release bars started at ``3df2ba9``, whose code and flow
+equal ``8b21197``'s, so its layout should equal the recorded one. Its
+result is not recorded here yet.
