@@ -8,21 +8,23 @@ to its insertion delay and route to its pins on Metal2 to Metal4. A second
 revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
-The figures below name the run or file they come from. ``signoff_3`` is the
-whole sign-off run that signed off the base revision (``runs/signoff_3.rst``).
-It judged the final layout of commit ``29e0dcf`` (clock tree ``cts_8``),
-from which the hand-off views in ``build/views/base`` are built.
+The figures below name the run or file they come from. They are those of
+release 1.1: ``record_1_1`` is the whole sign-off run of both revisions at
+commit ``8b21197`` (``runs/release_1_1.rst``), whose final layouts the
+hand-off views in ``build/views/base`` and ``build/views/xt`` are built
+from. Release 1.0's figures (run ``signoff_3``, ``runs/signoff_3.rst``)
+are in that release's own copy of this file.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``signoff_3``, LEF)
+.. table:: Outline of the base revision (``record_1_1``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
    ==============  ========================  ===============================
-   die             5638.56 x 1409.94         LEF ``SIZE``, origin at 0 0
-   core            5619.36 x 1387.26         9.6 um in at the sides, 11.34 um
+   die             5580.48 x 1398.60         LEF ``SIZE``, origin at 0 0
+   core            5561.28 x 1375.92         9.6 um in at the sides, 11.34 um
                                              at top and bottom
    ==============  ========================  ===============================
 
@@ -55,13 +57,13 @@ and one on Metal4.
    =====================================================  =====  ==============  ====================  =====
    pins                                                   edge   layers          offset (um)           count
    =====================================================  =====  ==============  ====================  =====
-   ``smp0_*``                                             south  Metal2, Metal4  174.24 to 189.60      34
+   ``smp0_*``                                             south  Metal2, Metal4  152.16 to 175.20      34
    ``clk_core``                                           south  Metal2          2282.40               1
-   ``rst_core_n``                                         south  Metal4          2426.40               1
-   ``smp1_*``                                             south  Metal2, Metal4  5448.48 to 5463.84    34
-   ``res_*``                                              north  Metal2, Metal4  2688.48 to 3036.96    67
-   ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 555.66      34
-   ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          693.42 to 1178.10     93
+   ``rst_core_n``                                         south  Metal4          2397.60               1
+   ``smp1_*``                                             south  Metal2, Metal4  5405.28 to 5420.64    34
+   ``res_*``                                              north  Metal2, Metal4  2629.92 to 2996.64    67
+   ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 552.30      34
+   ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          690.06 to 1167.18     93
    =====================================================  =====  ==============  ====================  =====
 
 The sample buses come from the digitizer on the south side, the result
@@ -74,10 +76,10 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
 over the core, 2.2 um wide at a pitch of 30.24 um for each net
-(``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF,
-``VDD`` has 185 straps from x = 33.62 um to 5599.98 um and ``VSS`` has 186
-from x = 18.5 um to 5615.1 um, each reaching from about y = 11 um to
-1399 um. Inside the block the straps feed the Metal1 rails and the Metal5
+(``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF of
+``record_1_1``, ``VDD`` has 184 straps centred from x = 34.72 um to
+5568.64 um and ``VSS`` has 184 from x = 19.60 um to 5553.52 um, each
+reaching from about y = 11 um to 1388 um. Inside the block the straps feed the Metal1 rails and the Metal5
 straps over the SRAMs. Every 40 um gap between macros holds at least one
 strap.
 
@@ -90,13 +92,13 @@ to TopMetal2 connection, for example:
    define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
-The power of the workload run is 132.5 mW at the typical corner
-(``signoff_3``).
+The power of the workload run is 133.9 mW at the typical corner
+(``record_1_1``).
 
-The block's own static IR drop is 0.461 mV (0.0384%) on ``VSS`` and
-0.430 mV (0.0358%) on ``VDD`` against a limit of 3% (``signoff_3``). The
-analysis took ideal sources at the block's TopMetal1 pin shapes (185 for
-``VDD``, 186 for ``VSS``), so these figures are the block's share on top of
+The block's own static IR drop is 0.446 mV (0.0372%) on ``VSS`` and
+0.436 mV (0.0363%) on ``VDD`` against a limit of 3% (``record_1_1``). The
+analysis took ideal sources at the block's TopMetal1 pin shapes (184 for
+each net), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
 budget was assessed.
 
@@ -108,25 +110,25 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (``signoff_3``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (release 1.1, run ``record_1_1``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.514 ns         0.105 ns
-   ``clk_core``    typ 1.20 V 25 C     1.642 ns         0.098 ns
-   ``clk_core``    fast 1.32 V -40 C   1.135 ns         0.089 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.969 ns         0.010 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.626 ns         0.010 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.430 ns         0.009 ns
+   ``clk_core``    slow 1.08 V 125 C   2.177 ns         0.108 ns
+   ``clk_core``    typ 1.20 V 25 C     1.450 ns         0.073 ns
+   ``clk_core``    fast 1.32 V -40 C   1.027 ns         0.048 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.921 ns         0.009 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.596 ns         0.010 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.411 ns         0.011 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.303 ns (``signoff_3``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.393 ns at
+The report gives a clock skew of 0.327 ns (``record_1_1``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.381 ns at
 the slow corner, SRAM clock pins included, with an insertion delay of
-2.421 ns and every SRAM clock pin 0.206 to 0.288 ns ahead of the registers
-(``cts_8``, ``runs/clock_tree.rst``). The Liberty models carry
+2.100 ns, and the SRAM clock pins 0.162 to 0.249 ns ahead of the registers,
+9 of 36 under the planned 0.2 ns (``runs/clock_tree.rst``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
 
@@ -326,21 +328,30 @@ The LEF carries antenna figures for every signal pin except
 their gate area and the cumulative area ratio that the block's own wires
 already reach.
 
-In the base LEF (``build/views/base/bandaisan_mtr.lef``), 30 of the 146
-inputs with figures reach an area ratio of 150 to 196. Three exceed 200 and
-carry a diode inside the block:
+In the base LEF of release 1.1 (``build/views/base/bandaisan_mtr.lef``,
+run ``record_1_1``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
+inputs with figures is 150 to 200 for 21 inputs and above 200 for 19, each
+of which carries a diode inside the block (``ANTENNADIFFAREA``):
 
-.. table:: Inputs above an area ratio of 200 (base LEF)
+.. table:: Inputs above an area ratio of 200 (base LEF, ``ANTENNAMAXAREACAR``)
 
-   ===================  ==========
-   pin                  area ratio
-   ===================  ==========
-   ``scan_in[4]``       597
-   ``ahb_hwdata[28]``   248
-   ``ahb_hwdata[2]``    237
-   ===================  ==========
+   ==========================================================  ==========
+   pins                                                        area ratio
+   ==========================================================  ==========
+   ``ahb_hwdata[26]``, ``[17]``, ``[25]``, ``[21]``, ``[29]``  542 to 481
+   ``ahb_hwdata[0]``, ``[18]``, ``[27]``, ``[13]``, ``[8]``    467 to 420
+   ``ahb_hwdata[24]``, ``scan_in[3]``                          415, 409
+   ``ahb_hwdata[19]``, ``[16]``, ``[30]``                      348 to 316
+   ``smp1_valid``, ``scan_in[9]``                              270, 236
+   ``ahb_hwdata[11]``, ``ahb_haddr[4]``                        218, 216
+   ==========================================================  ==========
 
-The block's own nets break no antenna rule (``signoff_3``). The chip's wire
+Release 1.0's LEF had three inputs above 200. On ``ahb_hwdata[17]``,
+``[23]`` and ``[26]`` the pin drives a single inverter of placement repair
+that stands 580 to 690 um in from the west edge, so the pin's own wire is
+long; the other inputs were not examined one by one.
+
+The block's own nets break no antenna rule (``record_1_1``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -425,7 +436,7 @@ tighter limits (``make xt``). It keeps the floorplan, the macros, the pins,
 the supply grid and the clock tree, and locks every unchanged cell. Only the
 nets it touches are routed again. Its sign-off configuration freezes the
 ports, pins, pin order, outline, clock tree and logic against the base, and
-allows at most 3% of the base's 161,146 placed instances to be added or
+allows at most 3% of the base's 153,475 placed instances to be added or
 resized and 1% to be moved. ``make xt-frozen-check`` holds its macros and
 supply wiring to the base, and ``make xt-equiv`` proves its routed netlist
 against the base's.
@@ -434,19 +445,29 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. Its ECO run ``xt_1`` added 471 cells and
-resized 56 (0.33% of the base), moved none, left no net over 0.7 ns and took
-hold cells to 1.76% of the cell area (``runs/eco_xt.rst``). The sign-off
-command's ``slack`` check gives it +0.293 ns of setup and +0.074 ns of hold
-slack. Its clock tree is the base's (``make check-clock`` gives the same
-insertion delay and SRAM leads within 0.001 ns). Its whole sign-off run
-``signoff_xt_1`` gives a static IR drop of 0.469 mV (0.039%), no antenna
-violation, no DRC marker and a clean LVS (``runs/eco_xt.rst``).
+figures of the pins they reach. In release 1.1 (run ``record_1_1``) its ECO
+added 329 cells and resized 55 (0.25% of the base), moved none, left no net
+over 0.7 ns and took hold cells to 1.59% of the cell area
+(``runs/eco_xt.rst``). Sign-off gives it +0.447 ns of setup and +0.058 ns of
+hold slack, a static IR drop of 0.446 mV (0.04%), no antenna violation, no
+DRC marker and a clean LVS. Its clock tree is the base's (``make
+check-clock`` gives the same insertion delay and SRAM leads).
 
 Open items
 ----------
 
-Both revisions are signed off (release 1.0, ``runs/release_1.rst``). The open items are:
+Release 1.0 is signed off in both revisions (``runs/release_1.rst``).
+Release 1.1 is not: its base misses the project's own routed cell-area goal,
+and ``runs/release_1_1.rst`` gives the state of its runs. The open items of
+release 1.1 are:
+
+* ``signoff/pending`` lists the cell-area goal (2,354,222 um2 against
+  2,226,668 um2) and ``check_clock_sram_lead``: 9 of the 36 SRAM clock pins
+  lead the registers by 0.162 to 0.193 ns, under the planned 0.2 ns, which
+  takes margin from the SRAM hold and read paths that sign-off times and
+  passes.
+* ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
+  sign-off draw survive the testbench (``tb/README.rst``).
 
 * ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
   netlist against the RTL left 1,473 compare points undecided after 30
