@@ -173,32 +173,33 @@ all::
 Results
 -------
 
-The base figures are from the own checks of ``make signoff`` in a clean clone
-at commit 29e0dcf (run ``signoff_3``), on the layout of ``cts_8``. At that
-commit the clock check still read the routed database before the hold ECO,
-and it now reads the one after it. The revision's figures are from run
-``xt_1`` (``runs/eco_xt.rst``).
+The figures are from the own checks of ``make signoff`` in a clean clone at
+commit ``8b21197`` (run ``record_1_1``, release 1.1), on each revision's
+final layout.
 
-.. table:: Results of the own checks
+.. table:: Results of the own checks (``record_1_1``)
 
-   ========================  ============================================  ====================
+   ========================  ============================================  ==================================
    check                     input                                         result
-   ========================  ============================================  ====================
+   ========================  ============================================  ==================================
    ``check-control``         RTL and synthesized netlist                   28 passed, 0 failed
    ``check-scan``            ``3_place.odb`` with its chain report         18 passed, 0 failed
-   ``check-clock``           routed ``5_route.odb``, slow corner           10 passed, 0 failed
+   ``check-clock``           routed layout after the ECO, slow corner      9 passed, 1 failed (SRAM lead)
    ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
-   ``views-check``           base views and final layout                   28 passed, 0 failed
-   ``xt-route-checks``       revision, func and shift                      11 and 11 passed
+   ``views-check``           each revision's views and final layout        47 passed, 1 failed (pin order)
+   ``xt-route-checks``       revision, func and shift                      0 failed in each mode
    ``xt-frozen-check``       revision against the base                     3 passed, 0 failed
    ``equiv-route``           base routed netlist against synthesized one   equivalent
    ``xt-equiv``              revision's routed netlist against the base's  equivalent
-   ========================  ============================================  ====================
+   ========================  ============================================  ==================================
 
-On the layout after the hold ECO the clock check gives, at the slow corner,
-2.421 ns of insertion, all sinks within 0.393 ns, registers -0.090 to
-+0.104 ns about their mean, every SRAM clock pin 0.206 to 0.288 ns ahead and
-hold cells at 1.62% of the cell area (``runs/clock_tree.rst``).
+The clock check gives, at the slow corner, 2.100 ns of insertion, all sinks
+within 0.381 ns, registers -0.135 to +0.132 ns about their mean, SRAM clock
+pins 0.162 to 0.249 ns ahead with 9 of 36 under the 0.2 ns edge of the
+window, and hold cells at 1.48% (base) and 1.59% (revision) of the cell area
+(``runs/clock_tree.rst``). The committed pin order that ``views-check``
+failed on was that of the layout before the macro gap; it was renewed from
+this run's layout (commit ``d24cae2``).
 
 Limits
 ------
