@@ -17,7 +17,7 @@ recorded the figures, and the fourth applies the release bars.
    record_try_2    d1cb100  --record     base and revision FAIL on one DRC item
    record_1_1      8b21197  --record     base FAIL (rebuilt) and OPEN (area goal),
                                          revision FAIL (rebuilt) with 30 passed
-   release_1_1     3df2ba9  --release    see below
+   release_1_1     3df2ba9  --release    revision PASS; base FAIL on the area goal
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -112,6 +112,32 @@ proof of the routed netlist directly against the RTL (``signoff/pending``).
 release_1_1
 -----------
 
-The run with the release bars started at ``3df2ba9``, whose code and flow
-equal ``8b21197``'s, so its layout should equal the recorded one. Its
-result is not recorded here yet.
+At ``3df2ba9``, whose code and flow equal ``8b21197``'s, in 4,777 s. The
+base's final DEF is byte for byte that of ``record_1_1``, and so are the ECO
+stages' reports of both revisions.
+
+.. code-block:: text
+
+   own-checks: failed: clock
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3997 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 2.3542e+06 (at most 2.2267e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bandaisan_mtr (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 1607 s
+   PASS  lvs          14 of 14 items passed, 3895 s
+   PASS  drc          3 of 3 items passed, 4068 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+The extended-temperature revision is signed off with the release bars. The
+base is not: under ``--release`` its open area goal counts as a failure,
+and the clock own check fails in both revisions on the SRAM clock lead, so
+``make signoff`` exits with an error. DRC noted that the kit's extra rules
+were not run for a release of over 10,000 cells.

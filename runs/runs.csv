@@ -37,3 +37,4 @@ quick_7,ea88a5f,8bb165b,sign-off,+0.538,0.00,+0.079,,,2359473,sign-off --only el
 record_try_2,ea88a5f,d1cb100,sign-off,+0.538,0.00,+0.079,,0,2359473,make signoff --record in a clean clone (named record_1_1 in the message of 6018543): base FAIL on drc (NBL.b at the abutment of an accumulator and a correction SRAM) with the area goal open; revision FAIL on the same drc item and 30 passed; clock own check failed on the SRAM lead in both; CI passed at this commit in 1682 s; 5654 s
 quick_8,ea88a5f,6018543,sign-off,+0.447,0.00,+0.060,,,2354222,sign-off --only electrical slack placement with macros of two kinds 4.8 um apart: all passed; placed cells 153455; ECO stage buffered 12 input ports
 record_1_1,ea88a5f,8b21197,sign-off,+0.447,0.00,+0.060,,0,2354222,make signoff --record in a clean clone (5243 s): base FAIL on rebuilt (committed pin order of the earlier layout) with the area goal open and 28 passed; revision FAIL on the same item with 30 passed; DRC and LVS clean in both; revision 329 added and 55 resized (0.250%); hold cells 1.48% and 1.59%; 9 of 36 SRAM clock pins under 0.2 ns
+release_1_1,ea88a5f,3df2ba9,sign-off,+0.447,0.00,+0.060,,0,2354222,make signoff --release in a clean clone (4777 s): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; views-check 48 of 48 in both; clock own check failed in both on the SRAM lead; base DEF identical to record_1_1's
