@@ -32,7 +32,7 @@ r11_4,846556b,f5375b6,detailed route,+0.551,0.00,+0.081,3,0,2361055,divider at t
 quick_4,846556b,f5375b6,sign-off,+0.513,0.00,+0.069,,,2361100,sign-off --only slack electrical placement on r11_4: all passed; worst setup a divider stage; derotator +0.615 ns
 xt_2,846556b,f5375b6,ECO,+0.551,0.00,+0.099,,0,2364258,extended-temperature ECO of r11_4 with the hold margin of 0.05 ns: 435 added and 72 resized (0.329% of 154156); none moved; hold cells 1.47%
 r11_5,ea88a5f,6ba7912,detailed route,+0.555,0.00,+0.090,,0,2359382,release 1.1 layout: reset synchronizers kept as modules; SRAM clock leads trimmed again in the ECO stage: 34 of 36 pins in 0.2 to 0.3 ns and one leaf at 0.179 ns; slack from the ECO stage log; die 7804859 um2
-record_try_1,ea88a5f,aa28aa1,sign-off,+0.555,0.00,+0.090,,0,2359464,make signoff --record in a clean clone: base ECO stage buffered 9 input ports; electrical port_buffers failed on scan_in[0] in both revisions (the stage skipped flops); views agreed with the block's timing with no allowance; clock own check failed on the SRAM lead (0.179 ns); stopped before drc and lvs; slack from the ECO stage log
+record_try_1,ea88a5f,aa28aa1,sign-off,+0.555,0.00,+0.090,,0,2359464,make signoff --record in a clean clone: base ECO stage buffered 9 input ports; electrical port_buffers failed on scan_in[0] in both revisions (the stage skipped flops); views agreed with the block's timing with no allowance; clock own check failed on the SRAM lead (0.179 ns); stopped before drc and lvs; slack from the ECO stage log; CI passed at this commit in 1733 s
 quick_7,ea88a5f,8bb165b,sign-off,+0.538,0.00,+0.079,,,2359473,sign-off --only electrical slack placement on the layout with 10 input ports buffered: all passed; placed cells 153769
 record_try_2,ea88a5f,d1cb100,sign-off,+0.538,0.00,+0.079,,0,2359473,make signoff --record in a clean clone (named record_1_1 in the message of 6018543): base FAIL on drc (NBL.b at the abutment of an accumulator and a correction SRAM) with the area goal open; revision FAIL on the same drc item and 30 passed; clock own check failed on the SRAM lead in both; CI passed at this commit in 1682 s; 5654 s
 quick_8,ea88a5f,6018543,sign-off,+0.447,0.00,+0.060,,,2354222,sign-off --only electrical slack placement with macros of two kinds 4.8 um apart: all passed; placed cells 153455; ECO stage buffered 12 input ports
