@@ -16,6 +16,87 @@ set retrim_aim [expr {($window_low + $window_high) / 2.0}]
 unset_timing_derate
 set retrim_leaves [sram_clock_leaves [sram_clock_pin_list]]
 set retrim_before [leaf_leads $retrim_leaves]
+set retrim_routed $retrim_before
+
+# A leaf can only be delayed, so a leaf that leads by too little is moved
+# earlier at the buffers above it that feed SRAM clock pins and no
+# register, whose size leaves the register mean as it is. Each such feeder
+# of a leaf near an edge, from the top of its chain down, takes the buffer
+# of SRAM_CLOCK_RETRIM_FEEDER_CELLS that leaves the least lead under it
+# least short of SRAM_CLOCK_RETRIM_MARGIN above the window's low edge (to
+# 2 ps), and of those the one that keeps every lead under it closest to the
+# middle of the window. The leaf trim below then delays the leaves that
+# still lead by too much, in the coarser steps of a leaf's cells.
+proc sram_clock_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+proc sram_clock_only {inst} {
+    global sram_clock_only_seen
+    set name [$inst getName]
+    if {[info exists sram_clock_only_seen($name)]} { return $sram_clock_only_seen($name) }
+    set only 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set load [$sink getInst]
+            if {[[$load getMaster] isBlock]} continue
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]] || ![sram_clock_only $load]} { set only 0 }
+        }
+    }
+    set sram_clock_only_seen($name) $only
+    return $only
+}
+# Return the feeders of a leaf, from the top of its chain down
+proc sram_clock_feeders {leaf} {
+    set feeders {}
+    set inst [[ord::get_db_block] findInst $leaf]
+    while 1 {
+        set net [sram_clock_input_net $inst]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![sram_clock_only $inst]} break
+        set feeders [linsert $feeders 0 [$inst getName]]
+    }
+    return $feeders
+}
+set retrim_feeder_cells $::env(SRAM_CLOCK_RETRIM_FEEDER_CELLS)
+set retrim_feeders {}
+dict for {leaf lead} $retrim_before {
+    if {$lead >= $window_low + $retrim_margin && $lead <= $window_high - $retrim_margin} continue
+    foreach feeder [sram_clock_feeders $leaf] {
+        if {$feeder ni $retrim_feeders} { lappend retrim_feeders $feeder }
+    }
+}
+foreach feeder $retrim_feeders {
+    set under [dict create]
+    dict for {leaf pins} $retrim_leaves {
+        if {$feeder in [sram_clock_feeders $leaf]} { dict set under $leaf $pins }
+    }
+    set feeder_inst [[ord::get_db_block] findInst $feeder]
+    set feeder_was [[$feeder_inst getMaster] getName]
+    set feeder_best {}
+    foreach cell $retrim_feeder_cells {
+        replace_cell $feeder $cell
+        set leads [dict values [leaf_leads $under]]
+        set least [::tcl::mathfunc::min {*}$leads]
+        set greatest [::tcl::mathfunc::max {*}$leads]
+        set short [expr {int(max(0.0, $window_low + $retrim_margin - $least) / 0.002)}]
+        set over [expr {max(abs($least - $retrim_aim), abs($greatest - $retrim_aim))}]
+        if {![llength $feeder_best] || $short < [lindex $feeder_best 1] ||
+            ($short == [lindex $feeder_best 1] && $over < [lindex $feeder_best 2])} {
+            set feeder_best [list $cell $short $over $least $greatest]
+        }
+    }
+    replace_cell $feeder [lindex $feeder_best 0]
+    puts [format "sram clock retrim: feeder %-36s %-14s -> %-14s least lead under it %.3f ns, greatest %.3f ns, %d leaves" \
+        $feeder $feeder_was [lindex $feeder_best 0] [lindex $feeder_best 3] \
+        [lindex $feeder_best 4] [dict size $under]]
+}
+set retrim_before [leaf_leads $retrim_leaves]
 
 # Try every cell on the leaves near an edge, and keep the closest to the middle
 set retrim_off [dict create]
@@ -45,9 +126,9 @@ set retrim_after [leaf_leads $retrim_leaves]
 dict for {leaf pins} $retrim_leaves {
     set cell [[[[ord::get_db_block] findInst $leaf] getMaster] getName]
     puts [format "sram clock retrim: %-36s %-22s %.3f -> %.3f ns  %s" $leaf $cell \
-        [dict get $retrim_before $leaf] [dict get $retrim_after $leaf] [join $pins " "]]
+        [dict get $retrim_routed $leaf] [dict get $retrim_after $leaf] [join $pins " "]]
 }
-puts "sram clock retrim: [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
+puts "sram clock retrim: [llength $retrim_feeders] feeders resized, [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
 
 # Restore the derates of the constraints for the repair that follows
 read_sdc $eco_sdc

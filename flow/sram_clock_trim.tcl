@@ -6,8 +6,14 @@
 # buffer in series, and every leaf takes the size whose delay brings its
 # pins closest to the aim. The aim lies below the middle of the 0.2 to
 # 0.3 ns window, because routed wires add about 0.025 ns of lead to the
-# placement estimate used here.
+# placement estimate used here. A second buffer moves a lead by 0.11 to
+# 0.12 ns, more than the window is wide, and routing then took up to
+# 0.04 ns more off such a leaf, while the routed trim of the ECO stage can
+# only delay a leaf. A second buffer is therefore kept only where the lead
+# stays at or above SRAM_CLOCK_TRIM_FLOOR; a leaf left leading by too much
+# is delayed on the routed wires.
 set trim_aim $::env(SRAM_CLOCK_TRIM_AIM)
+set trim_floor $::env(SRAM_CLOCK_TRIM_FLOOR)
 set trim_cells $::env(SRAM_CLOCK_TRIM_CELLS)
 set block [ord::get_db_block]
 
@@ -46,7 +52,8 @@ proc best_sizes {leaves cells aim} {
 set best [best_sizes $leaves $trim_cells $trim_aim]
 
 # Try a second buffer behind each leaf that still leads by too much, and
-# keep it where it comes closer than the resize alone
+# keep it where it comes closer than the resize alone without falling
+# under the floor
 set trials [dict create]
 set replaces [dict create]
 set index 0
@@ -64,9 +71,11 @@ dict for {leaf choice} $best {
 set kept 0
 if {[dict size $trials]} {
     set trial_best [best_sizes $trials $trim_cells $trim_aim]
+    estimate_parasitics -placement
+    set trial_leads [leaf_leads $trials]
     dict for {name choice} $trial_best {
         set leaf [dict get $replaces $name]
-        if {[lindex $choice 1] < [lindex [dict get $best $leaf] 1]} {
+        if {[lindex $choice 1] < [lindex [dict get $best $leaf] 1] && [dict get $trial_leads $name] >= $trim_floor} {
             dict set leaves $name [dict get $leaves $leaf]
             dict unset leaves $leaf
             dict set best $name $choice
