@@ -101,14 +101,14 @@ $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl flow/sram_clock_retrim.tcl \
-    flow/sram_clock_leaves.tcl
+    flow/sram_clock_leaves.tcl flow/lef_vias.tcl
 $(ECO_DB): $(BUILD)/stamps/eco.sha
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco/$(RESULTS)
 	cp $(basename $(ROUTE_DB)).sdc $(BUILD)/eco/$(RESULTS)/
 	ECO_INPUT=$(ROUTE_DB) ECO_OUTPUT=$@ ECO_SPEF=$(basename $(ECO_DB)).spef ECO_DRC=$(BUILD)/eco/eco_drc.rpt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SYNTH_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NUM_CORES=$(THREADS) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef NUM_CORES=$(THREADS) \
 	    $(PNR_EXE) -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/eco/eco.log; exit 1)
 	grep -E "^(eco:|worst slack)" $(BUILD)/eco/eco.log
 

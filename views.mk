@@ -77,7 +77,7 @@ $(VIEWS_STEM).gds: $(VIEWS_GDS)
 	cp $< $@
 
 # Abstract, netlists and nominal parasitics
-$(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) scripts/views/layout.tcl scripts/views/lef_vias.tcl
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) scripts/views/layout.tcl flow/lef_vias.tcl
 	@mkdir -p $(VIEWS_WORK)
 	sha256sum $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS) > $(VIEWS_WORK)/layout.sha
 	$(call views_router,layout.tcl,$(VIEWS_ENV) VIEWS_OUT=$(VIEWS_DIR) NOMINAL_SPEF=$@ \
@@ -112,7 +112,7 @@ $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
 
 # Port timing of the routed block at each mode and corner, each from wires extracted afresh in a session of its own
 define views_port_timing
-$(call views_timing,$(1),$(2)): $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl scripts/views/lef_vias.tcl \
+$(call views_timing,$(1),$(2)): $(VIEWS_ROUTED_DB) $(VIEWS_SDC) scripts/views/port_timing.tcl flow/lef_vias.tcl \
     scripts/views/model_constraints.tcl scripts/views/corner_spef.py
 	@mkdir -p $$(VIEWS_WORK)
 	$$(call views_router,port_timing.tcl,THREADS=$$(VIEWS_THREADS) CONSTRAINT_MODE=$(1) CORNER_LIBS="$$(VIEWS_LIBS_$(2))" \

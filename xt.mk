@@ -14,11 +14,11 @@ BASE_FINAL = $(BUILD)/gds/$(RESULTS)/6_final
 xt: $(XT_GDS)
 
 XT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SYNTH_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NUM_CORES=$(THREADS) XT_SDC=$(XT_SDC) \
+    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef NUM_CORES=$(THREADS) XT_SDC=$(XT_SDC) \
     HOLD_CELL_NAMES='$(HOLD_CELL_NAMES)' HOLD_CELL_MASTERS='$(HOLD_CELL_MASTERS)'
 
 # Repair the base's final layout to the tighter limits
-STAGE_INPUTS_xt = $(GDS) $(FINAL_DEF) $(FLOW_SETTINGS) $(XT_SDC) flow/eco_xt.tcl flow/eco_load.tcl
+STAGE_INPUTS_xt = $(GDS) $(FINAL_DEF) $(FLOW_SETTINGS) $(XT_SDC) flow/eco_xt.tcl flow/eco_load.tcl flow/lef_vias.tcl
 $(XT_ECO_DB): $(BUILD)/stamps/xt.sha
 	rm -rf $(XT_BUILD)
 	mkdir -p $(XT_RESULTS)

@@ -96,8 +96,10 @@ Clock tree
 slow corner (1.08 V, 125 C), or the fast one (1.32 V, -40 C) with
 ``CLOCK_CORNER=fast``, and the constraints, propagates the clocks and
 removes the early and late derates, so that the figures are those of the tree
-itself. A routed layout is extracted and a placed one is estimated from its
-placement. Each clock is walked from its port through buffers, inverters and
+itself. A routed layout is extracted, with each via's resistance taken from
+the technology LEF as sign-off takes it (the platform's estimate settings give
+Via1 to Via4 and the top vias a tenth of that), and a placed one is estimated
+from its placement. Each clock is walked from its port through buffers, inverters and
 clock gates to the clock pins of the flip-flops, the lockup latch and the
 SRAMs. The latency of a sink is its clock arrival. The mean is taken over the
 registers of that clock.
@@ -209,6 +211,4 @@ unknown and shift paths, not setup or hold, which the sign-off timing covers.
 The shift check compares only at the scan outputs and does not read the
 flops inside a chain, so two faults that cancel out in one chain could pass.
 The capture cycle of a scan test is not simulated. The clock tree figures of
-a placed layout come from the placement estimate. Extraction of a routed
-layout was tried only on a trial route made for this purpose, not on a build
-of the flow.
+a placed layout come from the placement estimate.

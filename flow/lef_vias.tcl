@@ -1,6 +1,8 @@
 # Via resistance of the technology LEF
 
-# Set each cut layer's resistance to the technology LEF's, where the flow's layer settings left another
+# Set each cut layer's resistance to the technology LEF's. The platform's
+# layer settings for estimates give Via1 to Via4 and the top vias a tenth of
+# the LEF's figures, and extraction takes them from the database.
 proc set_lef_via_resistance {tech_lef} {
     set file [open $tech_lef]
     set text [read $file]
@@ -17,6 +19,6 @@ proc set_lef_via_resistance {tech_lef} {
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ne "CUT" || ![dict exists $stated [$layer getName]]} continue
         $layer setResistance [dict get $stated [$layer getName]]
-        puts "views: [$layer getName] [dict get $stated [$layer getName]] ohm a cut"
+        puts "vias: [$layer getName] [dict get $stated [$layer getName]] ohm a cut"
     }
 }

@@ -41,6 +41,10 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Extract with each via's resistance from the technology LEF, as sign-off does
+source [file join [file dirname [info script]] .. flow lef_vias.tcl]
+set_lef_via_resistance $platform/lef/sg13g2_tech.lef
+
 # Take the arrivals without the early and late derates, as the tree itself gives them
 unset_timing_derate
 

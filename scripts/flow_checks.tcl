@@ -33,6 +33,10 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Extract with each via's resistance from the technology LEF, as sign-off does
+source [file join [file dirname [info script]] .. flow lef_vias.tcl]
+set_lef_via_resistance $platform/lef/sg13g2_tech.lef
+
 # Count the endpoints that no constraint reaches, leaving out input ports that drive nothing
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
 set open_ends {}

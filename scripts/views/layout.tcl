@@ -28,7 +28,7 @@ write_verilog -include_pwr_gnd -remove_cells $physical $out/${name}_pwr.v
 puts "views: wrote $name.v and ${name}_pwr.v"
 
 # Take each via's resistance from the technology LEF, as sign-off does
-source [file dirname [info script]]/lef_vias.tcl
+source [file join [file dirname [info script]] .. .. flow lef_vias.tcl]
 set_lef_via_resistance $::env(TECH_LEF)
 
 # Extract the nominal parasitics

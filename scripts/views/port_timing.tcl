@@ -5,7 +5,7 @@ foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(ROUTED_DB)
 
 # Extract the routed wires afresh, with the vias of the technology LEF as sign-off takes them
-source [file dirname [info script]]/lef_vias.tcl
+source [file join [file dirname [info script]] .. .. flow lef_vias.tcl]
 set_lef_via_resistance $::env(TECH_LEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
