@@ -9,7 +9,7 @@ XT_FINAL = $(XT_RESULTS)/6_final
 XT_GDS = $(XT_FINAL).gds
 BASE_FINAL = $(BUILD)/gds/$(RESULTS)/6_final
 
-.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv hold-agreement
+.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv hold-agreement hold-agreement-base
 
 xt: $(XT_GDS)
 
@@ -112,3 +112,12 @@ hold-agreement: $(XT_GDS)
 	    AGREEMENT_SPEF=$(XT_BUILD)/agreement/final.spef AGREEMENT_OUT=$(XT_BUILD)/agreement/hold_fast.tsv AGREEMENT_BOUND=0.3 \
 	    $(PNR_EXE) -exit scripts/hold_agreement.tcl > $(XT_BUILD)/agreement/hold.log 2>&1 || (tail -20 $(XT_BUILD)/agreement/hold.log; exit 1)
 	python3 scripts/hold_agreement.py $(XT_BUILD)/agreement/hold_fast.tsv $(XT_SIGNOFF_TIMING) --corner fast
+
+# The same for the base, against the base's last sign-off run
+BASE_SIGNOFF_TIMING ?= $(BUILD)/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv
+hold-agreement-base: $(GDS)
+	@mkdir -p $(BUILD)/gds/agreement
+	$(XT_ENV) CONSTRAINT_MODE=func AGREEMENT_CORNERS=fast ECO_INPUT=$(BASE_FINAL).odb ECO_SDC=constraints/bandaisan_mtr.sdc \
+	    AGREEMENT_SPEF=$(BUILD)/gds/agreement/final.spef AGREEMENT_OUT=$(BUILD)/gds/agreement/hold_fast.tsv AGREEMENT_BOUND=0.3 \
+	    $(PNR_EXE) -exit scripts/hold_agreement.tcl > $(BUILD)/gds/agreement/hold.log 2>&1 || (tail -20 $(BUILD)/gds/agreement/hold.log; exit 1)
+	python3 scripts/hold_agreement.py $(BUILD)/gds/agreement/hold_fast.tsv $(BASE_SIGNOFF_TIMING) --corner fast

@@ -102,5 +102,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Fill without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Hold repair on the extracted routed layout
+# Hold repair on the extracted routed layout, in the base's ECO stage and
+# the revision's. Near the worst hold ends the ECO stage reads up to
+# 0.029 ns (base) and 0.010 ns (revision) more slack than sign-off, once both
+# extract with the technology LEF's vias (make hold-agreement-base and make
+# hold-agreement against run quick_11); the margin keeps 0.05 ns, which
+# covers that with 0.02 ns to spare for the next layout's ends.
 export ECO_HOLD_MARGIN = 0.05
