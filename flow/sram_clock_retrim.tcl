@@ -65,6 +65,7 @@ proc sram_clock_feeders {leaf} {
 }
 set retrim_feeder_cells $::env(SRAM_CLOCK_RETRIM_FEEDER_CELLS)
 set retrim_feeders {}
+set retrim_feeders_resized 0
 dict for {leaf lead} $retrim_before {
     if {$lead >= $window_low + $retrim_margin && $lead <= $window_high - $retrim_margin} continue
     foreach feeder [sram_clock_feeders $leaf] {
@@ -92,6 +93,7 @@ foreach feeder $retrim_feeders {
         }
     }
     replace_cell $feeder [lindex $feeder_best 0]
+    if {[lindex $feeder_best 0] ne $feeder_was} { incr retrim_feeders_resized }
     puts [format "sram clock retrim: feeder %-36s %-14s -> %-14s least lead under it %.3f ns, greatest %.3f ns, %d leaves" \
         $feeder $feeder_was [lindex $feeder_best 0] [lindex $feeder_best 3] \
         [lindex $feeder_best 4] [dict size $under]]
@@ -128,7 +130,7 @@ dict for {leaf pins} $retrim_leaves {
     puts [format "sram clock retrim: %-36s %-22s %.3f -> %.3f ns  %s" $leaf $cell \
         [dict get $retrim_routed $leaf] [dict get $retrim_after $leaf] [join $pins " "]]
 }
-puts "sram clock retrim: [llength $retrim_feeders] feeders resized, [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
+puts "sram clock retrim: [llength $retrim_feeders] feeders tried, $retrim_feeders_resized resized, [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
 
 # Restore the derates of the constraints for the repair that follows
 read_sdc $eco_sdc
