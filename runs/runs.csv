@@ -38,3 +38,7 @@ record_try_2,ea88a5f,d1cb100,sign-off,+0.538,0.00,+0.079,,0,2359473,make signoff
 quick_8,ea88a5f,6018543,sign-off,+0.447,0.00,+0.060,,,2354222,sign-off --only electrical slack placement with macros of two kinds 4.8 um apart: all passed; placed cells 153455; ECO stage buffered 12 input ports
 record_1_1,ea88a5f,8b21197,sign-off,+0.447,0.00,+0.060,,0,2354222,make signoff --record in a clean clone (5243 s): base FAIL on rebuilt (committed pin order of the earlier layout) with the area goal open and 28 passed; revision FAIL on the same item with 30 passed; DRC and LVS clean in both; revision 329 added and 55 resized (0.250%); hold cells 1.48% and 1.59%; 9 of 36 SRAM clock pins under 0.2 ns
 release_1_1,ea88a5f,3df2ba9,sign-off,+0.447,0.00,+0.060,,0,2354222,make signoff --release in a clean clone (4777 s): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; views-check 48 of 48 in both; clock own check failed in both on the SRAM lead; base DEF identical to record_1_1's
+quick_9,ea88a5f,bed0f7d,sign-off,+0.428,0.00,+0.036,,,2355710,build r11_6: tree stage keeps no second SRAM clock buffer under 0.25 ns and the routed trim resizes SRAM-only feeders; revision's hold margin 0.07 ns (not committed); sign-off --only slack electrical clocks passed in both; revision +0.063 ns hold; 1049 added and 152 resized on 153479; ECO stage and own checks still extracted with the platform's via resistances
+quick_10,ea88a5f,bed0f7d,sign-off,+0.424,0.00,+0.045,,,2358168,build r11_7: as r11_6 with a hold margin of 0.07 ns in both ECO stages (not committed); passed in both; revision +0.069 ns hold; 731 added and 103 resized on 153818; make check-clock with that extraction: 36 of 36 SRAM pins in 0.205 to 0.276 ns and registers -0.111 to +0.145 ns
+quick_11,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,,2361699,build r11_8: ECO stages and own checks extract with the technology LEF's vias; hold margin 0.05 ns; passed in both; revision setup +0.535 ns and hold +0.093 ns; 381 added and 110 resized on 154270; ECO stage reads at most 0.029 ns (base) and 0.010 ns (revision) above sign-off near the worst hold end; make check-clock: registers -0.138 to +0.174 ns with 48 beyond 0.15 ns and SRAM pins 0.185 to 0.303 ns with 2 outside
+record_1_1b,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff --record in a clean clone (5816 s): base OPEN on the area goal alone with 29 passed; revision SIGNOFF PASS with 31 passed; views-check 48 of 48 in both; DRC and LVS clean; revision 381 added and 110 resized (0.318% of 154270); hold cells 1.55%; clock own check failed in both: 48 registers beyond 0.15 ns and 2 of 36 SRAM pins outside 0.2 to 0.3 ns
