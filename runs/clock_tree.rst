@@ -171,12 +171,118 @@ estimated wires, and the smallest series buffer moved six of them 0.11 to
    sram clock trim: sram_clock_trim_642766  sg13g2_buf_1  0.312 -> 0.192 ns  u_readout.u_corr1.u_macro/A_CLK
 
 The routed trim can only resize a leaf, and for these leaves the smallest
-size was already the earliest. Taking such a series buffer out again in the
-ECO stage, or a finer delay step at the tree stage, is the next step; it was
-not tried, because any change to the layout would have needed a new
-sign-off run that did not fit before the release.
+size was already the earliest. One more leaf, under lane 1's FFT delay macro
+``u_delay128``, led by 0.193 ns at its strongest size.
 
-The miss stands in signoff/pending (``check_clock_sram_lead``). The macro's
-hold into its inputs and the skew to its read-data registers are timed by
-sign-off like every other path, so the 0.021 ns shortfall costs margin, not
-function.
+Feeders of the SRAM leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree above several SRAM leaves holds buffers that feed SRAM clock pins
+and no register: chains of one-input stages that the builder adds to delay
+the macros' branch to its requested lead. Lane 1's accumulator and FFT delay
+macros, for example, hang from a chain of four such buffers, one of them the
+smallest size driving a neighbour and another driving 363 um of wire. Their
+size moves the SRAM pins below them and leaves the register mean where it
+is, so a leaf that leads by too little can be moved earlier there. The flow
+now changes two things:
+
+* The tree stage keeps a second buffer only where the lead stays at or above
+  ``SRAM_CLOCK_TRIM_FLOOR`` (0.25 ns): the window's low edge, the 0.04 ns
+  that routing took off such leaves on record_1_1, and 0.01 ns. A leaf that
+  still leads by too much is left for the routed trim, which can delay it.
+* The routed trim first resizes the feeders of every leaf within 0.02 ns of
+  an edge, from the top of each chain down, to the buffer
+  (``SRAM_CLOCK_RETRIM_FEEDER_CELLS``) that keeps the least lead under it at
+  0.22 ns or more and every lead under it closest to 0.25 ns. The leaf trim
+  then delays the leaves that lead by too much. The trim times on the
+  extracted wires of the routed layout, and the nets of each resized cell
+  are routed again afterwards.
+
+On the layout of the same RTL rebuilt with both (build r11_7: flow at
+bed0f7d with a hold margin of 0.07 ns in both ECO stages), the tree stage tried a second buffer on 8 leaves and
+kept none, and the routed trim tried 8 feeders, resized 5 of them, and
+tried 8 of the 28 leaves again. ``make check-clock``, with the extraction
+of that time, then gave:
+
+.. code-block:: text
+
+   PASS clk_core_sram_lead     0.205 to 0.276 ns ahead of the mean at 36 pins, 0 outside 0.2 to 0.3 ns
+   PASS clk_core_skew          0.421 ns over 17058 registers and 36 SRAM pins, limit 0.60 ns
+   PASS clk_core_registers     mean 1.962 ns, -0.111 to +0.145 ns, 0 beyond 0.15 ns
+
+.. table:: The nine pins under the window on record_1_1, slow corner, lead in ns, extraction before a94ecec
+
+   ==================================================  ===========  ========
+   pin                                                 record_1_1   r11_7
+   ==================================================  ===========  ========
+   ``u_lane0.u_pfb.u_tap3`` A_CLK and B_CLK            0.181        0.271
+   ``u_lane1.u_accumulator.u_sum_q`` A_CLK             0.164        0.245
+   ``u_lane1.u_accumulator.u_sum_q`` B_CLK             0.162        0.249
+   ``u_lane1.u_fft.u_delay128`` A_CLK and B_CLK        0.193        0.254
+   ``u_readout.u_corr0`` A_CLK                         0.190        0.207
+   ``u_readout.u_corr1`` A_CLK                         0.171        0.250
+   ``u_tracker.u_state_ram`` A_CLK                     0.188        0.207
+   ==================================================  ===========  ========
+
+Routing the nets of the resized cells again moved a leaf by -0.006 to
++0.001 ns from the trim's figure, except the five leaves under the one
+feeder that went down a size (lane 1's filter bank taps and FFT delay
+``u_delay64``): their feeder's new wires took 0.025 ns off each.
+
+Via resistance
+~~~~~~~~~~~~~~
+
+Every figure above, and the clock figures of the earlier runs, were
+extracted with the via resistances of the platform's layer settings for
+estimates, which give Via1 to Via4 2 ohm a cut and the top vias 0.4 and
+0.22 ohm, a tenth of the technology LEF's. Sign-off and the views extract
+with the LEF's. From a94ecec on, the ECO stages, ``make check-clock`` and
+the routed checks extract with the LEF's too (``flow/lef_vias.tcl``). With
+that extraction the clock tree check gives, at the slow corner:
+
+.. table:: clk_core with the technology LEF's vias, ``make check-clock``
+
+   ==================================  ======================  ======================
+   figure                              release 1.1 (3df2ba9)   r11_8 (6751b28)
+   ==================================  ======================  ======================
+   insertion delay                     2.238 ns                2.251 ns
+   all sinks within                    0.437 ns                0.476 ns
+   registers about their mean          -0.157/+0.139           -0.138/+0.174
+   registers beyond 0.15 ns            2                       48
+   SRAM clock pins ahead by            0.181-0.298             0.185-0.303
+   SRAM pins outside 0.2 to 0.3 ns     3                       2
+   slowest clock edge                  0.411 ns                0.445 ns
+   ==================================  ======================  ======================
+
+Build r11_8 is the flow as committed at 6751b28, whose ECO stage trims the
+leads on this extraction. Its two pins outside are ``u_readout.u_corr1``
+(0.303 ns: the closest of the leaf's cells, a delay gate, takes it only to
+0.311 ns on the trim's figure) and ``u_lane1.u_pfb.u_tap2``
+A_CLK (0.185 ns: the feeder above lane 1's filter bank went down a size,
+and its new wires took 0.036 ns off the trim's 0.221 ns). The 48 late
+registers all hang on eight leaves of the lane clock gate's tree
+(``u_lane_gate``) in lane 0, about 1.2 mm west of the gate: the edge at the
+input of their branch buffer ``clkbuf_6_10__f__001270_`` is the slowest of
+the tree (0.445 ns), behind the strongest inverter about 200 um away.
+
+Two ECO changes were tried on r11_8's routed layout and dropped:
+
+* Resizing each register leaf within 0.03 ns of the 0.15 ns limit to the
+  size of its kind that brings its registers closest to the mean. On the
+  routed layout before the ECO's other changes it took four leaves of the
+  lane gate's tree from +0.155 to +0.178 ns to +0.091 to +0.119 ns, but
+  four of the leaves in lane 0 went only from +0.190 to +0.214 ns to
+  +0.183 to +0.206 ns at twice their size, since their delay comes from the
+  branch above them.
+* Trimming the SRAM leads a second time after the ECO's routing, feeders
+  included, to catch what the reroute moved: the second reroute of the
+  feeders' nets took one leaf to 0.065 ns and hold to -0.034 ns in the
+  stage's own timing.
+
+Neither is in the flow. Both misses stand in signoff/pending
+(``check_clock_sram_lead`` and ``check_clock_registers``). The lead window
+and the register spread are the plan's budgets for hold into the macros
+and for skew between registers; sign-off times every path with the actual
+clock arrivals, and its clock check (``clocks``) passes. A fix belongs to
+the tree stage: a tree built and trimmed against wires with the LEF's vias,
+and a lane gate tree whose lane 0 branch is driven less far.
