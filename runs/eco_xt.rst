@@ -94,12 +94,35 @@ run's sign-off of the revision) the same measurement gives:
    hold agreement at fast: 128 ends within 0.03 ns of the round's worst, the round reads up to +0.0677 ns above sign-off (u_lane1.u_pfb.tap_word[2][19]$_DFF_P_/D)
 
 Here the stage read up to 0.068 ns more than sign-off near its worst, more
-than the margin of 0.05 ns that it ran with, so on this layout the margin is
-not derived from the measurement: the measurement would ask for 0.07 ns.
-Sign-off's hold slack of the revision is still +0.058 ns with the 60 ps of
-uncertainty, because the stage's worst end lies 0.052 ns above its margin.
-The stage was not run again with 0.07 ns, since that would have changed the
-revision after its recording run; it is an open point of this record.
+than the margin of 0.05 ns that it ran with. The cause was the extraction:
+the ECO stages took each via's resistance from the platform's layer
+settings for estimates, a tenth of the technology LEF's that sign-off
+uses, so clock and data paths with many vias came out faster in the stage
+than at sign-off. From a94ecec on the stages extract with the LEF's vias
+(``flow/lef_vias.tcl``). On the layout that follows (build r11_8, flow at
+6751b28, which the later runs of release 1.1 rebuild) the same measurement
+against run quick_11, and its twin for the base (``make
+hold-agreement-base``), give:
+
+.. code-block:: text
+
+   revision:
+   hold agreement at fast: 28259 ends in both, round reads +0.0027 ns above sign-off at the median, +0.0713 at most, -0.0567 at least
+   hold agreement at fast: worst end +0.0878 ns in the round, +0.0928 ns at sign-off
+   hold agreement at fast: 62 ends within 0.03 ns of the round's worst, the round reads up to +0.0098 ns above sign-off (u_lane0.u_pfb.u_tap3.u_macro/A_MEN)
+   base:
+   hold agreement at fast: 27283 ends in both, round reads +0.0026 ns above sign-off at the median, +0.0655 at most, -0.0568 at least
+   hold agreement at fast: worst end +0.1014 ns in the round, +0.0916 ns at sign-off
+   hold agreement at fast: 44 ends within 0.03 ns of the round's worst, the round reads up to +0.0288 ns above sign-off (u_coef.u_ram.u_macro/A_DIN[16])
+
+Near their worst ends the stages now read at most 0.010 ns (revision) and
+0.029 ns (base) above sign-off, so the margin of 0.05 ns covers the
+difference with 0.02 ns to spare and stays, derived from these figures
+(``flow/config.mk``). A margin of 0.07 ns was run once with the old
+extraction (build r11_7) and added 731 cells and resized 103 in the
+revision, against 381 and 110 with 0.05 ns on r11_8. Sign-off's hold slack
+on r11_8 is +0.092 ns in the base (40 ps) and +0.093 ns in the revision
+(60 ps), against +0.060 and +0.058 ns on release 1.1's first layout.
 
 Release 1.0
 -----------
