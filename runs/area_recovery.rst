@@ -39,6 +39,14 @@ sign-off's ``cell_area_um2`` on release 1.0's layout.
    17,875 loads need at least 2,550 buffers at the fanout limit. Timed over
    the 40 ns shift period, it carried 2,799 (18,677 um2 against 23,834).
 
+A synthesis that infers clock gates from the registers' enables, with the
+library's scan clock gate, was measured on the RTL of release 1.1 after its
+release: it put 602 gates before 2,928 register bits, most of the other
+registers having no enable, and its own area estimate came out
+37,240 um2 below that of the flow's synthesis, before the clock tree that the
+gates deepen. That is under a third of the gap, so it was not taken into
+layout.
+
 A synthesis that may join equal and constant registers was also measured.
 It gives 634 fewer flops and 88,721 um2 less, but most of the joined flops
 are lane 0's, merged into their equals in lane 1, 2.8 mm away, and the
