@@ -6,9 +6,10 @@ base's final routed layout. Its constraints
 (``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
 clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
 on data nets and 0.5 ns on clock nets. Release 1.1 runs the same stage
-(``flow/eco_xt.tcl``) on its own base: in run ``record_1_1`` (commit
-``8b21197``, a clean clone) it repaired that run's base layout, the layout
-of release 1.1. Earlier tries repaired build ``r11_4`` (``xt_2``, flow at
+(``flow/eco_xt.tcl``) on its own base: in run ``record_1_1b`` (commit
+``6751b28``, a clean clone) it repaired that run's base layout, the layout
+of release 1.1, and in run ``record_1_1`` (``8b21197``) the layout before
+it. Earlier tries repaired build ``r11_4`` (``xt_2``, flow at
 f5375b6) and the layouts of runs ``record_try_1`` and ``record_try_2``
 (runs/runs.csv); the last added 657 cells and resized 75. The record of
 release 1.0's run ``xt_1`` follows.
@@ -16,45 +17,48 @@ release 1.0's run ``xt_1`` follows.
 Release 1.1
 -----------
 
-Measured by the stage on the new base, with both corners in one session,
-one net at the slow corner was over 0.7 ns (0.718 ns) and no hold end
-failed, the worst at +0.071 ns at the fast corner.
+The record below is that of run ``record_1_1b`` (commit ``6751b28``), which
+repaired that run's base layout, the layout of release 1.1 after the ECO
+stages began to extract with the technology LEF's vias; run ``record_1_1``
+(``8b21197``) had repaired the earlier base with 329 added and 55 resized
+cells. Measured by the stage on the new base, with both corners in one
+session, one net at the slow corner was over 0.7 ns (0.705 ns) and no hold
+end failed, the worst at +0.047 ns at the fast corner.
 
-.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1)
+.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1b)
 
    ====================================  ========  =================  =================
    figure                                corner    before             after
    ====================================  ========  =================  =================
-   nets over the transition limit        slow      1 (0.718 ns)       0
+   nets over the transition limit        slow      1 (0.705 ns)       0
    nets over the transition limit        fast      0                  0
    hold ends failing                     both      0                  0
-   worst hold slack                      slow      +0.182 ns          +0.232 ns
-   worst hold slack                      fast      +0.071 ns          +0.102 ns
-   worst setup slack                     slow      +0.492 ns          +0.492 ns
-   hold cells, share of cell area                  1.48% (base)       1.59%
+   worst hold slack                      slow      +0.087 ns          +0.246 ns
+   worst hold slack                      fast      +0.047 ns          +0.088 ns
+   worst setup slack                     slow      +0.522 ns          +0.542 ns
+   hold cells, share of cell area                  1.55% (base)       1.66%
    ====================================  ========  =================  =================
 
 .. table:: Change against the base of release 1.1
 
    ===================================  ================================  =========
-   figure                               record_1_1                        allowed
+   figure                               record_1_1b                       allowed
    ===================================  ================================  =========
-   base instances, fill and macros out  153,475
-   added                                329
-   resized                              55
-   added or resized                     0.250%                            3%
+   base instances, fill and macros out  154,270
+   added                                381
+   resized                              110
+   added or resized                     0.318%                            3%
    moved                                0                                 1%
-   nets routed again                    748, none a clock net
+   nets routed again                    894, none a clock net
    router violations                    0                                 0
    ===================================  ================================  =========
 
-Repair of the slow nets resized 3 cells and added 3 buffers. Hold repair
-found no end under the margin in its own timing, and padded 434 ends that
-meet hold narrowly (``RSZ-9495`` in the stage log) with 326 buffers and 59
-resized cells; in its own count the worst end moved from +0.055 ns (a data input of the
-tracker's state SRAM) to +0.102 ns. The
-base's 1.48% of hold cells come from the hold repair at the tree and in its
-own ECO stage.
+Repair of the slow nets resized 3 cells and added 4 buffers. Hold repair
+found 2 ends under the margin of 0.05 ns in its own timing and padded them
+and the ends near them with 377 buffers and 127 resizes, some of which
+later repairs undid; in its own count the worst end moved from +0.047 ns to
++0.088 ns at the fast corner. The base's 1.55% of hold cells come from the
+hold repair at the tree and in its own ECO stage.
 
 Hold margin
 ~~~~~~~~~~~

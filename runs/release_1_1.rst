@@ -6,7 +6,9 @@ lock, with an empty build folder, eight threads for the flow and the two
 revisions side by side with seven cores each
 (``make signoff SIGNOFF_JOBS=2 SIGNOFF_THREADS=7 THREADS=8``). Four such
 runs were made; the first two found faults that changed the flow, the third
-recorded the figures, and the fourth applies the release bars.
+recorded the figures, and the fourth applies the release bars. The flow then
+changed once more (SRAM clock trim, and the ECO stages' extraction with the
+technology LEF's vias), and run ``record_1_1b`` recorded the new layout.
 
 .. table:: Whole sign-off runs of release 1.1
 
@@ -18,6 +20,8 @@ recorded the figures, and the fourth applies the release bars.
    record_1_1      8b21197  --record     base FAIL (rebuilt) and OPEN (area goal),
                                          revision FAIL (rebuilt) with 30 passed
    release_1_1     3df2ba9  --release    revision PASS; base FAIL on the area goal
+   record_1_1b     6751b28  --record     revision PASS with 31 passed; base OPEN
+                                         (area goal) with 29 passed
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -141,3 +145,60 @@ base is not: under ``--release`` its open area goal counts as a failure,
 and the clock own check fails in both revisions on the SRAM clock lead, so
 ``make signoff`` exits with an error. DRC noted that the kit's extra rules
 were not run for a release of over 10,000 cells.
+
+record_1_1b
+-----------
+
+At ``6751b28``, in 5,816 s, in a clean clone beside the lock with an empty
+build folder. The flow differs from ``3df2ba9``'s in the SRAM clock trim of
+the tree and ECO stages (``bed0f7d``, ``48e2c36``), in the ECO stages'
+extraction with the technology LEF's via resistances (``a94ecec``) and in
+the revision's instance count (``6751b28``); the RTL is the same. It wrote
+``runs/signoff.csv`` (commit ``3acdd76``).
+
+.. code-block:: text
+
+   own-checks: failed: clock
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lvs          14 of 14 items passed, 4464 s
+   PASS  drc          3 of 3 items passed, 4628 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 2.3617e+06 (at most 2.2267e+06) [open: ...]
+   SIGNOFF OPEN bandaisan_mtr (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+   views-check: 48 passed, 0 failed
+   PASS  frozen       8 of 8 items passed, 1406 s
+   PASS  lvs          14 of 14 items passed, 4698 s
+   PASS  drc          3 of 3 items passed, 4880 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 31 passed; not applicable: levels, faults, record
+
+The clock own check failed in both revisions, now extracting as sign-off
+does::
+
+   FAIL clk_core_registers     mean 2.078 ns, -0.138 to +0.174 ns, 48 beyond 0.15 ns
+   FAIL clk_core_sram_lead     0.185 to 0.303 ns ahead of the mean at 36 pins, 2 outside 0.2 to 0.3 ns
+
+.. table:: Sign-off figures of release 1.1 (run record_1_1b)
+
+   =====================================  ====================  ====================
+   figure                                 bandaisan_mtr         bandaisan_mtr_xt
+   =====================================  ====================  ====================
+   setup slack, ``func``, slow corner     +0.535 ns             +0.535 ns
+   hold slack, worst (fast corner)        +0.092 ns, 40 ps      +0.093 ns, 60 ps
+   cells added, resized, moved            (base)                381, 110, 0
+   placed cells                           154,250               154,631
+   cell area                              2,361,699 um2         2,364,550 um2
+   utilization                            64.2%                 64.2%
+   power, workload run                    134.0 mW              134.1 mW
+   static IR drop                         0.04% (0.467 mV)      0.04% (0.462 mV)
+   DRC, LVS, antennas, router markers     0, clean, clean, 0    0, clean, clean, 0
+   lines and branches covered             99.5%, 98.4%          99.5%, 98.4%
+   mutants caught, all and control        26 of 30, 20 of 20    26 of 30, 20 of 20
+   =====================================  ====================  ====================
+
+Against ``record_1_1``, setup rose by 0.088 ns and hold by 0.032 ns (base)
+and 0.035 ns (revision), and the cell area by 7,477 um2 (0.3%). The
+revision's ECO stage now reads hold within 0.010 ns of sign-off near its
+worst end (``runs/eco_xt.rst``).
