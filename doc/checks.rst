@@ -176,32 +176,35 @@ Results
 -------
 
 The figures are from the own checks of ``make signoff`` in a clean clone at
-commit ``8b21197`` (run ``record_1_1``, release 1.1), on each revision's
+commit ``6751b28`` (run ``record_1_1b``, release 1.1), on each revision's
 final layout.
 
-.. table:: Results of the own checks (``record_1_1``)
+.. table:: Results of the own checks (``record_1_1b``)
 
    ========================  ============================================  ==================================
    check                     input                                         result
    ========================  ============================================  ==================================
    ``check-control``         RTL and synthesized netlist                   28 passed, 0 failed
    ``check-scan``            ``3_place.odb`` with its chain report         18 passed, 0 failed
-   ``check-clock``           routed layout after the ECO, slow corner      9 passed, 1 failed (SRAM lead)
+   ``check-clock``           routed layout after the ECO, slow corner      8 passed, 2 failed (registers,
+                                                                           SRAM lead), in each revision
    ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
-   ``views-check``           each revision's views and final layout        47 passed, 1 failed (pin order)
+   ``views-check``           each revision's views and final layout        48 passed, 0 failed
    ``xt-route-checks``       revision, func and shift                      0 failed in each mode
    ``xt-frozen-check``       revision against the base                     3 passed, 0 failed
    ``equiv-route``           base routed netlist against synthesized one   equivalent
    ``xt-equiv``              revision's routed netlist against the base's  equivalent
    ========================  ============================================  ==================================
 
-The clock check gives, at the slow corner, 2.100 ns of insertion, all sinks
-within 0.381 ns, registers -0.135 to +0.132 ns about their mean, SRAM clock
-pins 0.162 to 0.249 ns ahead with 9 of 36 under the 0.2 ns edge of the
-window, and hold cells at 1.48% (base) and 1.59% (revision) of the cell area
-(``runs/clock_tree.rst``). The committed pin order that ``views-check``
-failed on was that of the layout before the macro gap; it was renewed from
-this run's layout (commit ``d24cae2``).
+The clock check, extracting with the technology LEF's vias, gives at the
+slow corner 2.251 ns of insertion, all sinks within 0.476 ns, registers
+-0.138 to +0.174 ns about their mean with 48 beyond 0.15 ns, SRAM clock
+pins 0.185 to 0.303 ns ahead with 2 of 36 outside the window, and hold
+cells at 1.55% (base) and 1.66% (revision) of the cell area
+(``runs/clock_tree.rst``). On release 1.1's first layout (run
+``record_1_1``) it had given 9 of 36 SRAM pins under the window and no
+register beyond 0.15 ns, extracting with the platform's via resistances;
+measured as now, that layout has 3 pins outside and 2 registers beyond.
 
 Limits
 ------
