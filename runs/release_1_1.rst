@@ -8,7 +8,8 @@ revisions side by side with seven cores each
 runs were made; the first two found faults that changed the flow, the third
 recorded the figures, and the fourth applies the release bars. The flow then
 changed once more (SRAM clock trim, and the ECO stages' extraction with the
-technology LEF's vias), and run ``record_1_1b`` recorded the new layout.
+technology LEF's vias); run ``record_1_1b`` recorded the new layout and run
+``release_1_1b`` applied the release bars to it.
 
 .. table:: Whole sign-off runs of release 1.1
 
@@ -22,6 +23,7 @@ technology LEF's vias), and run ``record_1_1b`` recorded the new layout.
    release_1_1     3df2ba9  --release    revision PASS; base FAIL on the area goal
    record_1_1b     6751b28  --record     revision PASS with 31 passed; base OPEN
                                          (area goal) with 29 passed
+   release_1_1b    b21fb5e  --release    revision PASS; base FAIL on the area goal
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -202,3 +204,36 @@ Against ``record_1_1``, setup rose by 0.088 ns and hold by 0.032 ns (base)
 and 0.035 ns (revision), and the cell area by 7,477 um2 (0.3%). The
 revision's ECO stage now reads hold within 0.010 ns of sign-off near its
 worst end (``runs/eco_xt.rst``).
+
+release_1_1b
+------------
+
+At ``b21fb5e``, whose code and flow equal ``6751b28``'s, in 6,671 s, with a
+CI run beside it for its first 34 minutes. The final DEFs of both revisions
+are byte for byte those of ``record_1_1b``.
+
+.. code-block:: text
+
+   own-checks: failed: clock
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lvs          14 of 14 items passed, 5293 s
+   PASS  drc          3 of 3 items passed, 5396 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 2.3617e+06 (at most 2.2267e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bandaisan_mtr (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 1645 s
+   PASS  lvs          14 of 14 items passed, 5605 s
+   PASS  drc          3 of 3 items passed, 5750 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+The extended-temperature revision is signed off with the release bars on
+the new layout. The base is not, on its area goal alone, and the clock own
+check fails in both revisions on the register spread and the SRAM clock
+lead (``runs/clock_tree.rst``), so ``make signoff`` exits with an error.

@@ -43,3 +43,4 @@ quick_10,ea88a5f,bed0f7d,sign-off,+0.424,0.00,+0.045,,,2358168,build r11_7: as r
 quick_11,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,,2361699,build r11_8: ECO stages and own checks extract with the technology LEF's vias; hold margin 0.05 ns; passed in both; revision setup +0.535 ns and hold +0.093 ns; 381 added and 110 resized on 154270; ECO stage reads at most 0.029 ns (base) and 0.010 ns (revision) above sign-off near the worst hold end; make check-clock: registers -0.138 to +0.174 ns with 48 beyond 0.15 ns and SRAM pins 0.185 to 0.303 ns with 2 outside
 record_1_1b,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff --record in a clean clone (5816 s): base OPEN on the area goal alone with 29 passed; revision SIGNOFF PASS with 31 passed; views-check 48 of 48 in both; DRC and LVS clean; revision 381 added and 110 resized (0.318% of 154270); hold cells 1.55%; clock own check failed in both: 48 registers beyond 0.15 ns and 2 of 36 SRAM pins outside 0.2 to 0.3 ns
 ci_13,ea88a5f,b21fb5e,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 2039 s beside the release run of the same layout
+release_1_1b,ea88a5f,b21fb5e,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff --release in a clean clone (6671 s beside a CI run): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; views-check 48 of 48 in both; clock own check failed in both; final DEFs identical to record_1_1b
