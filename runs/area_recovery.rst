@@ -67,7 +67,14 @@ Result
    r11_4: divider, FIFO 11     154,156     2,361,055   -4.6%      7,811,573
    r11_5: first 1.1 layout     153,759     2,359,382   -4.6%      7,804,859
    record_1_1 (sign-off)       153,455     2,354,222   -4.8%      7,804,859
+   record_1_1b (sign-off)      154,250     2,361,699   -4.5%      7,804,859
    ==========================  ==========  ==========  =========  ===========
+
+Run record_1_1b signed off the layout of the flow with the SRAM clock trim
+of bed0f7d and the ECO stages' extraction with the technology LEF's vias
+(a94ecec). It came out 7,477 um2 above record_1_1's layout; 1,553 um2 of
+that are hold cells (36,500 against 34,947 um2 by ``make check-clock``),
+and the rest was not broken down by kind.
 
 Sign-off's own count of r11_4 (``--only slack,electrical,placement``, run
 quick_4) is 2,361,100 um2 (``cell_area_um2``), with setup +0.513 ns and
@@ -77,10 +84,11 @@ detailed routing and has no figure.
 What limits it
 --------------
 
-The release layout (run record_1_1: r11_5 with its input ports buffered
-again and the macros of two kinds 4.8 um apart, counted by sign-off) is
-127,554 um2, 5.7%, over the aim, so the goal of
-2,226,668 um2 stands in signoff/pending with this figure. What the block holds after
+The release layout (run record_1_1b, counted by sign-off) is 135,031 um2,
+6.1%, over the aim, and release 1.1's first layout (run record_1_1: r11_5
+with its input ports buffered again and the macros of two kinds 4.8 um
+apart) was 127,554 um2, 5.7%, over it, so the goal of 2,226,668 um2 stands
+in signoff/pending with the release's figure. What the block holds after
 the three attempts, from runs/cells_added.rst's count of r11_4 and the unit
 count of its RTL:
 

@@ -157,7 +157,7 @@ it left more pins outside:
    late leaves moved one level up in the ECO            at least 3        0.157 to 0.288
    ===================================================  ================  ================
 
-The final layout of release 1.1 (run record_1_1, with the macros of two
+Release 1.1's first final layout (run record_1_1, with the macros of two
 kinds 4.8 um apart) came out worse: 9 of the 36 pins lead by 0.162 to
 0.193 ns, under the window, and the others by 0.204 to 0.249 ns. Its tree
 differs from r11_5's (insertion 2.100 ns against 2.478 ns). The tree stage's
