@@ -186,7 +186,7 @@ size moves the SRAM pins below them and leaves the register mean where it
 is, so a leaf that leads by too little can be moved earlier there. The flow
 now changes two things:
 
-* The tree stage keeps a second buffer only where the lead stays at or above
+* The tree stage keeps a second buffer only where the leaf's lead stays at or above
   ``SRAM_CLOCK_TRIM_FLOOR`` (0.25 ns): the window's low edge, the 0.04 ns
   that routing took off such leaves on record_1_1, and 0.01 ns. A leaf that
   still leads by too much is left for the routed trim, which can delay it.
@@ -280,7 +280,7 @@ Two ECO changes were tried on r11_8's routed layout and dropped:
   stage's own timing.
 
 Neither is in the flow. Both misses stand in signoff/pending
-(``check_clock_sram_lead`` and ``check_clock_registers``). The lead window
+(``check_clock_sram_lead`` and ``check_clock_registers``). The SRAM clock lead window
 and the register spread are the plan's budgets for hold into the macros
 and for skew between registers; sign-off times every path with the actual
 clock arrivals, and its clock check (``clocks``) passes. A fix belongs to
