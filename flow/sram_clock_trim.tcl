@@ -9,7 +9,7 @@
 # placement estimate used here. A second buffer moves a lead by 0.11 to
 # 0.12 ns, more than the window is wide, and routing then took up to
 # 0.04 ns more off such a leaf, while the routed trim of the ECO stage can
-# only delay a leaf. A second buffer is therefore kept only where the lead
+# only delay a leaf. A second buffer is therefore kept only where the leaf's lead
 # stays at or above SRAM_CLOCK_TRIM_FLOOR; a leaf left leading by too much
 # is delayed on the routed wires.
 set trim_aim $::env(SRAM_CLOCK_TRIM_AIM)
