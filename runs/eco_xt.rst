@@ -280,12 +280,12 @@ line now names no revision.
    DRC, LVS, antennas, router markers     0, clean, clean, 0    0, clean, clean, 0
    =====================================  ====================  ====================
 
-Open
-----
+Open in release 1.0
+-------------------
 
 - The xt-route-checks read the revision's constraints through a file of the
   base's name in its own folder, because the routed checks read the base's
-  constraint file by name.
+  constraint file by name. Release 1.1 reads the revision's own file.
 - The fill is placed again, so 1,440 of the base's fill cells are gone and
   1,239 new ones carry other names. The sign-off ``frozen`` check does not
   count fill.
