@@ -103,21 +103,18 @@ xt-route-checks: $(XT_GDS)
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
-# Hold of the revision as the ECO stage times it, against the revision's last
-# sign-off run: how far the stage reads above sign-off near its worst end
+# Hold of a revision as the ECO stage times it, against its last sign-off
+# run: how far the stage reads above sign-off near its worst end. Arguments:
+# target, layout stem, constraints, output folder, sign-off timing
 XT_SIGNOFF_TIMING ?= $(BUILD)/signoff/full_xt/timing/func/fast_1p32V_m40C/sta.tsv
-hold-agreement: $(XT_GDS)
-	@mkdir -p $(XT_BUILD)/agreement
-	$(XT_ENV) CONSTRAINT_MODE=func AGREEMENT_CORNERS=fast ECO_INPUT=$(XT_FINAL).odb ECO_SDC=$(XT_SDC) \
-	    AGREEMENT_SPEF=$(XT_BUILD)/agreement/final.spef AGREEMENT_OUT=$(XT_BUILD)/agreement/hold_fast.tsv AGREEMENT_BOUND=0.3 \
-	    $(PNR_EXE) -exit scripts/hold_agreement.tcl > $(XT_BUILD)/agreement/hold.log 2>&1 || (tail -20 $(XT_BUILD)/agreement/hold.log; exit 1)
-	python3 scripts/hold_agreement.py $(XT_BUILD)/agreement/hold_fast.tsv $(XT_SIGNOFF_TIMING) --corner fast
-
-# The same for the base, against the base's last sign-off run
 BASE_SIGNOFF_TIMING ?= $(BUILD)/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv
-hold-agreement-base: $(GDS)
-	@mkdir -p $(BUILD)/gds/agreement
-	$(XT_ENV) CONSTRAINT_MODE=func AGREEMENT_CORNERS=fast ECO_INPUT=$(BASE_FINAL).odb ECO_SDC=constraints/bandaisan_mtr.sdc \
-	    AGREEMENT_SPEF=$(BUILD)/gds/agreement/final.spef AGREEMENT_OUT=$(BUILD)/gds/agreement/hold_fast.tsv AGREEMENT_BOUND=0.3 \
-	    $(PNR_EXE) -exit scripts/hold_agreement.tcl > $(BUILD)/gds/agreement/hold.log 2>&1 || (tail -20 $(BUILD)/gds/agreement/hold.log; exit 1)
-	python3 scripts/hold_agreement.py $(BUILD)/gds/agreement/hold_fast.tsv $(BASE_SIGNOFF_TIMING) --corner fast
+define hold_agreement
+$(1): $(2).gds
+	@mkdir -p $(4)
+	$$(XT_ENV) CONSTRAINT_MODE=func AGREEMENT_CORNERS=fast ECO_INPUT=$(2).odb ECO_SDC=$(3) \
+	    AGREEMENT_SPEF=$(4)/final.spef AGREEMENT_OUT=$(4)/hold_fast.tsv AGREEMENT_BOUND=0.3 \
+	    $$(PNR_EXE) -exit scripts/hold_agreement.tcl > $(4)/hold.log 2>&1 || (tail -20 $(4)/hold.log; exit 1)
+	python3 scripts/hold_agreement.py $(4)/hold_fast.tsv $(5) --corner fast
+endef
+$(eval $(call hold_agreement,hold-agreement,$(XT_FINAL),$(XT_SDC),$(XT_BUILD)/agreement,$(XT_SIGNOFF_TIMING)))
+$(eval $(call hold_agreement,hold-agreement-base,$(BASE_FINAL),constraints/bandaisan_mtr.sdc,$(BUILD)/gds/agreement,$(BASE_SIGNOFF_TIMING)))
