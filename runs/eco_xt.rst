@@ -119,8 +119,10 @@ hold-agreement-base``), give:
    hold agreement at fast: worst end +0.1014 ns in the round, +0.0916 ns at sign-off
    hold agreement at fast: 44 ends within 0.03 ns of the round's worst, the round reads up to +0.0288 ns above sign-off (u_coef.u_ram.u_macro/A_DIN[16])
 
-Near their worst ends the stages now read at most 0.010 ns (revision) and
-0.029 ns (base) above sign-off, so the margin of 0.05 ns covers the
+The same two targets against the sign-off timing of the release run
+``release_1_1b``, on the same layout, give these lines again to the last
+digit. Near their worst ends the stages now read at most 0.010 ns
+(revision) and 0.029 ns (base) above sign-off, so the margin of 0.05 ns covers the
 difference with 0.02 ns to spare and stays, derived from these figures
 (``flow/config.mk``). A margin of 0.07 ns was run once with the old
 extraction (build r11_7) and added 731 cells and resized 103 in the
