@@ -44,3 +44,6 @@ quick_11,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,,2361699,build r11_8: ECO 
 record_1_1b,ea88a5f,6751b28,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff --record in a clean clone (5816 s): base OPEN on the area goal alone with 29 passed; revision SIGNOFF PASS with 31 passed; views-check 48 of 48 in both; DRC and LVS clean; revision 381 added and 110 resized (0.318% of 154270); hold cells 1.55%; clock own check failed in both: 48 registers beyond 0.15 ns and 2 of 36 SRAM pins outside 0.2 to 0.3 ns
 ci_13,ea88a5f,b21fb5e,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 2039 s beside the release run of the same layout
 release_1_1b,ea88a5f,b21fb5e,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff --release in a clean clone (6671 s beside a CI run): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; views-check 48 of 48 in both; clock own check failed in both; final DEFs identical to record_1_1b
+synth_cg,ea88a5f,b21fb5e,synthesis,,,,,,,synthesis with inferred clock gates (the scan clock gate) measured and not kept: 602 gates before 2928 register bits; area estimate 37240 um2 below the flow's synthesis; under a third of the gap to the area aim (runs/area_recovery.rst)
+eco_try_registers,ea88a5f,6751b28,ECO,,,,,,,ECO stage on r11_8's routed layout with a register clock leaf resize (not kept): 42 leaves tried and 36 resized; four lane gate leaves from +0.155-0.178 to +0.091-0.119 ns but four lane 0 leaves only from +0.190-0.214 to +0.183-0.206 ns (runs/clock_tree.rst)
+eco_try_second_trim,ea88a5f,6751b28,ECO,,,-0.034,,,,ECO stage on r11_8's routed layout with a second SRAM clock trim after routing (not kept): the second reroute of the feeders' nets took one leaf to 0.065 ns and hold to -0.034 ns in the stage's timing (runs/clock_tree.rst)
