@@ -90,6 +90,22 @@ export SRAM_CLOCK_RETRIM_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 
 export SRAM_CLOCK_RETRIM_FEEDER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+# Tree cells moved across the middle macro row: stretches closer than this
+# count as one (the 4.8 um between macros of two kinds), and the cell lands
+# this far from the row, past the 10 um halo
+export CLOCK_ROW_JOIN = 20
+export CLOCK_ROW_CLEARANCE = 10.5
+# Sizes tried on a twin or a cell of its kind, the delay cells tried before
+# it, smallest first, and the miss from the arrival before the split (ns)
+# past which another delay cell is tried
+export CLOCK_ROW_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CLOCK_ROW_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_ROW_DELAYS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export CLOCK_ROW_TOLERANCE = 0.02
+# Levels searched up the tree for a driver on the loads' side, and delay
+# cells at most before one cell
+export CLOCK_ROW_DEPTH = 1
+export CLOCK_ROW_MAX_DELAYS = 3
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

@@ -3,6 +3,10 @@
 # Drop the SRAM pin latencies that asked for the SRAM clock lead
 unset_clock_latency $::sram_clock_pins
 
+# Take the tree cells that the row of macros would have crossed twice to
+# their driver's side
+source [file join [file dirname [info script]] clock_row_crossings.tcl]
+
 # Trim each SRAM clock pin's lead where the tree missed it
 source [file join [file dirname [info script]] sram_clock_trim.tcl]
 
