@@ -100,7 +100,7 @@ $(ROUTE_DB): $(BUILD)/stamps/route.sha
 	$(call seed,route,$(GRT_DB))
 	$(call flow_steps,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl flow/sram_clock_retrim.tcl \
+STAGE_INPUTS_eco = $(ROUTE_DB) $(FLOW_SETTINGS) flow/eco.tcl flow/eco_load.tcl flow/sram_clock_retrim.tcl flow/register_clock_retrim.tcl \
     flow/sram_clock_leaves.tcl flow/lef_vias.tcl
 $(ECO_DB): $(BUILD)/stamps/eco.sha
 	rm -rf $(BUILD)/eco

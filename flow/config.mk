@@ -106,6 +106,9 @@ export CLOCK_ROW_TOLERANCE = 0.02
 # cells at most before one cell
 export CLOCK_ROW_DEPTH = 1
 export CLOCK_ROW_MAX_DELAYS = 3
+# The routed trim of register branches acts on a branch with a register
+# this far from the mean (ns), 0.01 inside the plan's 0.15, for the reroute
+export REGISTER_CLOCK_RETRIM_LIMIT = 0.14
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

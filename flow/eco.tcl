@@ -26,6 +26,9 @@ set before [cell_places $block]
 # Trim the SRAM clock leads on the extracted wires
 source [file join [file dirname [info script]] sram_clock_retrim.tcl]
 
+# Trim the branches of registers that lie wholly early or late
+source [file join [file dirname [info script]] register_clock_retrim.tcl]
+
 # Put a buffer back between each input port and the gates and flops that it
 # reaches directly. Repair takes port buffers out where slack allows, and a
 # port that meets logic with no buffer between fails sign-off's electrical

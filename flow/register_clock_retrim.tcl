@@ -1,0 +1,123 @@
+# Register clock spread trim on the routed wires
+#
+# The plan keeps every register's clock within 0.15 ns of the registers'
+# mean. The tree builder balances on straight wires, and routing round the
+# macro rows moves whole branches by up to about 0.15 ns. Each branch of the
+# core clock whose registers all lie to one side of the mean, with one of
+# them past REGISTER_CLOCK_RETRIM_LIMIT, is found at its highest tree cell
+# that drives no SRAM clock pin, and that cell takes the size of its kind,
+# of CLOCK_ROW_INVERTERS or CLOCK_ROW_BUFFERS, that brings the branch's
+# registers furthest inside the limit: a smaller one delays an early branch,
+# a larger one hastens a late one. The extracted wires stay in use, and the
+# nets of a resized cell are routed again with the rest of the ECO.
+
+set retrim_limit $::env(REGISTER_CLOCK_RETRIM_LIMIT)
+set retrim_sizes [dict create inv $::env(CLOCK_ROW_INVERTERS) buf $::env(CLOCK_ROW_BUFFERS)]
+set block [ord::get_db_block]
+unset_timing_derate
+
+proc retrim_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc retrim_tree_cell {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# The tree cells above each register and each SRAM clock pin
+set registers {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set up [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+    set cell $inst
+    while 1 {
+        if {$cell eq $inst} { set net [$iterm getNet] } else { set net [retrim_input_net $cell] }
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+        set cell [[$net getFirstOutput] getInst]
+        if {![retrim_tree_cell $cell]} break
+        if {$up eq "sram"} {
+            set has_sram([$cell getName]) 1
+        } else {
+            lappend below([$cell getName]) [get_full_name $pin]
+        }
+    }
+    if {$up eq "register"} { lappend registers [get_full_name $pin] }
+}
+if {![llength $registers]} { error "register clock retrim: no register of clk_core found" }
+
+proc retrim_arrivals {pins} {
+    lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }
+}
+proc retrim_mean {registers} {
+    set sum 0.0
+    foreach value [retrim_arrivals $registers] { set sum [expr {$sum + $value}] }
+    expr {$sum / [llength $registers]}
+}
+# The furthest that a branch's registers lie from the mean
+proc retrim_reach {pins mean} {
+    set values [retrim_arrivals $pins]
+    expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}
+}
+
+# Find the branches that lie wholly to one side, at their highest cell
+set mean [retrim_mean $registers]
+set branches [dict create]
+foreach name [array names below] {
+    if {[info exists has_sram($name)]} continue
+    set values [retrim_arrivals $below($name)]
+    set low [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+    if {!(($high < 0 && $low < -$retrim_limit) || ($low > 0 && $high > $retrim_limit))} continue
+    # Keep only the highest cell of such a branch
+    set parent [[retrim_input_net [$block findInst $name]] getFirstOutput]
+    if {$parent ne "NULL"} {
+        set parent [[$parent getInst] getName]
+        if {[info exists below($parent)] && ![info exists has_sram($parent)]} {
+            set parent_values [retrim_arrivals $below($parent)]
+            set parent_low [expr {[tcl::mathfunc::min {*}$parent_values] - $mean}]
+            set parent_high [expr {[tcl::mathfunc::max {*}$parent_values] - $mean}]
+            if {($high < 0 && $parent_high < 0) || ($low > 0 && $parent_low > 0)} continue
+        }
+    }
+    dict set branches $name [expr {$high < 0 ? "early" : "late"}]
+}
+
+# Try every size of its kind on each branch's cell, keep the best
+set best [dict create]
+set start [dict create]
+dict for {name way} $branches {
+    dict set start $name [list [[[$block findInst $name] getMaster] getName] [retrim_reach $below($name) $mean]]
+}
+foreach size_index {0 1 2 3 4} {
+    dict for {name way} $branches {
+        set kind [expr {[string match sg13g2_inv* [lindex [dict get $start $name] 0]] ? "inv" : "buf"}]
+        set cells [dict get $retrim_sizes $kind]
+        if {$size_index < [llength $cells]} { replace_cell $name [lindex $cells $size_index] }
+    }
+    set mean_now [retrim_mean $registers]
+    dict for {name way} $branches {
+        set kind [expr {[string match sg13g2_inv* [lindex [dict get $start $name] 0]] ? "inv" : "buf"}]
+        set cells [dict get $retrim_sizes $kind]
+        if {$size_index >= [llength $cells]} continue
+        set reach [retrim_reach $below($name) $mean_now]
+        if {![dict exists $best $name] || $reach < [lindex [dict get $best $name] 1]} {
+            dict set best $name [list [lindex $cells $size_index] $reach]
+        }
+    }
+}
+dict for {name choice} $best {
+    lassign [dict get $start $name] first_cell first_reach
+    if {[lindex $choice 1] >= $first_reach} { dict set best $name [list $first_cell $first_reach] }
+    replace_cell $name [lindex [dict get $best $name] 0]
+}
+set mean_now [retrim_mean $registers]
+dict for {name way} $branches {
+    lassign [dict get $start $name] first_cell first_reach
+    puts [format "register clock retrim: %-32s %-5s %3d registers  %-14s %.3f -> %-14s %.3f ns from the mean" \
+        $name $way [llength $below($name)] $first_cell $first_reach [lindex [dict get $best $name] 0] \
+        [retrim_reach $below($name) $mean_now]]
+}
+puts "register clock retrim: [dict size $branches] branches past $retrim_limit ns on one side of the mean"
