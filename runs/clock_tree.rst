@@ -286,3 +286,99 @@ and for skew between registers; sign-off times every path with the actual
 clock arrivals, and its clock check (``clocks``) passes. A fix belongs to
 the tree stage: a tree built and trimmed against wires with the LEF's vias,
 and a lane gate tree whose lane 0 branch is driven less far.
+
+Crossings of the middle macro row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tracing the late registers of r11_8 through its routed tree found the cause
+of both misses. The middle row of macros (the FFT delay macros of both
+lanes and the tracker's state macro, 552 to 689 um up) runs across the core
+in three stretches, 196 to 2,305 um, 2,492 to 3,088 um and 3,275 to
+5,384 um. No routing layer up to Metal5 crosses a macro north to south:
+Metal4 is the macros' own, Metal5 runs east to west over them and carries
+their supply straps. A clock net that joins the two sides must go round the
+end of its stretch. The tree builder balances on straight wires, and 17 of
+r11_8's clock nets came out more than 1.5 times their pins' half perimeter
+plus 150 um, for example:
+
+.. code-block:: text
+
+   net                         loads   pins' half perimeter   routed wire
+   clknet_5_3_0__001270_           2   227.9 um                2,240.5 um
+   clknet_4_1_0__001270_           3   595.7 um                2,092.7 um
+   clknet_2_2_0_clk_core           2   425.4 um                2,332.0 um
+
+The 48 late registers hang below ``clkbuf_5_3_0__001270_``. The builder put
+that branch point inside the row, and legalization moved it to the south
+side, while its driver and one of its two loads lie north: the path crossed
+the row twice, and both nets went round the stretch's end. Six tree cells
+of r11_8 turned back across the row in this way.
+
+The tree stage now gives each such cell a twin on its driver's side of the
+row, at the same x, which takes the loads on that side
+(``flow/clock_row_crossings.tcl``). The twin's path is then shorter than
+the one that the builder balanced, and the cell's own loads come earlier
+too, since its net no longer crosses the row. The placement estimate leads
+wires round the macros, so it sees the crossings: each twin and each split
+cell takes the size of its kind, with up to three delay cells before it
+where sizes alone leave its loads more than 0.02 ns early, that brings its
+loads back to their arrival on the estimate before the split. In build r11_9
+(flow at 8df49f5) six cells got a twin, and two of the twelve took a delay
+cell.
+
+Two other forms were tried in the same build folder and dropped:
+
+* Moving each such cell to its driver's side instead of splitting it (7
+  cells moved, with a second pass for a cell whose move made its load turn
+  back): the loads on the driver's side came 0.3 to 0.37 ns early on the
+  estimate and the routed registers lay -0.290 to +0.201 ns about their
+  mean, 830 of them beyond 0.15 ns.
+* Searching up to six levels up the tree for a driver on the loads' side,
+  so that a path that crosses the row on one net and back on a lower one
+  is mended as well (the 8 registers below ``clkbuf_7_0__f_clk_core`` came
+  +0.162 ns late in the first twin build): 20 twins with 24 delay cells,
+  and the loads of ten of the 40 trimmed cells came 0.2 to 0.6 ns late on
+  the estimate, since delay cells cannot hasten a cell, and the twins hang
+  on high nets whose other loads they delay. The search stays at one level
+  (``CLOCK_ROW_DEPTH``).
+
+With the twins, two branches of lane 1's south half still lay early on the
+extracted wires, at -0.141 and -0.162 ns at their earliest registers. The
+base's ECO stage now trims whole register branches after the SRAM leads
+(``flow/register_clock_retrim.tcl``): each branch whose registers all lie
+to one side of the mean, with one past 0.14 ns, is taken at its highest
+tree cell that drives no SRAM clock pin, and that cell takes the size of
+its kind that brings the branch furthest inside. In r11_10 (flow at
+dac1906) both branches went from ``sg13g2_buf_16`` to ``sg13g2_buf_8``:
+
+.. code-block:: text
+
+   register clock retrim: clkbuf_7_38_0_clk_core  early 289 registers  sg13g2_buf_16  0.141 -> sg13g2_buf_8  0.086 ns from the mean
+   register clock retrim: clkbuf_7_46_0_clk_core  early 189 registers  sg13g2_buf_16  0.162 -> sg13g2_buf_8  0.070 ns from the mean
+
+Those registers launch into SRAM inputs, and the ECO's hold repair, which
+on r11_9 had found 3 endpoints short and inserted 828 hold buffers, found no
+violation on r11_10 and padded 9 narrow endpoints with 5 buffers.
+
+.. table:: clk_core at the slow corner, routed and extracted, ``make check-clock``
+
+   ==================================  =============  =============  =============
+   figure                              r11_8          r11_9          r11_10
+   ==================================  =============  =============  =============
+   flow                                6751b28        8df49f5        dac1906
+   insertion delay                     2.251 ns       2.204 ns       2.204 ns
+   all sinks within                    0.476 ns       0.423 ns       0.426 ns
+   registers about their mean          -0.138/+0.174  -0.163/+0.132  -0.130/+0.133
+   registers beyond 0.15 ns            48             2              0
+   SRAM clock pins ahead by            0.185-0.303    0.212-0.291    0.208-0.294
+   SRAM pins outside 0.2 to 0.3 ns     2              0              0
+   slowest clock edge                  0.445 ns       0.312 ns       0.312 ns
+   hold cells, share of cell area      1.55%          1.54%          1.29%
+   ECO stage slack, setup / hold       +0.535/+0.092  +0.536/+0.090  +0.943/+0.110
+   ==================================  =============  =============  =============
+
+The r11_8 column is run record_1_1b's layout, whose setup and hold are
+sign-off's; the slacks of r11_9 and r11_10 are the ECO stage's own, at the
+slow and fast corners with the flow's margins, and r11_10's have not been
+signed off. At the fast corner, r11_9's registers lie -0.116 to +0.134 ns
+about their mean.
