@@ -22,7 +22,7 @@ cts_8,8d998e6,9dad3df,detailed route,+0.376,0.00,+0.093,0,0,2470707,SRAM clock l
 xt_1,8d998e6,6651c7d,ECO,+0.376,0.00,+0.108,,0,2477511,extended-temperature ECO of cts_8 (hold uncertainty 60 ps; transitions 0.7 ns and 0.5 ns on clocks); 471 cells added and 56 resized (0.327%); none moved; 2 nets over 0.7 ns before and none after; hold cells 1.76%; area of standard cells without fill; slack from the ECO stage log
 signoff_3,8d998e6,29e0dcf,sign-off,+0.293,0.00,+0.069,0,0,2474076,whole run of make signoff in a clean clone: SIGNOFF PASS; own checks and views check passed; 27 of 30 and 20 of 20 mutants
 signoff_xt_1,8d998e6,e2c502e,sign-off,+0.293,0.00,+0.074,0,0,2477511,whole run of the revision with --record: every check passed but rebuilt (the committed pin order named the base in its first line; fixed); frozen 471 added 56 resized 0 moved; DRC 0; LVS clean
-release_1,8d998e6,971b989,sign-off,+0.293,0.00,+0.069,0,0,2474076,release 1.0: make signoff with the release bars in a clean clone; SIGNOFF PASS for bandaisan_mtr and for bandaisan_mtr_xt (setup +0.293 ns, hold +0.074 ns, 471 added, 56 resized, 0 moved); every own check passed; 6440 s
+release_1,8d998e6,971b989,sign-off,+0.293,0.00,+0.069,0,0,2474076,"release 1.0: make signoff with the release bars in a clean clone; SIGNOFF PASS for bandaisan_mtr and for bandaisan_mtr_xt (setup +0.293 ns, hold +0.074 ns, 471 added, 56 resized, 0 moved); every own check passed; 6440 s"
 release_try_1,8d998e6,9c0e062,sign-off,,,,,,,make signoff with --release --record: refused at once (a release cannot record); the revision's figures were then recorded in a run of their own
 release_try_2,8d998e6,264c890,sign-off,,,,,,,make signoff with both revisions in one parallel make: the stock flow's routing steps ran out of order and the run stopped after 236 s; make now builds both layouts first
 r11_1,f5aa3dd,371fcb5,detailed route,+0.547,0.00,+0.103,,,2385243,readout at five cycles a tone; tie cells shared after global placement; test inputs over the shift period in layout; slack from the ECO stage log; derotator +0.641 and +0.649 ns; die 7817615 um2
@@ -47,3 +47,8 @@ release_1_1b,ea88a5f,b21fb5e,sign-off,+0.535,0.00,+0.092,,0,2361699,make signoff
 synth_cg,ea88a5f,b21fb5e,synthesis,,,,,,,synthesis with inferred clock gates (the scan clock gate) measured and not kept: 602 gates before 2928 register bits; area estimate 37240 um2 below the flow's synthesis; under a third of the gap to the area aim (runs/area_recovery.rst)
 eco_try_registers,ea88a5f,6751b28,ECO,,,,,,,ECO stage on r11_8's routed layout with a register clock leaf resize (not kept): 42 leaves tried and 36 resized; four lane gate leaves from +0.155-0.178 to +0.091-0.119 ns but four lane 0 leaves only from +0.190-0.214 to +0.183-0.206 ns (runs/clock_tree.rst)
 eco_try_second_trim,ea88a5f,6751b28,ECO,,,-0.034,,,,ECO stage on r11_8's routed layout with a second SRAM clock trim after routing (not kept): the second reroute of the feeders' nets took one leaf to 0.065 ns and hold to -0.034 ns in the stage's timing (runs/clock_tree.rst)
+cts_move,ea88a5f,4ed9bb1,ECO,+0.487,,+0.079,,,,tree cells whose paths turned back across the middle macro row moved to their driver's side (not kept): 7 moved; routed registers -0.290 to +0.201 ns about their mean with 830 beyond 0.15 ns; slacks are the ECO stage's (runs/clock_tree.rst)
+r11_9,ea88a5f,8df49f5,ECO,+0.536,,+0.090,,,2361779,6 tree cells given a twin on their driver's side of the middle macro row; routed registers -0.163 to +0.132 ns with 2 beyond 0.15 ns; SRAM clock pins 0.212 to 0.291 ns ahead; slacks are the ECO stage's (runs/clock_tree.rst)
+cts_deep,ea88a5f,8df49f5,ECO,+0.289,,+0.102,,,,flow of 8df49f5 with CLOCK_ROW_DEPTH=6 (not kept): 20 twins and 24 delay cells; the loads of ten of 40 trimmed cells 0.2 to 0.6 ns late on the estimate; slacks are the ECO stage's (runs/clock_tree.rst)
+r11_10,ea88a5f,dac1906,ECO,+0.943,,+0.110,,,2355683,register branch trim in the ECO stage (2 branches to sg13g2_buf_8); routed registers -0.130 to +0.133 ns and SRAM clock pins 0.208 to 0.294 ns so make check-clock passes; the hold repair inserted 5 buffers; slacks are the ECO stage's before its reroute (runs/clock_tree.rst)
+quick_12,ea88a5f,dac1906,sign-off,+0.545,0.00,+0.040,,,,signoff --only slack electrical clocks on r11_10: base 3 passed with hold +0.040 ns at the fast corner (u_lane0.u_accumulator.write_i[6] to its macro's A_DIN[6]); revision 3 passed with setup +0.545 and hold +0.055 ns; the ECO stage's timing reads up to 0.031 ns (base) and 0.009 ns (revision) above sign-off near the worst hold ends (make hold-agreement-base and make hold-agreement)
