@@ -176,18 +176,18 @@ Results
 -------
 
 The figures are from the own checks of ``make signoff`` in a clean clone at
-commit ``6751b28`` (run ``record_1_1b``, release 1.1), on each revision's
+commit ``6d7c8bc`` (run ``record_1_1c``, release 1.1), on each revision's
 final layout.
 
-.. table:: Results of the own checks (``record_1_1b``)
+.. table:: Results of the own checks (``record_1_1c``)
 
    ========================  ============================================  ==================================
    check                     input                                         result
    ========================  ============================================  ==================================
    ``check-control``         RTL and synthesized netlist                   28 passed, 0 failed
    ``check-scan``            ``3_place.odb`` with its chain report         18 passed, 0 failed
-   ``check-clock``           routed layout after the ECO, slow corner      8 passed, 2 failed (registers,
-                                                                           SRAM lead), in each revision
+   ``check-clock``           routed layout after the ECO, slow corner      10 passed, 0 failed, in each
+                                                                           revision
    ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
    ``views-check``           each revision's views and final layout        48 passed, 0 failed
    ``xt-route-checks``       revision, func and shift                      0 failed in each mode
@@ -197,14 +197,14 @@ final layout.
    ========================  ============================================  ==================================
 
 The clock check, extracting with the technology LEF's vias, gives at the
-slow corner 2.251 ns of insertion, all sinks within 0.476 ns, registers
--0.138 to +0.174 ns about their mean with 48 beyond 0.15 ns, SRAM clock
-pins 0.185 to 0.303 ns ahead with 2 of 36 outside the window, and hold
-cells at 1.55% (base) and 1.66% (revision) of the cell area
-(``runs/clock_tree.rst``). On release 1.1's first layout (run
-``record_1_1``) it had given 9 of 36 SRAM pins under the window and no
-register beyond 0.15 ns, extracting with the platform's via resistances;
-measured as now, that layout has 3 pins outside and 2 registers beyond.
+slow corner 2.204 ns of insertion, all sinks within 0.426 ns, registers
+-0.130 to +0.133 ns about their mean (-0.127 to +0.132 ns in the
+revision), SRAM clock pins 0.208 to 0.294 ns ahead (0.210 to 0.294 ns), and
+hold cells at 1.29% (base) and 1.48% (revision) of the cell area
+(``runs/clock_tree.rst``). On the layout of run ``record_1_1b`` it had
+found 48 registers beyond 0.15 ns and 2 of 36 SRAM pins outside the window;
+on release 1.1's first layout (run ``record_1_1``), measured the same way,
+2 registers beyond and 3 pins outside.
 
 Limits
 ------

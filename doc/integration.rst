@@ -9,8 +9,8 @@ revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
 The figures below name the run or file they come from. They are those of
-release 1.1: ``record_1_1b`` is the whole sign-off run of both revisions at
-commit ``6751b28`` (``runs/release_1_1.rst``), whose final layouts the
+release 1.1: ``record_1_1c`` is the whole sign-off run of both revisions at
+commit ``6d7c8bc`` (``runs/release_1_1.rst``), whose final layouts the
 hand-off views in ``build/views/base`` and ``build/views/xt`` are built
 from. Release 1.0's figures (run ``signoff_3``, ``runs/signoff_3.rst``)
 are in that release's own copy of this file.
@@ -18,7 +18,7 @@ are in that release's own copy of this file.
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``record_1_1b``, LEF)
+.. table:: Outline of the base revision (``record_1_1c``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
@@ -77,7 +77,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
 over the core, 2.2 um wide at a pitch of 30.24 um for each net
 (``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF of
-``record_1_1b``, ``VDD`` has 184 straps centred from x = 34.72 um to
+``record_1_1c``, ``VDD`` has 184 straps centred from x = 34.72 um to
 5568.64 um and ``VSS`` has 184 from x = 19.60 um to 5553.52 um, each
 reaching from about y = 11 um to 1388 um. Inside the block the straps feed the Metal1 rails and the Metal5
 straps over the SRAMs. Every 40 um gap between macros holds at least one
@@ -92,11 +92,11 @@ to TopMetal2 connection, for example:
    define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
-The power of the workload run is 134.0 mW at the typical corner
-(``record_1_1b``).
+The power of the workload run is 133.7 mW at the typical corner
+(``record_1_1c``).
 
-The block's own static IR drop is 0.456 mV (0.0380%) on ``VSS`` and
-0.467 mV (0.0389%) on ``VDD`` against a limit of 3% (``record_1_1b``). The
+The block's own static IR drop is 0.48 mV (0.04%) on ``VSS`` and
+0.42 mV (0.035%) on ``VDD`` against a limit of 3% (``record_1_1c``). The
 analysis took ideal sources at the block's TopMetal1 pin shapes (184 for
 each net), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
@@ -110,27 +110,27 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (release 1.1, run ``record_1_1b``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (release 1.1, run ``record_1_1c``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.150 ns         0.112 ns
-   ``clk_core``    typ 1.20 V 25 C     1.430 ns         0.077 ns
-   ``clk_core``    fast 1.32 V -40 C   1.010 ns         0.062 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.918 ns         0.007 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.593 ns         0.005 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.408 ns         0.007 ns
+   ``clk_core``    slow 1.08 V 125 C   2.149 ns         0.131 ns
+   ``clk_core``    typ 1.20 V 25 C     1.422 ns         0.101 ns
+   ``clk_core``    fast 1.32 V -40 C   1.002 ns         0.081 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.920 ns         0.010 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.595 ns         0.011 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.410 ns         0.010 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.335 ns (``record_1_1b``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.476 ns at
+The report gives a clock skew of 0.298 ns (``record_1_1c``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.426 ns at
 the slow corner, SRAM clock pins included, with an insertion delay of
-2.251 ns; the SRAM clock pins lead the registers by 0.185 to 0.303 ns, one
-under the planned 0.2 ns and one over 0.3 ns, and 48 registers of the lane
-clock gate's tree arrive more than the planned 0.15 ns after the mean, by up
-to 0.174 ns (``runs/clock_tree.rst``). The Liberty models carry
+2.204 ns; the SRAM clock pins lead the registers by 0.208 to 0.294 ns,
+inside the planned 0.2 to 0.3 ns, and every register arrives within
+-0.130 to +0.133 ns of the registers' mean, inside the planned 0.15 ns
+(``runs/clock_tree.rst``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
 
@@ -297,13 +297,13 @@ Liberty file and its committed copy, with no allowance for any arc. The
 check also fails on a missing arc and on an arc of a kind that the block
 does not time, such as a recovery check written as setup.
 
-.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1b, ps)
+.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1c, ps)
 
    =========  ========  ========  ========
    mode       slow      typical   fast
    =========  ========  ========  ========
-   ``func``   3.59      2.38      1.80
-   ``shift``  8.90      3.11      1.98
+   ``func``   3.74      2.36      1.80
+   ``shift``  8.60      3.08      2.01
    =========  ========  ========  ========
 
 On the earlier layout r11_5, whose input ports reached their gates without a
@@ -331,30 +331,34 @@ their gate area and the cumulative area ratio that the block's own wires
 already reach.
 
 In the base LEF of release 1.1 (``build/views/base/bandaisan_mtr.lef``,
-run ``record_1_1b``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
-inputs with figures is 150 to 200 for 22 inputs and above 200 for 19, each
+run ``record_1_1c``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
+inputs with figures is 150 to 200 for 23 inputs and above 200 for 19, each
 of which carries a diode inside the block (``ANTENNADIFFAREA``):
 
 .. table:: Inputs above an area ratio of 200 (base LEF, ``ANTENNAMAXAREACAR``)
 
-   ==========================================================  ==========
-   pins                                                        area ratio
-   ==========================================================  ==========
-   ``ahb_hwdata[17]``, ``[26]``, ``[16]``, ``[23]``, ``[29]``  544 to 483
-   ``ahb_hwdata[31]``, ``[28]``, ``[27]``, ``[13]``, ``[8]``   472 to 397
-   ``scan_in[7]``, ``scan_in[3]``                              380, 375
-   ``ahb_hwdata[19]``, ``[18]``, ``[20]``, ``[21]``            347 to 276
-   ``smp0_frame``                                              261
-   ``ahb_hwdata[0]``, ``[30]``                                 245, 235
-   ==========================================================  ==========
+   ===========================================================  ==========
+   pins                                                         area ratio
+   ===========================================================  ==========
+   ``ahb_hwdata[19]``, ``scan_in[0]``                           651, 613
+   ``ahb_hwdata[27]``, ``[26]``, ``[11]``, ``[29]``, ``[23]``   525 to 486
+   ``scan_in[3]``                                               469
+   ``ahb_hwdata[31]``, ``[16]``, ``[28]``, ``[25]``, ``[13]``   463 to 429
+   ``ahb_hwdata[0]``, ``[8]``                                   405, 323
+   ``smp0_frame``                                               270
+   ``ahb_hwdata[30]``, ``scan_in[9]``, ``ahb_hwdata[17]``       257 to 215
+   ===========================================================  ==========
 
 Release 1.0's LEF had three inputs above 200. On release 1.1's first
 layout (run ``record_1_1``), ``ahb_hwdata[17]``, ``[23]`` and ``[26]`` each
 drove a single inverter of placement repair that stood 580 to 690 um in
 from the west edge, so the pin's own wire was long; this layout's pins and
-the other inputs were not examined one by one.
+the other inputs were not examined one by one. The figures move from layout
+to layout with the routing of the pins' nets: ``record_1_1b``, whose
+placement was the same, had 19 inputs above 200 with ``ahb_hwdata[17]``
+highest at 544.
 
-The block's own nets break no antenna rule (``record_1_1b``). The chip's wire
+The block's own nets break no antenna rule (``record_1_1c``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -439,7 +443,7 @@ tighter limits (``make xt``). It keeps the floorplan, the macros, the pins,
 the supply grid and the clock tree, and locks every unchanged cell. Only the
 nets it touches are routed again. Its sign-off configuration freezes the
 ports, pins, pin order, outline, clock tree and logic against the base, and
-allows at most 3% of the base's 154,270 placed instances to be added or
+allows at most 3% of the base's 153,309 placed instances to be added or
 resized and 1% to be moved. ``make xt-frozen-check`` holds its macros and
 supply wiring to the base, and ``make xt-equiv`` proves its routed netlist
 against the base's.
@@ -448,11 +452,11 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. In release 1.1 (run ``record_1_1b``) its ECO
-added 381 cells and resized 110 (0.32% of the base), moved none, left no net
-over 0.7 ns and took hold cells to 1.66% of the cell area
-(``runs/eco_xt.rst``). Sign-off gives it +0.535 ns of setup and +0.093 ns of
-hold slack, a static IR drop of 0.462 mV (0.04%), no antenna violation, no
+figures of the pins they reach. In release 1.1 (run ``record_1_1c``) its ECO
+added 601 cells, resized 118 (0.47% of the base) and moved 6, left no net
+over 0.7 ns and took hold cells to 1.48% of the cell area
+(``runs/eco_xt.rst``). Sign-off gives it +0.545 ns of setup and +0.055 ns of
+hold slack, a static IR drop of 0.481 mV (0.04%), no antenna violation, no
 DRC marker and a clean LVS. Its clock tree is the base's (``make
 check-clock`` gives the same insertion delay within 1 ps and the same SRAM leads).
 
@@ -464,12 +468,8 @@ Release 1.1 is not: its base misses the project's own routed cell-area goal,
 and ``runs/release_1_1.rst`` gives the state of its runs. The open items of
 release 1.1 are:
 
-* ``signoff/pending`` lists the cell-area goal (2,361,699 um2 against
-  2,226,668 um2), ``check_clock_sram_lead``: 2 of the 36 SRAM clock pins
-  lie outside the planned 0.2 to 0.3 ns lead (0.185 and 0.303 ns), and
-  ``check_clock_registers``: 48 registers arrive up to 0.174 ns after the
-  mean, beyond the planned 0.15 ns. Both take margin from paths that
-  sign-off times with the actual arrivals and passes.
+* ``signoff/pending`` lists the cell-area goal (2,355,683 um2 against
+  2,226,668 um2, run ``record_1_1c``).
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
   sign-off draw survive the testbench (``tb/README.rst``).
 

@@ -68,6 +68,7 @@ Result
    r11_5: first 1.1 layout     153,759     2,359,382   -4.6%      7,804,859
    record_1_1 (sign-off)       153,455     2,354,222   -4.8%      7,804,859
    record_1_1b (sign-off)      154,250     2,361,699   -4.5%      7,804,859
+   record_1_1c (sign-off)      153,289     2,355,683   -4.8%      7,804,859
    ==========================  ==========  ==========  =========  ===========
 
 Run record_1_1b signed off the layout of the flow with the SRAM clock trim
@@ -75,6 +76,12 @@ of bed0f7d and the ECO stages' extraction with the technology LEF's vias
 (a94ecec). It came out 7,477 um2 above record_1_1's layout; 1,553 um2 of
 that are hold cells (36,500 against 34,947 um2 by ``make check-clock``),
 and the rest was not broken down by kind.
+
+Run record_1_1c signed off the layout with the clock tree's twins at the
+middle macro row and the ECO stage's branch trim (``runs/clock_tree.rst``).
+It came out 6,016 um2 below record_1_1b's; its hold cells take 30,308 um2
+against 36,500 um2 (``make check-clock``), since the base's ECO stage found
+no hold end under its margin.
 
 Sign-off's own count of r11_4 (``--only slack,electrical,placement``, run
 quick_4) is 2,361,100 um2 (``cell_area_um2``), with setup +0.513 ns and
@@ -84,8 +91,8 @@ detailed routing and has no figure.
 What limits it
 --------------
 
-The release layout (run record_1_1b, counted by sign-off) is 135,031 um2,
-6.1%, over the aim, and release 1.1's first layout (run record_1_1: r11_5
+The release layout (run record_1_1c, counted by sign-off) is 129,015 um2,
+5.8%, over the aim, and release 1.1's first layout (run record_1_1: r11_5
 with its input ports buffered again and the macros of two kinds 4.8 um
 apart) was 127,554 um2, 5.7%, over it, so the goal of 2,226,668 um2 stands
 in signoff/pending with the release's figure. What the block holds after

@@ -279,8 +279,9 @@ Two ECO changes were tried on r11_8's routed layout and dropped:
   feeders' nets took one leaf to 0.065 ns and hold to -0.034 ns in the
   stage's own timing.
 
-Neither is in the flow. Both misses stand in signoff/pending
-(``check_clock_sram_lead`` and ``check_clock_registers``). The SRAM clock lead window
+Neither is in the flow. Both misses stood in signoff/pending
+(``check_clock_sram_lead`` and ``check_clock_registers``) until the mends
+of the next section. The SRAM clock lead window
 and the register spread are the plan's budgets for hold into the macros
 and for skew between registers; sign-off times every path with the actual
 clock arrivals, and its clock check (``clocks``) passes. A fix belongs to
@@ -382,3 +383,13 @@ sign-off's; the slacks of r11_9 and r11_10 are the ECO stage's own, at the
 slow and fast corners with the flow's margins, and r11_10's have not been
 signed off. At the fast corner, r11_9's registers lie -0.116 to +0.134 ns
 about their mean.
+
+The recording run ``record_1_1c`` (commit ``6d7c8bc``, a clean clone beside
+the lock) rebuilt r11_10's layout and its own clock check gave the same
+figures in the base, and in the revision, whose tree is frozen, registers
+-0.127 to +0.132 ns and SRAM clock pins 0.210 to 0.294 ns ahead. Sign-off's
+clock check (``clocks``) passed in both, with a clock skew of 0.298 ns
+against 0.335 ns on record_1_1b, and its timing gave setup +0.545 ns and
+hold +0.040 ns (base) and +0.055 ns (revision). The two rows
+``check_clock_sram_lead`` and ``check_clock_registers`` have left
+signoff/pending.

@@ -6,10 +6,11 @@ base's final routed layout. Its constraints
 (``constraints/bandaisan_mtr_xt.sdc``) add 60 ps of hold uncertainty on both
 clocks, where the base has 40 ps, and lower the transition limit to 0.7 ns
 on data nets and 0.5 ns on clock nets. Release 1.1 runs the same stage
-(``flow/eco_xt.tcl``) on its own base: in run ``record_1_1b`` (commit
-``6751b28``, a clean clone) it repaired that run's base layout, the layout
-of release 1.1, and in run ``record_1_1`` (``8b21197``) the layout before
-it. Earlier tries repaired build ``r11_4`` (``xt_2``, flow at
+(``flow/eco_xt.tcl``) on its own base: in run ``record_1_1c`` (commit
+``6d7c8bc``, a clean clone) it repaired that run's base layout, the layout
+of release 1.1, in run ``record_1_1b`` (``6751b28``) the layout before the
+clock row twins, and in run ``record_1_1`` (``8b21197``) the one before
+that. Earlier tries repaired build ``r11_4`` (``xt_2``, flow at
 f5375b6) and the layouts of runs ``record_try_1`` and ``record_try_2``
 (runs/runs.csv); the last added 657 cells and resized 75. The record of
 release 1.0's run ``xt_1`` follows.
@@ -17,48 +18,57 @@ release 1.0's run ``xt_1`` follows.
 Release 1.1
 -----------
 
-The record below is that of run ``record_1_1b`` (commit ``6751b28``), which
-repaired that run's base layout, the layout of release 1.1 after the ECO
-stages began to extract with the technology LEF's vias; run ``record_1_1``
-(``8b21197``) had repaired the earlier base with 329 added and 55 resized
-cells. Measured by the stage on the new base, with both corners in one
-session, one net at the slow corner was over 0.7 ns (0.705 ns) and no hold
-end failed, the worst at +0.047 ns at the fast corner.
+The record below is that of run ``record_1_1c`` (commit ``6d7c8bc``), which
+repaired that run's base layout, the layout of release 1.1 with the clock
+tree's twins at the middle macro row and the branch trim of the base's ECO
+stage (``runs/clock_tree.rst``). Run ``record_1_1b`` (``6751b28``) had
+repaired the layout before them with 381 added and 110 resized cells, and
+run ``record_1_1`` (``8b21197``) the one before that with 329 and 55.
+Measured by the stage on the new base, with both corners in one session, no
+net was over 0.7 ns, and 2 hold ends failed at the slow corner (worst
+-0.085 ns) and 1 at the fast corner (-0.006 ns): the base's own hold repair
+found no end under its margin of 0.05 ns with 40 ps, and this revision
+asks for 60 ps.
 
-.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1b)
+.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1c)
 
    ====================================  ========  =================  =================
    figure                                corner    before             after
    ====================================  ========  =================  =================
-   nets over the transition limit        slow      1 (0.705 ns)       0
+   nets over the transition limit        slow      0                  0
    nets over the transition limit        fast      0                  0
-   hold ends failing                     both      0                  0
-   worst hold slack                      slow      +0.087 ns          +0.246 ns
-   worst hold slack                      fast      +0.047 ns          +0.088 ns
-   worst setup slack                     slow      +0.522 ns          +0.542 ns
-   hold cells, share of cell area                  1.55% (base)       1.66%
+   hold ends failing                     slow      2                  0
+   hold ends failing                     fast      1                  0
+   worst hold slack                      slow      -0.085 ns          +0.211 ns
+   worst hold slack                      fast      -0.006 ns          +0.051 ns
+   worst setup slack                     slow      +0.543 ns          +0.552 ns
+   hold cells, share of cell area                  1.29% (base)       1.48%
    ====================================  ========  =================  =================
 
 .. table:: Change against the base of release 1.1
 
    ===================================  ================================  =========
-   figure                               record_1_1b                       allowed
+   figure                               record_1_1c                       allowed
    ===================================  ================================  =========
-   base instances, fill and macros out  154,270
-   added                                381
-   resized                              110
-   added or resized                     0.318%                            3%
-   moved                                0                                 1%
-   nets routed again                    894, none a clock net
+   base instances, fill and macros out  153,309
+   added                                601
+   resized                              118
+   added or resized                     0.469%                            3%
+   moved                                6 (0.004%)                        1%
+   nets routed again                    1,262, none a clock net
    router violations                    0                                 0
    ===================================  ================================  =========
 
-Repair of the slow nets resized 3 cells and added 4 buffers. Hold repair
-found 2 ends under the margin of 0.05 ns in its own timing and padded them
-and the ends near them with 377 buffers and 127 resizes, some of which
-later repairs undid; in its own count the worst end moved from +0.047 ns to
-+0.088 ns at the fast corner. The base's 1.55% of hold cells come from the
-hold repair at the tree and in its own ECO stage.
+Repair of the slow nets resized 1 cell and added 6 buffers. Hold repair
+found 25 ends under the margin of 0.05 ns in its own timing and padded them
+and the ends near them with 595 buffers and 168 resizes, some of which
+later repairs undid, and the legalizer moved 6 cells beside them. The
+base's 1.29% of hold cells come from the hold repair at the tree and in its
+own ECO stage, which on this layout added 5 buffers.
+
+On run ``record_1_1b``'s base, which held 1.55% of hold cells against
+1.29% here, the stage had found 2 ends under the margin and added 377
+buffers and 127 resizes.
 
 Hold margin
 ~~~~~~~~~~~
@@ -129,6 +139,28 @@ extraction (build r11_7) and added 731 cells and resized 103 in the
 revision, against 381 and 110 with 0.05 ns on r11_8. Sign-off's hold slack
 on r11_8 is +0.092 ns in the base (40 ps) and +0.093 ns in the revision
 (60 ps), against +0.060 and +0.058 ns on release 1.1's first layout.
+
+On the layout of run ``record_1_1c`` (build r11_10) the same measurement
+against run quick_12 gives:
+
+.. code-block:: text
+
+   revision:
+   hold agreement at fast: 28131 ends in both, round reads +0.0027 ns above sign-off at the median, +0.0689 at most, -0.0562 at least
+   hold agreement at fast: worst end +0.0509 ns in the round, +0.0547 ns at sign-off
+   hold agreement at fast: 75 ends within 0.03 ns of the round's worst, the round reads up to +0.0091 ns above sign-off (u_lane1.u_pfb.tap_word[2][11]$_DFF_P_/D)
+   base:
+   hold agreement at fast: 27203 ends in both, round reads +0.0027 ns above sign-off at the median, +0.0687 at most, -0.0562 at least
+   hold agreement at fast: worst end +0.0598 ns in the round, +0.0403 ns at sign-off
+   hold agreement at fast: 73 ends within 0.03 ns of the round's worst, the round reads up to +0.0314 ns above sign-off (u_coef.u_ram.u_macro/A_DIN[8])
+
+Near the worst ends the stages read at most 0.009 ns (revision) and
+0.031 ns (base) above sign-off, inside the margin of 0.05 ns. Sign-off's
+hold slack on this layout is +0.040 ns in the base (40 ps) and +0.055 ns in
+the revision (60 ps), above zero by what the margin leaves over the
+difference. It is lower than on r11_8, whose base held 1.55% of hold cells
+against 1.29% here, and lower than release 1.0's +0.069 and +0.074 ns: the uncertainties of 40 and 60 ps are the targets' hold
+margins, and the stage pads no further than its derived margin.
 
 Release 1.0
 -----------

@@ -9,7 +9,11 @@ runs were made; the first two found faults that changed the flow, the third
 recorded the figures, and the fourth applies the release bars. The flow then
 changed once more (SRAM clock trim, and the ECO stages' extraction with the
 technology LEF's vias); run ``record_1_1b`` recorded the new layout and run
-``release_1_1b`` applied the release bars to it.
+``release_1_1b`` applied the release bars to it. A third change (twins of
+the clock tree cells that turned back across the middle macro row, and the
+ECO stage's trim of register branches) mended the own clock check; run
+``record_1_1c`` recorded that layout and run ``release_1_1c`` applies the
+release bars to it.
 
 .. table:: Whole sign-off runs of release 1.1
 
@@ -24,6 +28,8 @@ technology LEF's vias); run ``record_1_1b`` recorded the new layout and run
    record_1_1b     6751b28  --record     revision PASS with 31 passed; base OPEN
                                          (area goal) with 29 passed
    release_1_1b    b21fb5e  --release    revision PASS; base FAIL on the area goal
+   record_1_1c     6d7c8bc  --record     revision PASS with 31 passed; base OPEN
+                                         (area goal) with 29 passed; own checks pass
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -237,3 +243,65 @@ The extended-temperature revision is signed off with the release bars on
 the new layout. The base is not, on its area goal alone, and the clock own
 check fails in both revisions on the register spread and the SRAM clock
 lead (``runs/clock_tree.rst``), so ``make signoff`` exits with an error.
+
+record_1_1c
+-----------
+
+At ``6d7c8bc``, in 5,375 s, in a clean clone beside the lock with an empty
+build folder. The flow differs from ``6751b28``'s in the tree stage's twins
+at the middle macro row (``8df49f5``), the base ECO stage's trim of
+register branches (``dac1906``) and the revision's instance count
+(``676b806``); the RTL is the same. It wrote ``runs/signoff.csv`` (commit
+``b9f2e70``).
+
+.. code-block:: text
+
+   own-checks: failed: none
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lvs          14 of 14 items passed, 3928 s
+   PASS  drc          3 of 3 items passed, 4136 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 2.3557e+06 (at most 2.2267e+06) [open: ...]
+   SIGNOFF OPEN bandaisan_mtr (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+   views-check: 48 passed, 0 failed
+   PASS  frozen       8 of 8 items passed, 1669 s
+   PASS  lvs          14 of 14 items passed, 4232 s
+   PASS  drc          3 of 3 items passed, 4446 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 31 passed; not applicable: levels, faults, record
+
+The own checks passed in both revisions, the clock check among them::
+
+   PASS clk_core_registers     mean 2.071 ns, -0.130 to +0.133 ns, 0 beyond 0.15 ns
+   PASS clk_core_sram_lead     0.208 to 0.294 ns ahead of the mean at 36 pins, 0 outside 0.2 to 0.3 ns
+
+The pending row of the area goal still quoted record_1_1b's figure in this
+run; it quotes this run's from ``b9f2e70`` on.
+
+.. table:: Sign-off figures of release 1.1 (run record_1_1c)
+
+   =====================================  ====================  ====================
+   figure                                 bandaisan_mtr         bandaisan_mtr_xt
+   =====================================  ====================  ====================
+   setup slack, ``func``, slow corner     +0.545 ns             +0.545 ns
+   hold slack, worst (fast corner)        +0.040 ns, 40 ps      +0.055 ns, 60 ps
+   cells added, resized, moved            (base)                601, 118, 6
+   placed cells                           153,289               153,890
+   cell area                              2,355,683 um2         2,360,291 um2
+   utilization                            64.1%                 64.1%
+   power, workload run                    133.7 mW              133.8 mW
+   static IR drop                         0.04% (0.48 mV)       0.04% (0.481 mV)
+   DRC, LVS, antennas, router markers     0, clean, clean, 0    0, clean, clean, 0
+   lines and branches covered             99.5%, 98.4%          99.5%, 98.4%
+   mutants caught, all and control        26 of 30, 20 of 20    26 of 30, 20 of 20
+   =====================================  ====================  ====================
+
+Against ``record_1_1b``, setup rose by 0.010 ns, the cell area fell by
+6,016 um2 and the clock skew that sign-off reports by 0.037 ns, and hold
+fell from +0.092 to +0.040 ns (base) and from +0.093 to +0.055 ns
+(revision): the base's ECO stage found no hold end under its derived margin
+and added 5 hold buffers; record_1_1b's layout held 1.55% of hold cells
+against 1.29% here (``runs/eco_xt.rst``, Hold margin).
+
