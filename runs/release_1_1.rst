@@ -30,6 +30,8 @@ release bars to it.
    release_1_1b    b21fb5e  --release    revision PASS; base FAIL on the area goal
    record_1_1c     6d7c8bc  --record     revision PASS with 31 passed; base OPEN
                                          (area goal) with 29 passed; own checks pass
+   release_1_1c    57a9845  --release    revision PASS; base FAIL on the area goal;
+                                         own checks pass
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -304,4 +306,40 @@ fell from +0.092 to +0.040 ns (base) and from +0.093 to +0.055 ns
 (revision): the base's ECO stage found no hold end under its derived margin
 and added 5 hold buffers; record_1_1b's layout held 1.55% of hold cells
 against 1.29% here (``runs/eco_xt.rst``, Hold margin).
+
+release_1_1c
+------------
+
+At ``57a9845``, whose code and flow equal ``6d7c8bc``'s, in 6,681 s, with a
+CI run beside it for its first 34 minutes (CI passed in 2,047 s). The final
+DEFs of both revisions are byte for byte those of ``record_1_1c``.
+
+.. code-block:: text
+
+   own-checks: failed: none
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lvs          14 of 14 items passed, 5013 s
+   PASS  drc          3 of 3 items passed, 5200 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 2.3557e+06 (at most 2.2267e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bandaisan_mtr (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+   views-check: 48 passed, 0 failed
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 1600 s
+   PASS  lvs          14 of 14 items passed, 5285 s
+   PASS  drc          3 of 3 items passed, 5462 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+The extended-temperature revision is signed off with the release bars, and
+every own check passes in both revisions. The base is not signed off, on
+its area goal alone, so ``make signoff`` exits with an error. As before,
+DRC noted that the kit's extra rules were not run for a release of over
+10,000 cells, and the kit's density rules, the inside of the SRAM macros
+and the direct proof of the routed netlist against the RTL stay unchecked
+(``signoff/pending``).
 

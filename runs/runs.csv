@@ -54,3 +54,4 @@ r11_10,ea88a5f,dac1906,ECO,+0.943,,+0.110,,,2355683,register branch trim in the 
 quick_12,ea88a5f,dac1906,sign-off,+0.545,0.00,+0.040,,,,signoff --only slack electrical clocks on r11_10: base 3 passed with hold +0.040 ns at the fast corner (u_lane0.u_accumulator.write_i[6] to its macro's A_DIN[6]); revision 3 passed with setup +0.545 and hold +0.055 ns; the ECO stage's timing reads up to 0.031 ns (base) and 0.009 ns (revision) above sign-off near the worst hold ends (make hold-agreement-base and make hold-agreement)
 record_1_1c,ea88a5f,6d7c8bc,sign-off,+0.545,0.00,+0.040,,0,2355683,make signoff --record in a clean clone (5375 s): revision SIGNOFF PASS with 31 passed; base SIGNOFF OPEN on the area goal alone with 29 passed; every own check passed in both revisions (clock check: registers -0.130 to +0.133 ns and SRAM clock pins 0.208 to 0.294 ns); views-check 48 of 48 in both; revision hold +0.055 ns with 601 added and 118 resized
 ci_14,ea88a5f,57a9845,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 2047 s beside the release run of the same layout
+release_1_1c,ea88a5f,57a9845,sign-off,+0.545,0.00,+0.040,,0,2355683,make signoff --release in a clean clone (6681 s beside a CI run): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; every own check passed in both revisions; views-check 48 of 48 in both; final DEFs identical to record_1_1c
