@@ -105,17 +105,17 @@ above come from ``make check-clock`` with ``CLOCK_LIST_SRAMS=1`` at each corner.
 
 .. table:: SRAM clock pins that were outside the window in cts_7, lead in ns
 
-   ======================================  ==========  ==========  ==========  ==========
-   pin                                     cts_7 slow  cts_8 slow  cts_7 fast  cts_8 fast
-   ======================================  ==========  ==========  ==========  ==========
-   ``u_tracker.u_state_ram/A_CLK``         0.348       0.206       0.150       0.091
-   ``u_lane0.u_accumulator.u_sum_q/A_CLK`` 0.342       0.256       0.139       0.108
-   ``u_lane0.u_accumulator.u_sum_q/B_CLK`` 0.341       0.253       0.139       0.107
-   ``u_lane0.u_fft.u_delay256/A_CLK``      0.311       0.254       0.108       0.073
-   ``u_readout.u_corr1/A_CLK``             0.310       0.271       0.108       0.091
-   ``u_coef.u_ram/A_CLK``                  0.309       0.213       0.146       0.106
-   ``u_lane0.u_fft.u_delay256/B_CLK``      0.304       0.282       0.090       0.074
-   ======================================  ==========  ==========  ==========  ==========
+   ========================================  ==========  ==========  ==========  ==========
+   pin                                       cts_7 slow  cts_8 slow  cts_7 fast  cts_8 fast
+   ========================================  ==========  ==========  ==========  ==========
+   ``u_tracker.u_state_ram/A_CLK``           0.348       0.206       0.150       0.091
+   ``u_lane0.u_accumulator.u_sum_q/A_CLK``   0.342       0.256       0.139       0.108
+   ``u_lane0.u_accumulator.u_sum_q/B_CLK``   0.341       0.253       0.139       0.107
+   ``u_lane0.u_fft.u_delay256/A_CLK``        0.311       0.254       0.108       0.073
+   ``u_readout.u_corr1/A_CLK``               0.310       0.271       0.108       0.091
+   ``u_coef.u_ram/A_CLK``                    0.309       0.213       0.146       0.106
+   ``u_lane0.u_fft.u_delay256/B_CLK``        0.304       0.282       0.090       0.074
+   ========================================  ==========  ==========  ==========  ==========
 
 The trim keeps no margin to speak of at the low end (0.206 ns at the tracker's
 macro), because the step between two buffer sizes is about 0.02 to 0.04 ns
