@@ -33,6 +33,8 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+# Synchronizer stages keep a scan flop even where they follow a flop
+export SCAN_FOLLOWER_EXCLUDE = *stage1* *stage2*
 
 # Macro rows, west to east, each macro with the side its pins face
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -70,6 +72,9 @@ export GAP_DENSITY_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
+# Squares in which the stitching looks for the scan flop nearest the end of
+# the last segment
+export SCAN_ORDER_GRID = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
