@@ -72,7 +72,7 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	cp constraints/bandaisan_mtr.sdc $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.sdc
 	$(call flow_steps,floorplan,do-1_synth do-floorplan)
 
-STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_followers.tcl flow/scan_stitch.tcl flow/place.tcl flow/gap_density.tcl
+STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_followers.tcl flow/scan_stitch.tcl flow/place.tcl flow/tie_pairs.tcl flow/gap_density.tcl
 $(PLACE_DEF): $(BUILD)/stamps/place.sha
 	rm -rf $(BUILD)/place
 	$(call seed,place,$(FLOORPLAN_DB))

@@ -78,6 +78,8 @@ export SCAN_ORDER_GRID = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+# SRAM pins of one polarity this close along a macro edge share a tie cell
+export TIE_PAIR_REACH = 6
 export PLACED_UTILIZATION_CEILING = 0.70
 
 # Clock tree, with the SRAM clock pins built ahead of the registers and
