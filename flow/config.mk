@@ -118,7 +118,15 @@ export CLOCK_ROW_MAX_DELAYS = 3
 export REGISTER_CLOCK_RETRIM_LIMIT = 0.14
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Hold slack kept by the repair behind the tree and after global routing.
+# A plain follower's data pin takes its driver's Q with no scan multiplexer
+# between, and most such pins meet hold by 0.05 to 0.1 ns: at 0.1 the tree
+# stage padded 5,478 of them. The ECO stage repairs hold again on the
+# extracted routed layout with its own margin.
+export HOLD_SLACK_MARGIN = 0.05
+# Setup slack that the tree stage keeps when it gives the rest back as
+# smaller cells (ns)
+export RECOVER_SETUP_MARGIN = 0.3
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
