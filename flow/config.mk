@@ -72,9 +72,9 @@ export GAP_DENSITY_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
-# Squares in which the stitching looks for the scan flop nearest the end of
-# the last segment
-export SCAN_ORDER_GRID = 40
+# Segments searched ahead in the serpentine order for the scan flop nearest
+# the end of the last segment
+export SCAN_ORDER_WINDOW = 32
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -124,9 +124,6 @@ export TIMING_SDC = $(SDC_FILE)
 # stage padded 5,478 of them. The ECO stage repairs hold again on the
 # extracted routed layout with its own margin.
 export HOLD_SLACK_MARGIN = 0.05
-# Setup slack that the tree stage keeps when it gives the rest back as
-# smaller cells (ns)
-export RECOVER_SETUP_MARGIN = 0.3
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -20,9 +20,6 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners
 repair_timing_helper
 
-# Give the setup slack past RECOVER_SETUP_MARGIN back as smaller cells, which
-# only slows paths and so takes no hold slack
-repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -113,83 +113,37 @@ proc flop_count {segments} {
     foreach segment $segments { incr count [llength $segment] }
     return $count
 }
-# Order the segments from the serpentine's first one, each time taking the
-# segment whose scan flop lies nearest the last segment's end, since a
-# segment can end far from where it begins. Scan flops are kept in squares
-# of SCAN_ORDER_GRID um, searched in rings outwards from a point.
-proc grid_key {x y grid} {
-    list [expr {$x / $grid}] [expr {$y / $grid}]
-}
-proc grid_nearest {cells x y grid span locate} {
-    lassign [grid_key $x $y $grid] cx cy
-    set best ""
-    set least ""
-    set found_ring ""
-    for {set ring 0} {$ring <= 2 * $span + 2} {incr ring} {
-        if {$found_ring ne "" && $ring > $found_ring + 1} break
-        for {set dx -$ring} {$dx <= $ring} {incr dx} {
-            if {abs($dx) == $ring} {
-                set dys {}
-                for {set step -$ring} {$step <= $ring} {incr step} { lappend dys $step }
-            } else {
-                set dys [list -$ring $ring]
-            }
-            foreach dy [lsort -unique $dys] {
-                set key [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
-                if {![dict exists $cells $key]} continue
-                foreach candidate [dict get $cells $key] {
-                    lassign [{*}$locate $candidate] hx hy
-                    set distance [expr {abs($hx - $x) + abs($hy - $y)}]
-                    if {$least eq "" || $distance < $least} {
-                        set least $distance
-                        set best $candidate
-                    }
+# Walk the serpentine order, taking next the segment among the next few
+# whose scan flop lies nearest the last segment's end, since a segment can
+# end far from where it begins
+proc nearest_order {segments window} {
+    set ordered {}
+    set end ""
+    while {[llength $segments]} {
+        set best 0
+        if {$end ne ""} {
+            set least ""
+            set count [expr {min($window, [llength $segments])}]
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [[lindex $segments $index 0] getLocation] x y
+                set distance [expr {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])}]
+                if {$least eq "" || $distance < $least} {
+                    set least $distance
+                    set best $index
                 }
             }
         }
-        if {$best ne "" && $found_ring eq ""} { set found_ring $ring }
+        set segment [lindex $segments $best]
+        set segments [lreplace $segments $best $best]
+        lappend ordered $segment
+        set end [[lindex $segment end] getLocation]
     }
-    return $best
-}
-proc grid_remove {cells_name key member} {
-    upvar $cells_name cells
-    set members [dict get $cells $key]
-    set at [lsearch -exact $members $member]
-    set members [lreplace $members $at $at]
-    if {[llength $members]} { dict set cells $key $members } else { dict unset cells $key }
-}
-
-proc nearest_order {segments grid} {
-    if {![llength $segments]} { return {} }
-    global head_at tail_at
-    array unset head_at
-    array unset tail_at
-    set cells [dict create]
-    set span 0
-    set index 0
-    foreach segment $segments {
-        set head_at($index) [[lindex $segment 0] getLocation]
-        set tail_at($index) [[lindex $segment end] getLocation]
-        set key [grid_key {*}$head_at($index) $grid]
-        dict lappend cells $key $index
-        set span [expr {max($span, [lindex $key 0], [lindex $key 1])}]
-        incr index
-    }
-    set order {}
-    set current 0
-    while {1} {
-        lappend order $current
-        grid_remove cells [grid_key {*}$head_at($current) $grid] $current
-        if {![dict size $cells]} break
-        set current [grid_nearest $cells {*}$tail_at($current) $grid $span {apply {{i} { set ::head_at($i) }}}]
-    }
-
-    lmap member $order { lindex $segments $member }
+    return $ordered
 }
 set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * $dbu)}]
-set grid [expr {round($::env(SCAN_ORDER_GRID) * $dbu)}]
-set fabric [nearest_order [serpentine [dict get $domains clk_fabric] $column_width] $grid]
-set core [nearest_order [serpentine [dict get $domains clk_core] $column_width] $grid]
+set window $::env(SCAN_ORDER_WINDOW)
+set fabric [nearest_order [serpentine [dict get $domains clk_fabric] $column_width] $window]
+set core [nearest_order [serpentine [dict get $domains clk_core] $column_width] $window]
 set fabric_count [flop_count $fabric]
 set total [expr {$fabric_count + [flop_count $core]}]
 
