@@ -46,7 +46,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Keep the instantiated clock gates, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -effort high -stages $out/stages
+synthesize -stages $out/stages
 report_results
 report_cell_usage
 file mkdir $out/netlist
