@@ -19,7 +19,6 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

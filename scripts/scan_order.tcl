@@ -8,9 +8,7 @@ if {[info exists ::env(LAYOUT_EDIT)] && $::env(LAYOUT_EDIT) ne ""} {
 set block [ord::get_db_block]
 
 # Find the chain elements that a net reaches through buffers and
-# inverters, each with the number of inversions on the way: scan inputs of
-# scan flops, data inputs of the plain flops that the scan swap left as
-# shift-register followers, lockup latches and scan outputs
+# inverters, each with the number of inversions on the way
 proc chain_loads {net} {
     set found {}
     set pending [list $net 0]
@@ -26,7 +24,7 @@ proc chain_loads {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {$pin eq "SCD" || ($pin eq "D" && [regexp {^sg13g2_dfrbpq?_[0-9]+$} $master])} {
+            if {$pin eq "SCD"} {
                 lappend found [list flop $inst $inversions]
             } elseif {$pin eq "D" && $master eq $::env(SCAN_LOCKUP_CELL)} {
                 lappend found [list latch $inst $inversions]
