@@ -88,6 +88,97 @@ quick_4) is 2,361,100 um2 (``cell_area_um2``), with setup +0.513 ns and
 hold +0.069 ns. The build r11_2 (SRAM tie pins shared) was stopped in
 detailed routing and has no figure.
 
+Fourth attempt: shift-register followers
+----------------------------------------
+
+After release 1.1, a fourth attempt went at the largest single addition of
+the layout, the scan swap (14.5 um2 on each of 17,157 flops). A flop whose
+data pin takes another flop's Q unchanged copies that flop in every shift
+cycle, since ``scan_en`` opens every clock gate, so it can shift behind that
+flop as a plain flop with no scan multiplexer. The flow of commits fa3ff3f,
+010ffbe, d77998a, d55b24b and 6bb5970 did this and three smaller things:
+
+* ``flow/scan_followers.tcl`` paired each flop with at most one follower of
+  its clock domain (synchronizer stages left out, rings opened); 7,265 flops
+  of the netlist were followers, mostly the FFT's and bin delay's register
+  lines and the divider's and filter bank's pipeline copies. The scan swap
+  left them plain, the floorplan counted them plain (die 5506.08 x
+  1379.70 um, 7.597 mm2), and the stitching chained each scan flop with the
+  followers behind it. The scan shift check passed through all 16 chains.
+* Pairs of constant SRAM pins of one polarity within 6 um along a macro edge
+  shared a tie cell, which took 2,248 tie cells (16,317 um2) out. The
+  earlier sharing of attempt 2 had binned macro pins by the macro's origin,
+  which joined pins far apart along the edge.
+* The hold margin ahead of routing went from 0.1 to 0.05 ns, and synthesis
+  ran at high effort (20,933 um2 less by its own estimate, proved equivalent
+  to the RTL).
+
+The builds ran at eight threads from the same RTL (ea88a5f). The ECO
+stage's figures are its own, before its reroute. Every layout was measured
+by the router's count, which equals sign-off's ``cell_area_um2``.
+
+.. table:: Builds of the fourth attempt
+
+   =======  ========================================  ===========  ========  ========  ============================
+   build    flow                                      um2          setup     hold      own clock check
+   =======  ========================================  ===========  ========  ========  ============================
+   r11_11   followers, hold margin 0.1 ns             2,298,155    not kept  not kept  not run
+   r11_12   and hold margin 0.05 ns                   2,259,336    +0.910    +0.076    not run
+   r11_13   and high-effort synthesis (six threads)   2,247,392    +0.874    +0.070    not run
+   r11_14   and tie pairs, order by nearest of 32     2,219,463    +0.665    +0.067    fails (56 regs, 2 SRAM)
+   r11_15   order by nearest in the whole domain      2,231,131    +0.843    +0.072    fails (4 SRAM)
+   r11_16   plain serpentine order                    2,226,692    +0.849    +0.071    fails (8 regs, 1 SRAM)
+   r11_17   as r11_14, commit 6bb5970                 2,224,571    +0.897    +0.067    fails (8 SRAM)
+   =======  ========================================  ===========  ========  ========  ============================
+
+In r11_11 the tree stage's hold repair inserted 7,005 buffers, 5,478 of
+them before followers' data pins, which take their driver's Q with no scan
+multiplexer between and meet hold by less than 0.1 ns. At 0.05 ns that fell
+to about 1,700, and the area to 2,259,336 um2. Build r11_14 differs from
+r11_17 only by a resizing for area before the tree stage's repair, which
+found no slack and was taken back, yet left the layout 5,108 um2 smaller.
+The chain order and such steps change the placement that the tree is built
+on, and with it the tree stage's repairs by some 10,000 um2 either way.
+
+Build r11_17 is 2,097 um2 under the aim, but it fails two other targets:
+
+.. code-block:: text
+
+   FAIL clk_core_sram_lead     0.181 to 0.339 ns ahead of the mean at 36 pins, 8 outside 0.2 to 0.3 ns
+   PASS hold_buffers           3359 named as hold repair names them and 60 other delay cells, 38649 um2, 1.74% of 2224571 um2, limit 2%
+   eco: hold cells 48940 um2, 2.19% of 2234853 um2 of standard cells (allowed under 2%)
+   eco: FAIL hold_cells
+
+The first two lines are ``make check-clock`` on the base, the others the
+revision's ECO stage with its hold margin lowered from 0.05 to 0.03 ns (2.71%
+at 0.05 ns). The base's hold cells take 1.74% of the cell area, against
+1.29% in release 1.1, which leaves the revision too little of the 2%. The
+tree stage's trim left lane 0's ``u_sum_q`` leading by 0.35 ns, routing
+moved the leads by -0.04 to +0.08 ns as before, and the ECO stage's trim,
+which gave ``sg13g2_dlygate4sd1_1``, its slowest cell, to ``u_sum_q``,
+missed its own estimate by up to 0.05 ns on the rerouted wires of the
+leaves it upsized. A build of r11_17
+with up to three rounds of trim and reroute in the ECO stage brought all but
+the two pins of lane 0's ``u_sum_q`` into the window, but its hold repair
+in the second round added 1,243 buffers, and the base came to
+2,234,156 um2 with 2.17% in hold cells.
+
+The changes were taken out of the flow again (86a7bfd and 082e65b), so the
+flow is release 1.1's. A change of the Test section of the plan was written
+and checked against the requirements with ten concrete cases (delay line in
+shift and capture, two candidates, a ring, a follower behind another clock
+gate, a cut inside a segment, a synchronizer pair, fault coverage, hold,
+the meaning of full scan, resets). It found no fault of the design, two
+gaps (the capture cycle of a follower behind a closed clock gate, and a
+test pattern tool's need to know the followers as chain cells) and three
+points that existing checks cover. The change is not in the plan, since the
+design does not use it. What the attempt leaves for a next one: followers
+need hold slack without hold cells (a follower that needs padding could
+stay a scan flop, at 14.5 um2 against 7 to 16 um2 for its pad, but outside
+the hold budget), and the ECO stage needs a trim of the SRAM clock leaves
+that holds on the rerouted wires. With the area of r11_17 only 0.09% under
+the aim, both would have to come with further area.
+
 What limits it
 --------------
 
@@ -95,9 +186,10 @@ The release layout (run record_1_1c, counted by sign-off) is 129,015 um2,
 5.8%, over the aim, and release 1.1's first layout (run record_1_1: r11_5
 with its input ports buffered again and the macros of two kinds 4.8 um
 apart) was 127,554 um2, 5.7%, over it, so the goal of 2,226,668 um2 stands
-in signoff/pending with the release's figure. What the block holds after
-the three attempts, from runs/cells_added.rst's count of r11_4 and the unit
-count of its RTL:
+in signoff/pending with the release's figure. The fourth attempt above
+reached the aim in layout but not with the clock and hold targets. What the
+block holds after the first three attempts, from runs/cells_added.rst's
+count of r11_4 and the unit count of its RTL:
 
 * Flip-flops. 17,157 flops are about 43% of the synthesized cell area, and the
   scan swap adds 249,170 um2 (10.6% of the routed area) to them. Of these,

@@ -55,3 +55,11 @@ quick_12,ea88a5f,dac1906,sign-off,+0.545,0.00,+0.040,,,,signoff --only slack ele
 record_1_1c,ea88a5f,6d7c8bc,sign-off,+0.545,0.00,+0.040,,0,2355683,make signoff --record in a clean clone (5375 s): revision SIGNOFF PASS with 31 passed; base SIGNOFF OPEN on the area goal alone with 29 passed; every own check passed in both revisions (clock check: registers -0.130 to +0.133 ns and SRAM clock pins 0.208 to 0.294 ns); views-check 48 of 48 in both; revision hold +0.055 ns with 601 added and 118 resized
 ci_14,ea88a5f,57a9845,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 2047 s beside the release run of the same layout
 release_1_1c,ea88a5f,57a9845,sign-off,+0.545,0.00,+0.040,,0,2355683,make signoff --release in a clean clone (6681 s beside a CI run): revision SIGNOFF PASS with 32 passed and record 19 of 19; base SIGNOFF FAIL on the area goal alone with 30 passed and record 17 of 17; every own check passed in both revisions; views-check 48 of 48 in both; final DEFs identical to record_1_1c
+r11_11,ea88a5f,uncommitted,ECO,,,,,,2298155,fourth area attempt: shift-register followers left plain in the chains (7324) and counted plain by the floorplan; hold margin 0.1 ns ahead of routing; the tree stage's hold repair inserted 7005 buffers (5478 before followers' data pins); the scan shift check passed through all 16 chains
+r11_12,ea88a5f,uncommitted,ECO,+0.910,,+0.076,,,2259336,as r11_11 with a hold margin of 0.05 ns ahead of routing (1675 hold buffers at the tree stage); slacks are the ECO stage's before its reroute
+r11_13,ea88a5f,uncommitted,ECO,+0.874,,+0.070,,,2247392,as r11_12 with synthesis at high effort built at six threads
+r11_14,ea88a5f,uncommitted,ECO,+0.665,,+0.067,,,2219463,as r11_13 at eight threads with tie pairs of SRAM pins within 6 um (2248 tie cells out) and chain order by the nearest of the next 32 segments; a resizing for area before the tree stage's repair was taken back; make check-clock fails (56 registers beyond 0.15 ns and 2 SRAM pins outside the window); hold cells 1.77%
+r11_15,ea88a5f,fa3ff3f,ECO,+0.843,,+0.072,,,2231131,as r11_14 with chain order by the nearest next scan flop over the whole domain (stitched wire 411 mm against 636) and the resizing after the repair; the tree stage met 221 failing setup ends instead of 93; make check-clock fails (4 SRAM pins); hold cells 1.90%
+r11_16,ea88a5f,uncommitted,ECO,+0.849,,+0.071,,,2226692,as r11_15 with plain serpentine order and no resizing for area; 24 um2 over the aim; make check-clock fails (8 registers and 1 SRAM pin)
+r11_17,ea88a5f,6bb5970,ECO,+0.897,,+0.067,,,2224571,as r11_16 with order by the nearest of the next 32 segments: 2097 um2 under the aim; make check-clock fails (8 SRAM pins 0.181 to 0.339 ns); hold cells 1.74%; the revision's ECO fails its hold cell allowance (2.71% at a margin of 0.05 ns and 2.19% at 0.03 ns); not taken (runs/area_recovery.rst)
+r11_17b,ea88a5f,uncommitted,ECO,+0.551,,+0.063,,,2234156,r11_17 with up to three rounds of SRAM clock trim and reroute in the ECO stage: 2 SRAM pins outside the window (0.225 to 0.338 ns); the second round's hold repair added 1243 buffers; hold cells 2.17%; not taken
