@@ -63,3 +63,4 @@ r11_15,ea88a5f,fa3ff3f,ECO,+0.843,,+0.072,,,2231131,as r11_14 with chain order b
 r11_16,ea88a5f,uncommitted,ECO,+0.849,,+0.071,,,2226692,as r11_15 with plain serpentine order and no resizing for area; 24 um2 over the aim; make check-clock fails (8 registers and 1 SRAM pin)
 r11_17,ea88a5f,6bb5970,ECO,+0.897,,+0.067,,,2224571,as r11_16 with order by the nearest of the next 32 segments: 2097 um2 under the aim; make check-clock fails (8 SRAM pins 0.181 to 0.339 ns); hold cells 1.74%; the revision's ECO fails its hold cell allowance (2.71% at a margin of 0.05 ns and 2.19% at 0.03 ns); not taken (runs/area_recovery.rst)
 r11_17b,ea88a5f,uncommitted,ECO,+0.551,,+0.063,,,2234156,r11_17 with up to three rounds of SRAM clock trim and reroute in the ECO stage: 2 SRAM pins outside the window (0.225 to 0.338 ns); the second round's hold repair added 1243 buffers; hold cells 2.17%; not taken
+ci_15,ea88a5f,ce2fb63,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 855 s with the machine otherwise idle
