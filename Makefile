@@ -64,7 +64,7 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 	mkdir -p $(BUILD)/synth/reference
 	$(EQUIV_REFERENCE) $(RTL_FILES) > $(BUILD)/synth/reference.log 2>&1
 
-STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl
+STAGE_INPUTS_floorplan = $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_followers.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl
 $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	rm -rf $(BUILD)/floorplan
 	mkdir -p $(BUILD)/floorplan/$(RESULTS)
@@ -72,7 +72,7 @@ $(FLOORPLAN_DB): $(BUILD)/stamps/floorplan.sha
 	cp constraints/bandaisan_mtr.sdc $(BUILD)/floorplan/$(RESULTS)/1_2_yosys.sdc
 	$(call flow_steps,floorplan,do-1_synth do-floorplan)
 
-STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place.tcl flow/gap_density.tcl
+STAGE_INPUTS_place = $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/pins.tcl flow/scan_followers.tcl flow/scan_stitch.tcl flow/place.tcl flow/tie_pairs.tcl flow/gap_density.tcl
 $(PLACE_DEF): $(BUILD)/stamps/place.sha
 	rm -rf $(BUILD)/place
 	$(call seed,place,$(FLOORPLAN_DB))

@@ -33,6 +33,8 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+# Synchronizer stages keep a scan flop even where they follow a flop
+export SCAN_FOLLOWER_EXCLUDE = *stage1* *stage2*
 
 # Macro rows, west to east, each macro with the side its pins face
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -70,9 +72,14 @@ export GAP_DENSITY_MARGIN = 40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_COLUMN_WIDTH = 40
+# Segments searched ahead in the serpentine order for the scan flop nearest
+# the end of the last segment
+export SCAN_ORDER_WINDOW = 32
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TAIL_EXCLUDE = *stage1*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+# SRAM pins of one polarity this close along a macro edge share a tie cell
+export TIE_PAIR_REACH = 6
 export PLACED_UTILIZATION_CEILING = 0.70
 
 # Clock tree, with the SRAM clock pins built ahead of the registers and
@@ -111,7 +118,12 @@ export CLOCK_ROW_MAX_DELAYS = 3
 export REGISTER_CLOCK_RETRIM_LIMIT = 0.14
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Hold slack kept by the repair behind the tree and after global routing.
+# A plain follower's data pin takes its driver's Q with no scan multiplexer
+# between, and most such pins meet hold by 0.05 to 0.1 ns: at 0.1 the tree
+# stage padded 5,478 of them. The ECO stage repairs hold again on the
+# extracted routed layout with its own margin.
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

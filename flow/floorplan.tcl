@@ -16,13 +16,16 @@ proc snap {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# Sum cell and macro area, flops counted as their scan twins
+# Sum cell and macro area, flops counted as their scan twins but for the
+# shift-register followers, which stay plain
+source [file join [file dirname [info script]] scan_followers.tcl]
 set scan_twin [dict create {*}[string map {: " "} $::env(SCAN_FLOP_MAP)]]
+set followers [scan_followers]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[dict exists $scan_twin [$master getName]]} {
+    if {[dict exists $scan_twin [$master getName]] && ![dict exists $followers [$inst getName]]} {
         set master [$db findMaster [dict get $scan_twin [$master getName]]]
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -70,7 +73,7 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, widest macro row %.1f um" $cell_area $macro_area $row_width]
+puts [format "floorplan: cells %.0f um2 with %d plain followers, macros %.0f um2, widest macro row %.1f um" $cell_area [dict size $followers] $macro_area $row_width]
 puts [format "floorplan: strip height %.1f um by utilization, %.1f um by the macro row" $height_by_area $height_by_row]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]

@@ -1,4 +1,10 @@
-# Scan flop swap
+# Scan flop swap, with shift-register followers left plain
+#
+# Every flop becomes its scan twin but for the shift-register followers of
+# scan_followers.tcl, which the stitching after global placement keeps
+# right behind their drivers.
+
+source [file join [file dirname [info script]] scan_followers.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,15 +18,19 @@ if {$enable_net eq "NULL"} {
     $enable_port connect $enable_net
 }
 
-# Rebuild each flop as its scan twin, keeping its name and nets
 set flops {}
 foreach inst [$block getInsts] {
     if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
         lappend flops $inst
     }
 }
+set driver_of [scan_followers]
+
+# Rebuild each other flop as its scan twin, keeping its name and nets
+set swapped 0
 foreach inst $flops {
     set name [$inst getName]
+    if {[dict exists $driver_of $name]} continue
     set twin [$db findMaster [dict get $scan_twin [[$inst getMaster] getName]]]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -34,5 +44,6 @@ foreach inst $flops {
         [$scan findITerm $pin] connect $net
     }
     [$scan findITerm SCE] connect $enable_net
+    incr swapped
 }
-puts "scan: [llength $flops] flops swapped to scan flops"
+puts "scan: $swapped flops swapped to scan flops, [dict size $driver_of] left plain as shift-register followers"

@@ -8,7 +8,9 @@ if {[info exists ::env(LAYOUT_EDIT)] && $::env(LAYOUT_EDIT) ne ""} {
 set block [ord::get_db_block]
 
 # Find the chain elements that a net reaches through buffers and
-# inverters, each with the number of inversions on the way
+# inverters, each with the number of inversions on the way: scan inputs of
+# scan flops, data inputs of the plain flops that the scan swap left as
+# shift-register followers, lockup latches and scan outputs
 proc chain_loads {net} {
     set found {}
     set pending [list $net 0]
@@ -24,7 +26,7 @@ proc chain_loads {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {$pin eq "SCD"} {
+            if {$pin eq "SCD" || ($pin eq "D" && [regexp {^sg13g2_dfrbpq?_[0-9]+$} $master])} {
                 lappend found [list flop $inst $inversions]
             } elseif {$pin eq "D" && $master eq $::env(SCAN_LOCKUP_CELL)} {
                 lappend found [list latch $inst $inversions]

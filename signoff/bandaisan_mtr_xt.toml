@@ -136,7 +136,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after the first global placement, and the RTL ties the scan outputs low"
+reason = "the flops are swapped to scan flops after the floorplan, but for plain shift-register followers that shift behind the flop that drives their data pin, and stitched into chains after the first global placement; the RTL ties the scan outputs low"
 
 [[allow]]
 what = "unread_input"
