@@ -82,7 +82,7 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha
 $(PLACE_DB): $(PLACE_DEF) ;
 
 STAGE_INPUTS_cts = $(PLACE_DB) $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock_trim.tcl \
-    flow/sram_clock_leaves.tcl flow/clock_row_crossings.tcl tools/tools.mk
+    flow/sram_clock_leaves.tcl flow/clock_row_crossings.tcl flow/scan_follower_revert.tcl tools/tools.mk
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	rm -rf $(BUILD)/cts
 	$(call seed,cts,$(PLACE_DB))

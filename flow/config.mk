@@ -33,6 +33,8 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+# The library's clock gate with a scan enable, which synthesis infers
+export SCAN_CLOCK_GATE = sg13g2_slgcp_1
 # Synchronizer stages keep a scan flop even where they follow a flop
 export SCAN_FOLLOWER_EXCLUDE = *stage1* *stage2*
 
@@ -124,6 +126,9 @@ export TIMING_SDC = $(SDC_FILE)
 # stage padded 5,478 of them. The ECO stage repairs hold again on the
 # extracted routed layout with its own margin.
 export HOLD_SLACK_MARGIN = 0.05
+# A follower with less hold slack than this behind the tree becomes a scan
+# flop again, with its scan input on its data net (ns)
+export SCAN_FOLLOWER_HOLD_FLOOR = 0.05
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -17,6 +17,9 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Make the followers that miss the hold margin scan flops again
+source [file join [file dirname [info script]] scan_follower_revert.tcl]
+
 # Repair setup and hold at both corners
 repair_timing_helper
 
