@@ -139,9 +139,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Hold repair on the extracted routed layout, in the base's ECO stage and
-# the revision's. Near the worst hold ends the ECO stage reads up to
-# 0.029 ns (base) and 0.010 ns (revision) more slack than sign-off, once both
-# extract with the technology LEF's vias (make hold-agreement-base and make
-# hold-agreement against run quick_11); the margin keeps 0.05 ns, which
-# covers that with 0.02 ns to spare for the next layout's ends.
-export ECO_HOLD_MARGIN = 0.05
+# the revision's, padding only the ends that miss the margin. Near the worst
+# hold ends an ECO round reads up to 0.034 ns (base) and 0.036 ns (revision)
+# more slack than sign-off (make hold-agreement-base and make hold-agreement
+# against sign-off's timing of build r11_24); the base keeps 0.06 ns and
+# the revision 0.05 ns, which cover that with 0.026 and 0.014 ns to spare.
+export ECO_HOLD_MARGIN = 0.06
+export XT_HOLD_MARGIN = 0.05

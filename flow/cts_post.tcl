@@ -20,8 +20,9 @@ estimate_parasitics -placement
 # Make the followers that miss the hold margin scan flops again
 source [file join [file dirname [info script]] scan_follower_revert.tcl]
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup and hold at both corners, padding only the hold ends that
+# miss the margin
+repair_timing_helper -hold_missed_only
 
 detailed_placement
 check_placement -verbose

@@ -54,7 +54,7 @@ puts "eco: $port_buffers input ports given a buffer before their logic"
 
 # Repair hold, and setup where hold buffers cost it, on the extracted wires
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 repair_timing -setup -verbose
 detailed_placement
 check_placement -verbose

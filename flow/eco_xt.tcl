@@ -141,14 +141,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set start [cell_states $block]
 
     # Repair transitions, then hold at both corners, and setup only where that costs it
-    # The repair aims 10% under the limits, because it times the new wires by
-    # estimate and their extraction has read up to a few ps slower. A later
-    # round repairs only what the last one left, because each hold repair pads
-    # the ends near its margin once more, but hold always follows a transition
-    # repair, which can speed up a hold cell.
+    # The repair aims 20% under the limits: sign-off read a transition of
+    # 0.716 ns at the far end of a 185 um net that this stage read at 0.626 ns
+    # (14% less), which 10% under the limit left in place. The hold repair pads
+    # only the ends that miss its margin, and a later round repairs only what
+    # the last one left, but hold always follows a transition repair, which
+    # can speed up a hold cell.
     global_route -start_incremental
-    if {$slew_open} { repair_design -slew_margin 10 -verbose }
-    if {$slew_open || $hold_open} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose }
+    if {$slew_open} { repair_design -slew_margin 20 -verbose }
+    if {$slew_open || $hold_open} { repair_timing -hold -hold_margin $::env(XT_HOLD_MARGIN) -hold_missed_only -verbose }
     repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
 
     # Legalize with the base's unchanged cells locked, so that only new and resized cells move
@@ -201,7 +202,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {corner values} [dict get $figures round$round] {
         lassign $values slew_count hold_ends setup hold
         incr slew_open $slew_count
-        incr hold_open [expr {$hold_ends + ($hold ne "none" && $hold < $::env(ECO_HOLD_MARGIN))}]
+        incr hold_open [expr {$hold_ends + ($hold ne "none" && $hold < $::env(XT_HOLD_MARGIN))}]
     }
     if {$slew_open + $hold_open == 0} break
 }

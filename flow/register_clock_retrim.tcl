@@ -121,3 +121,7 @@ dict for {name way} $branches {
         [retrim_reach $below($name) $mean_now]]
 }
 puts "register clock retrim: [dict size $branches] branches past $retrim_limit ns on one side of the mean"
+
+# Restore the derates of the constraints for the repair that follows
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
