@@ -35,6 +35,8 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 # The library's clock gate with a scan enable, which synthesis infers
 export SCAN_CLOCK_GATE = sg13g2_slgcp_1
+# The RTL's own clock gates, by instance name
+export RTL_CLOCK_GATES = *_gate.u_cell
 # Synchronizer stages keep a scan flop even where they follow a flop
 export SCAN_FOLLOWER_EXCLUDE = *stage1* *stage2*
 
@@ -90,12 +92,21 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_LEAD = 0.27
+# Registers behind the clock gates that synthesis inferred, other than the
+# RTL's own, ask the tree for a clock this much earlier (ns): the builder
+# balanced them about one gate delay late, 519 registers past 0.15 ns
+export GATED_REGISTER_LEAD = 0.06
 export SRAM_CLOCK_TRIM_AIM = 0.23
 export SRAM_CLOCK_TRIM_FLOOR = 0.25
-export SRAM_CLOCK_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Cells tried on each SRAM clock leaf behind the tree and on the routed
+# wires: the delay cells reach leads that the slowest buffer leaves too large
+export SRAM_CLOCK_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export SRAM_CLOCK_WINDOW = 0.2 0.3
 export SRAM_CLOCK_RETRIM_MARGIN = 0.02
-export SRAM_CLOCK_RETRIM_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Lead past the window's high edge that a leaf's delay cells can take back (ns)
+export SRAM_CLOCK_RETRIM_REACH = 0.1
+export SRAM_CLOCK_RETRIM_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SRAM_CLOCK_RETRIM_FEEDER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
@@ -118,6 +129,9 @@ export CLOCK_ROW_MAX_DELAYS = 3
 # The routed trim of register branches acts on a branch with a register
 # this far from the mean (ns), 0.01 inside the plan's 0.15, for the reroute
 export REGISTER_CLOCK_RETRIM_LIMIT = 0.14
+# Cells tried on a buffer at the top of such a branch: the slowest delay cell
+# as well, for an early branch that already has the smallest buffer
+export REGISTER_CLOCK_RETRIM_BUFFERS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export TIMING_SDC = $(SDC_FILE)
 # Hold slack kept by the repair behind the tree and after global routing.
@@ -146,3 +160,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # the revision 0.05 ns, which cover that with 0.026 and 0.014 ns to spare.
 export ECO_HOLD_MARGIN = 0.06
 export XT_HOLD_MARGIN = 0.05
+# Rounds of clock trim, repair and routing at most in the base's ECO stage
+export ECO_CLOCK_ROUNDS = 3

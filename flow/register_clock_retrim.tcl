@@ -5,28 +5,33 @@
 # macro rows moves whole branches by up to about 0.15 ns. Each branch of the
 # core clock whose registers all lie to one side of the mean, with one of
 # them past REGISTER_CLOCK_RETRIM_LIMIT, is found at its highest tree cell
-# that drives no SRAM clock pin, and that cell takes the size of its kind,
-# of CLOCK_ROW_INVERTERS or CLOCK_ROW_BUFFERS, that brings the branch's
-# registers furthest inside the limit: a smaller one delays an early branch,
-# a larger one hastens a late one. The extracted wires stay in use, and the
-# nets of a resized cell are routed again with the rest of the ECO.
+# that drives no SRAM clock pin, counting registers behind clock gates as
+# beneath the cells above the gate and delay cells as tree cells, and that
+# cell takes the size of its kind, of CLOCK_ROW_INVERTERS or
+# REGISTER_CLOCK_RETRIM_BUFFERS, that brings the branch's registers furthest
+# inside the limit: a smaller one delays an early branch, a larger one hastens
+# a late one. The extracted wires stay in use, and the nets of a resized cell
+# are routed again with the rest of the ECO.
 
 set retrim_limit $::env(REGISTER_CLOCK_RETRIM_LIMIT)
-set retrim_sizes [dict create inv $::env(CLOCK_ROW_INVERTERS) buf $::env(CLOCK_ROW_BUFFERS)]
+set retrim_sizes [dict create inv $::env(CLOCK_ROW_INVERTERS) buf $::env(REGISTER_CLOCK_RETRIM_BUFFERS)]
 set block [ord::get_db_block]
 unset_timing_derate
 
 proc retrim_input_net {inst} {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_CLOCK_GATE)} { return [[$inst findITerm CLK] getNet] }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
     }
     return NULL
 }
 proc retrim_tree_cell {inst} {
-    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]
 }
 
-# The tree cells above each register and each SRAM clock pin
+# The tree cells above each register and each SRAM clock pin, through clock gates
+array unset below
+array unset has_sram
 set registers {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock"] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -37,6 +42,8 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered
         if {$cell eq $inst} { set net [$iterm getNet] } else { set net [retrim_input_net $cell] }
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
         set cell [[$net getFirstOutput] getInst]
+        # Clock gates are walked through, never resized
+        if {[[$cell getMaster] getName] eq $::env(SCAN_CLOCK_GATE)} continue
         if {![retrim_tree_cell $cell]} break
         if {$up eq "sram"} {
             set has_sram([$cell getName]) 1
@@ -91,7 +98,8 @@ set start [dict create]
 dict for {name way} $branches {
     dict set start $name [list [[[$block findInst $name] getMaster] getName] [retrim_reach $below($name) $mean]]
 }
-foreach size_index {0 1 2 3 4} {
+set retrim_most [expr {max([llength [dict get $retrim_sizes inv]], [llength [dict get $retrim_sizes buf]])}]
+for {set size_index 0} {$size_index < $retrim_most} {incr size_index} {
     dict for {name way} $branches {
         set kind [expr {[string match sg13g2_inv* [lindex [dict get $start $name] 0]] ? "inv" : "buf"}]
         set cells [dict get $retrim_sizes $kind]
@@ -121,6 +129,70 @@ dict for {name way} $branches {
         [retrim_reach $below($name) $mean_now]]
 }
 puts "register clock retrim: [dict size $branches] branches past $retrim_limit ns on one side of the mean"
+
+# A branch that no size of its own top cell brings inside the limit, such as
+# one behind a clock gate, which has a single size, is trimmed one level up:
+# the buffer or inverter that drives the gate or the top cell takes the size
+# that brings all registers beneath it, through gates too, closest to the
+# mean, if that is better than before and drives no SRAM clock pin.
+proc retrim_registers_beneath {inst} {
+    set pins {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach sink [[$output getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                set load [$sink getInst]
+                set name "[$load getName]/[[$sink getMTerm] getName]"
+                if {[get_property [get_pins $name] is_register_clock]} {
+                    if {![[$load getMaster] isBlock]} { lappend pins $name }
+                } else {
+                    lappend pending $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+set mean_now [retrim_mean $registers]
+set raised 0
+dict for {name way} $branches {
+    if {[retrim_reach $below($name) $mean_now] <= $retrim_limit} continue
+    set top [$block findInst $name]
+    set input_pin NULL
+    foreach iterm [$top getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_pin $iterm }
+    }
+    if {$input_pin eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} continue
+    set cell [[[$input_pin getNet] getFirstOutput] getInst]
+    if {[[$cell getMaster] getName] eq $::env(SCAN_CLOCK_GATE)} {
+        set input_pin [$cell findITerm CLK]
+        if {[$input_pin getNet] eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} continue
+        set cell [[[$input_pin getNet] getFirstOutput] getInst]
+    }
+    set cell_name [$cell getName]
+    if {![retrim_tree_cell $cell] || [info exists has_sram($cell_name)]} continue
+
+    # The cell above takes its best size for all registers beneath it
+    set pins [retrim_registers_beneath $cell]
+    set first_cell [[$cell getMaster] getName]
+    set first_reach [retrim_reach $pins $mean_now]
+    set kind [expr {[string match sg13g2_inv* $first_cell] ? "inv" : "buf"}]
+    set choice [list $first_cell $first_reach]
+    foreach size [dict get $retrim_sizes $kind] {
+        replace_cell $cell_name $size
+        set reach [retrim_reach $pins [retrim_mean $registers]]
+        if {$reach < [lindex $choice 1]} { set choice [list $size $reach] }
+    }
+    replace_cell $cell_name [lindex $choice 0]
+    set mean_now [retrim_mean $registers]
+    if {[lindex $choice 0] ne $first_cell} { incr raised }
+    puts [format "register clock retrim: above %-26s %-26s %5d registers  %-14s %.3f -> %-14s %.3f ns from the mean" \
+        $name $cell_name [llength $pins] $first_cell $first_reach [lindex $choice 0] [retrim_reach $pins $mean_now]]
+}
+puts "register clock retrim: $raised cells above such branches resized"
 
 # Restore the derates of the constraints for the repair that follows
 read_sdc $eco_sdc

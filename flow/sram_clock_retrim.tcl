@@ -98,6 +98,39 @@ foreach feeder $retrim_feeders {
         $feeder $feeder_was [lindex $feeder_best 0] [lindex $feeder_best 3] \
         [lindex $feeder_best 4] [dict size $under]]
 }
+# A feeder that leaves a lead under it short of the margin at its largest
+# size is taken out, so that its leaves hang one buffer higher up the tree,
+# where that brings the least lead under it closer to the window and no lead
+# more than SRAM_CLOCK_RETRIM_REACH past its high edge, which the delay cells
+# of the leaf trim below take back
+set retrim_reach $::env(SRAM_CLOCK_RETRIM_REACH)
+set retrim_feeders_removed 0
+foreach feeder $retrim_feeders {
+    set feeder_inst [[ord::get_db_block] findInst $feeder]
+    if {$feeder_inst eq "NULL"} continue
+    set under [dict create]
+    dict for {leaf pins} $retrim_leaves {
+        if {$feeder in [sram_clock_feeders $leaf]} { dict set under $leaf $pins }
+    }
+    set leads [dict values [leaf_leads $under]]
+    set least [::tcl::mathfunc::min {*}$leads]
+    if {$least >= $window_low + $retrim_margin} continue
+    begin_trial
+    remove_buffers [list $feeder]
+    set leads_now [dict values [leaf_leads $under]]
+    set least_now [::tcl::mathfunc::min {*}$leads_now]
+    set greatest_now [::tcl::mathfunc::max {*}$leads_now]
+    if {$least_now > $least && $greatest_now <= $window_high + $retrim_reach} {
+        end_trial -keep
+        incr retrim_feeders_removed
+        set kept "taken out"
+    } else {
+        end_trial -undo
+        set kept "kept"
+    }
+    puts [format "sram clock retrim: feeder %-36s %s, least lead under it %.3f ns, without it %.3f ns (greatest %.3f ns)" \
+        $feeder $kept $least $least_now $greatest_now]
+}
 set retrim_before [leaf_leads $retrim_leaves]
 
 # Try every cell on the leaves near an edge, and keep the closest to the middle
@@ -130,7 +163,7 @@ dict for {leaf pins} $retrim_leaves {
     puts [format "sram clock retrim: %-36s %-22s %.3f -> %.3f ns  %s" $leaf $cell \
         [dict get $retrim_routed $leaf] [dict get $retrim_after $leaf] [join $pins " "]]
 }
-puts "sram clock retrim: [llength $retrim_feeders] feeders tried, $retrim_feeders_resized resized, [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
+puts "sram clock retrim: [llength $retrim_feeders] feeders tried, $retrim_feeders_resized resized, $retrim_feeders_removed taken out, [dict size $retrim_off] of [dict size $retrim_leaves] leaves within $retrim_margin ns of an edge tried again"
 
 # Restore the derates of the constraints for the repair that follows
 read_sdc $eco_sdc
