@@ -25,7 +25,7 @@ foreach macro $macros {
 }
 
 # Keep scan, test and special cells for the later steps
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # Keep every register of the text, stored in its own polarity
 set_register_policy keep
@@ -46,7 +46,6 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Keep the instantiated clock gates, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage
