@@ -33,10 +33,8 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
-# The library's clock gate with a scan enable, which synthesis infers
+# The clock gate of the RTL's clock_gate wrapper, which the clock trims walk through
 export SCAN_CLOCK_GATE = sg13g2_slgcp_1
-# The RTL's own clock gates, by instance name
-export RTL_CLOCK_GATES = *_gate.u_cell
 # Synchronizer stages keep a scan flop even where they follow a flop
 export SCAN_FOLLOWER_EXCLUDE = *stage1* *stage2*
 
@@ -92,10 +90,6 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_LEAD = 0.27
-# Registers behind the clock gates that synthesis inferred, other than the
-# RTL's own, ask the tree for a clock this much earlier (ns): the builder
-# balanced them about one gate delay late, 519 registers past 0.15 ns
-export GATED_REGISTER_LEAD = 0.06
 export SRAM_CLOCK_TRIM_AIM = 0.23
 export SRAM_CLOCK_TRIM_FLOOR = 0.25
 # Cells tried on each SRAM clock leaf behind the tree and on the routed

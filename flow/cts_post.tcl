@@ -2,7 +2,6 @@
 
 # Drop the SRAM pin latencies that asked for the SRAM clock lead
 unset_clock_latency $::sram_clock_pins
-if {[llength $::gated_register_pins]} { unset_clock_latency $::gated_register_pins }
 
 # Take the tree cells that the row of macros would have crossed twice to
 # their driver's side

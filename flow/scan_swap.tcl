@@ -47,23 +47,3 @@ foreach inst $flops {
     incr swapped
 }
 puts "scan: $swapped flops swapped to scan flops, [dict size $driver_of] left plain as shift-register followers"
-
-# Open every clock gate that synthesis inferred while scan_en is high, as the
-# RTL's own gates are: synthesis ties their scan enable low. The RTL's gates
-# keep the scan enable that the RTL gives them.
-set opened 0
-set kept 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SCAN_CLOCK_GATE)} continue
-    set enable [$inst findITerm SCE]
-    set net [$enable getNet]
-    set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$source eq "NULL" || ![string match sg13g2_tielo* [[[$source getInst] getMaster] getName]]} {
-        incr kept
-        continue
-    }
-    $enable disconnect
-    $enable connect $enable_net
-    incr opened
-}
-puts "scan: $opened inferred clock gates opened by scan_en, $kept gates of the RTL left as they are"
