@@ -148,11 +148,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Hold repair on the extracted routed layout, in the base's ECO stage and
 # the revision's, padding only the ends that miss the margin. Near the worst
-# hold ends an ECO round reads up to 0.034 ns (base) and 0.036 ns (revision)
+# hold ends an ECO round reads up to 0.043 ns (base) and 0.048 ns (revision)
 # more slack than sign-off (make hold-agreement-base and make hold-agreement
-# against sign-off's timing of build r11_24); the base keeps 0.06 ns and
-# the revision 0.05 ns, which cover that with 0.026 and 0.014 ns to spare.
+# against sign-off's timing of build r11_25); the margin of 0.06 ns covers
+# that with at least 0.012 ns to spare.
 export ECO_HOLD_MARGIN = 0.06
-export XT_HOLD_MARGIN = 0.05
 # Rounds of clock trim, repair and routing at most in the base's ECO stage
 export ECO_CLOCK_ROUNDS = 3

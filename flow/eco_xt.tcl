@@ -149,7 +149,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # can speed up a hold cell.
     global_route -start_incremental
     if {$slew_open} { repair_design -slew_margin 20 -verbose }
-    if {$slew_open || $hold_open} { repair_timing -hold -hold_margin $::env(XT_HOLD_MARGIN) -hold_missed_only -verbose }
+    if {$slew_open || $hold_open} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose }
     repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_pin_swap -skip_remap -skip_gate_cloning -verbose
 
     # Legalize with the base's unchanged cells locked, so that only new and resized cells move
@@ -202,7 +202,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict for {corner values} [dict get $figures round$round] {
         lassign $values slew_count hold_ends setup hold
         incr slew_open $slew_count
-        incr hold_open [expr {$hold_ends + ($hold ne "none" && $hold < $::env(XT_HOLD_MARGIN))}]
+        incr hold_open [expr {$hold_ends + ($hold ne "none" && $hold < $::env(ECO_HOLD_MARGIN))}]
     }
     if {$slew_open + $hold_open == 0} break
 }
