@@ -101,10 +101,10 @@ load_ff = 20
 figure = "cell_area_um2"
 max = 2226668
 
-# Release 1.1: the outline derived from its synthesis at 62%, 5580.48 by 1398.60 um
+# Release 1.1: the outline derived from its synthesis at 62%, 5506.08 by 1379.70 um
 [[goal]]
 figure = "die_area_um2"
-max = 7804900
+max = 7596800
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -38,16 +38,16 @@ name = "shift"
 sdc = ["constraints/bandaisan_mtr_xt.sdc"]
 vars = { CONSTRAINT_MODE = "shift" }
 
-# At most 3% of the base's 153,309 placed instances (fill and macros aside)
+# At most 3% of the base's 148,200 placed instances (fill and macros aside)
 # added or resized, and 1% moved
 [[goal]]
 figure = "xt_cells_added_resized_pct"
-value = "100.0 * (cells_added + cells_resized) / 153309"
+value = "100.0 * (cells_added + cells_resized) / 148200"
 max = 3.0
 
 [[goal]]
 figure = "xt_cells_moved_pct"
-value = "100.0 * cells_moved / 153309"
+value = "100.0 * cells_moved / 148200"
 max = 1.0
 
 # Clock, reset and test pins, which the specification gives no budget
