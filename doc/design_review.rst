@@ -144,3 +144,58 @@ No fault was found in the other cases, which covered the timing with and
 without back-pressure, the slot and divider schedules, bus writes in the free
 slots, both references, ``CORRECT`` at 0, zero references, resets and sample
 faults during a packet, and the start of the next continuous measurement.
+
+Shift-register followers in the chains
+--------------------------------------
+
+The change of the Test section that lets a flip-flop stay plain behind the
+flip-flop whose output it copies (a shift-register follower) was reviewed by
+a reviewer who had only the requirements and the changed plan, and who worked
+concrete cases through it. Rows S1 and S2 are faults of the text, and rows T1
+to T3 are open questions that led to new text or stay open.
+
+.. list-table:: Findings on the followers
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A follower behind another clock gate than its driver arrives 0.25 ns late and misses hold by about 0.2 ns at the fast corner. Making it a scan flip-flop, as the text said, adds only the multiplexer's delay, so hold still fails, and a delay cell later put on its data net seemed to end its status as a follower.
+     - medium
+     - The text now says that the change to a scan flip-flop is a preference, that what hold still misses is repaired with delay cells like any other path, and that buffers and delay cells on a follower's data net change nothing, since it still copies its driver. The flow does so: hold repair pads followers' data nets like any end.
+     - sign-off hold in both modes at every corner; the scan shift simulation (``make check-scan``) through every chain on the placed layout
+   * - S2
+     - A flip-flop drives two copies directly. Both match the definition, but only one can shift behind it. A reader who keeps both plain and puts the second behind the first builds a chain that loses a bit.
+     - low
+     - The text now says that a flip-flop may stay plain, and that of several flip-flops behind one driver one is its follower and the others are scan flip-flops, as ``flow/scan_followers.tcl`` chooses them.
+     - the chain trace of ``make check`` and the scan shift simulation
+   * - T1
+     - Where a chain's length falls inside a run of followers, the text said nothing of the cut.
+     - low
+     - The text now says that the first follower of the next chain becomes a scan flip-flop, which the stitching does (7 such cuts in build r11_25).
+     - the chain balance and trace of ``make check``
+   * - T2
+     - Full scan and the hand-off: a test pattern generator must know the followers, and the hand-off views hold no chain description.
+     - low
+     - The text says that followers are chain cells that copy their driver, so every flip-flop stays loadable and observable through its chain. The chain order, followers included, is written by the placement stage (``scan_chains.txt`` under the build's reports) and is not among the hand-off views. This stays open.
+     - not covered: no test pattern generator is run
+   * - T3
+     - Whether the two fabric flip-flops behind the core-down synchronizer may be followers, and whether a chain may end on one.
+     - low
+     - They may be followers, since they copy the flip-flop before them in both modes. The rule that no chain ends on a synchronizer's first stage is unchanged, and the stage names keep synchronizer stages out of the followers.
+     - the chain trace of ``make check`` (last flop of each chain)
+
+The other cases showed no fault: a delay line in shift and in capture, fault
+coverage of a follower's data net, clock and output by the chain flush, a
+ring of flip-flops, a follower behind another clock gate in functional, shift
+and capture cycles, synchronizer pairs, the chain that passes from the
+fabric domain to the core domain, the resets, and the balance of 16 chains.
+Three questions of the reviewer were about text that the change does not
+touch: what drives each reset in test mode, whether ``rst_core_n`` must be
+held high while shifting for the core-down flag, and the clock of the lockup
+latch (the Floorplan document's Scan section gives it). They are outside this
+change and were left as the plan states them.

@@ -584,15 +584,36 @@ new one, and so does a memory word.
 Test
 ----
 
-Every flip-flop is a scan flip-flop in one of 16 chains, balanced within 2%
-and stitched by location. Each chain stays in one clock domain, except one
-that passes from the fabric domain to the core domain through a lockup latch.
-No chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with their test input on
-``scan_en``. The gated groups are a lane's datapath registers while the lanes
-are unaligned, the accumulate pipeline outside accumulation, the readout
-pipeline outside readout, and the register bank between accesses. SRAM
-clock pins are never gated: an idle macro has its memory enable low.
+Every flip-flop is in one of 16 chains, balanced within 2% and stitched by
+location. Each chain stays in one clock domain, except one that passes from
+the fabric domain to the core domain through a lockup latch. No chain ends on
+a synchronizer's first stage.
+
+Most flip-flops are scan flip-flops. A flip-flop whose data input is the
+output of another flip-flop of the same clock in the synthesized netlist, with
+nothing in between, may stay a plain flip-flop as that flip-flop's
+shift-register follower. It sits in its chain right behind its driver, so it
+takes the chain's value on every shift clock just as it takes its driver's
+value on every functional clock. Where several flip-flops take one driver's
+output, one of them is its follower and the others are scan flip-flops.
+Synchronizer stages are never followers, a ring of followers keeps one scan
+flip-flop where the chain enters it, and where a chain's length cuts a run of
+followers, the first follower of the next chain becomes a scan flip-flop.
+Buffers and delay cells that layout later puts on a follower's data net change
+nothing, since the follower still copies its driver. A follower that misses
+its hold margin once the clock tree is built becomes a scan flip-flop with its
+scan input on its data net and keeps its place in the chain. Its multiplexer
+adds some delay to the path, and what hold still misses is repaired with delay
+cells like any other path. In the capture cycle a follower takes its driver's
+value where its clock runs, as in functional operation, so a test pattern
+generator must model it as a chain cell with that function.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
+their test input on ``scan_en``, so every gate is open while shifting. The
+gated groups are a lane's datapath registers while the lanes are unaligned,
+the accumulate pipeline outside accumulation, the readout pipeline outside
+readout, and the register bank between accesses. SRAM clock pins are never
+gated: an idle macro has its memory enable low.
 
 SRAMs
 -----
