@@ -64,3 +64,12 @@ r11_16,ea88a5f,uncommitted,ECO,+0.849,,+0.071,,,2226692,as r11_15 with plain ser
 r11_17,ea88a5f,6bb5970,ECO,+0.897,,+0.067,,,2224571,as r11_16 with order by the nearest of the next 32 segments: 2097 um2 under the aim; make check-clock fails (8 SRAM pins 0.181 to 0.339 ns); hold cells 1.74%; the revision's ECO fails its hold cell allowance (2.71% at a margin of 0.05 ns and 2.19% at 0.03 ns); not taken (runs/area_recovery.rst)
 r11_17b,ea88a5f,uncommitted,ECO,+0.551,,+0.063,,,2234156,r11_17 with up to three rounds of SRAM clock trim and reroute in the ECO stage: 2 SRAM pins outside the window (0.225 to 0.338 ns); the second round's hold repair added 1243 buffers; hold cells 2.17%; not taken
 ci_15,ea88a5f,ce2fb63,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 855 s with the machine otherwise idle
+r11_18,ea88a5f,uncommitted,ECO,,,,,,2227452,fifth area attempt: r11_17 with followers under 0.05 ns of hold slack behind the tree turned back into scan flops (326); make check-clock fails (3 SRAM pins); hold cells 1.66%; the ECO stage's slacks are not given (its repair ran without derates)
+r11_19,ea88a5f,uncommitted,ECO,,,,,,2205879,as r11_18 with synthesis gating every register enable (602 gates); make check-clock fails (insertion 3.273 ns; 733 registers beyond 0.15 ns; 8 SRAM pins; a clock pin at 0.564 ns); hold cells 1.87%
+r11_20,ea88a5f,uncommitted,ECO,,,,,,2193303,as r11_19 with gates only for enables of 8 bits or more (382 gates); make check-clock fails (98 registers; 4 SRAM pins); hold cells 1.91%; the revision's ECO at 0.03 ns added 1268 cells (2.33%) and 40 with -hold_missed_only (1.92%)
+r11_21,ea88a5f,uncommitted,ECO,,,,,,2185347,as r11_19 with gates only for enables of 16 bits or more; make check-clock fails (skew 0.756 ns; insertion 3.109 ns; 519 registers; 11 SRAM pins)
+r11_22,ea88a5f,uncommitted,ECO,,,,,,2184189,as r11_20 with every hold repair padding only the ends that miss its margin; feeder removal and three ECO rounds; make check-clock fails (6 registers); hold cells 1.40%
+r11_23,ea88a5f,uncommitted,ECO,+0.464,,+0.034,,0,2180555,as r11_22 with earlier clocks behind inferred gates and the derates restored before the ECO stage's repair (its margin 0.06 ns); make check-clock passes; sign-off --only slack and electrical: base setup +0.464 and hold +0.034 ns; revision hold +0.024 ns at a margin of 0.05 ns with hold cells 1.59%
+r11_24,ea88a5f,dacfcfc,ECO,+0.464,,+0.034,,0,2180555,r11_23 rebuilt from a clean clone at dacfcfc: the same layout to the cell; make check-clock passes
+r11_25,ea88a5f,00a31d8,ECO,+0.444,,+0.030,,0,2219944,the flow of dacfcfc without synthesis's clock gates (7 and 8 threads give the same layout): 6724 um2 under the aim; make check-clock passes; sign-off --only slack and electrical: base setup +0.444 and hold +0.030 ns; revision hold +0.011 ns at 0.05 ns (1.45% hold cells) and +0.026 ns at 0.06 ns (1.67%); hold agreement 0.043 ns (base) and 0.048 ns (revision)
+record_1_1d,ea88a5f,860c3c0,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --record in a clean clone: base SIGNOFF PASS with 30 passed (2281 s); the revision's run beside it was stopped by the kernel for want of memory and ran again alone (make signoff-xt --record): SIGNOFF PASS with 31 passed (1734 s); every own check passed in both; views-check 48 of 48 in both; revision hold +0.026 ns with 1019 added and 40 resized (0.72%)
