@@ -176,10 +176,10 @@ Results
 -------
 
 The figures are from the own checks of ``make signoff`` in a clean clone at
-commit ``6d7c8bc`` (run ``record_1_1c``, release 1.1), on each revision's
+commit ``860c3c0`` (run ``record_1_1d``, release 1.1), on each revision's
 final layout.
 
-.. table:: Results of the own checks (``record_1_1c``)
+.. table:: Results of the own checks (``record_1_1d``)
 
    ========================  ============================================  ==================================
    check                     input                                         result
@@ -196,15 +196,17 @@ final layout.
    ``xt-equiv``              revision's routed netlist against the base's  equivalent
    ========================  ============================================  ==================================
 
-The clock check, extracting with the technology LEF's vias, gives at the
-slow corner 2.204 ns of insertion, all sinks within 0.426 ns, registers
--0.130 to +0.133 ns about their mean (-0.127 to +0.132 ns in the
-revision), SRAM clock pins 0.208 to 0.294 ns ahead (0.210 to 0.294 ns), and
-hold cells at 1.29% (base) and 1.48% (revision) of the cell area
-(``runs/clock_tree.rst``). On the layout of run ``record_1_1b`` it had
-found 48 registers beyond 0.15 ns and 2 of 36 SRAM pins outside the window;
-on release 1.1's first layout (run ``record_1_1``), measured the same way,
-2 registers beyond and 3 pins outside.
+The clock check, extracting with the technology LEF's vias, gives at the slow
+corner 2.665 ns of insertion, all sinks within 0.427 ns, registers -0.134 to
++0.136 ns about their mean (the same in the revision), SRAM clock pins 0.220
+to 0.291 ns ahead (0.221 to 0.291 ns), and hold cells at 1.35% (base) and
+1.67% (revision) of the cell area (``runs/clock_tree.rst``). The scan check
+shifts through all 16 chains of the placed layout, with 7,258 plain followers
+among their flops. It runs before the tree stage turns 326 followers into scan
+flops with their scan input on their data net, so it does not see the final
+chains; their order and length are unchanged. On the layout of run
+``record_1_1c`` the clock check had given 2.204 ns, 0.426 ns, -0.130 to +0.133
+ns and 0.208 to 0.294 ns, with hold cells at 1.29% and 1.48%.
 
 Limits
 ------

@@ -79,7 +79,8 @@ Outline
 The outline is the larger of two strips, each 4:1 in its die:
 
 * the strip at 62% utilization, where utilization counts standard cells and
-  macros over the core, with every flip-flop counted as its scan twin
+  macros over the core, with every flip-flop counted as its scan twin but for
+  the shift-register followers, which stay plain
 * the smallest strip that holds the south row with its four gaps
 
 The south row is the widest:
@@ -103,18 +104,18 @@ larger, and its core height H follows from
    (4 H_{die} - 2 \times 9.6)(H_{die} - 2 \times 11.34) = \frac{A_{cells} + A_{macros}}{0.62}
 
 with the core then rounded up to whole sites and rows. The synthesis of
-release 1.1 gives 2.183 mm2 of cells with scan flops, so the 62% strip is
-the larger: a die of 5580.48 um by 1398.60 um with a core of 5561.28 um by
-1375.92 um, at 61.8% once rounded to whole rows. The rows then leave
-799.41 um of core height, of which channel 1 takes 321.30 um and channel 2
-the rest. Release 1.0 had 2.283 mm2 of cells and a die of 5638.56 um by
-1409.94 um.
+release 1.1 gives 2.057 mm2 of cells with scan flops and 7,265 plain
+followers, so the 62% strip is the larger: a die of 5506.08 um by 1379.70 um
+with a core of 5486.88 um by 1357.02 um, at 61.9% once rounded to whole rows
+(build r11_25). The rows then leave 780.51 um of core height, of which
+channel 1 takes 313.74 um and channel 2 the rest. Release 1.0 had 2.283 mm2
+of cells and a die of 5638.56 um by 1409.94 um.
 ``flow/floorplan.tcl`` computes both strips from the synthesized netlist at
 every run and prints them, so you see which one sets the outline.
 
 The requirements plan about 5.7 mm2 for the outline, from about 115,000
 placed cells and 2.07 mm2 of estimated macros. At 62% that leaves room for
-about 1.46 mm2 of cells. The block comes out at 7.80 mm2, and the table
+about 1.46 mm2 of cells. The block comes out at 7.60 mm2, and the table
 splits the difference by cause. Each share is the extra area divided by the
 62% utilization.
 
@@ -123,21 +124,20 @@ splits the difference by cause. Each share is the extra area divided by the
    ==================================  ===========  ===========  ==========  ===========  ===========
    item                                planned      release 1.1  share       release 1.0  run (1.1)
    ==================================  ===========  ===========  ==========  ===========  ===========
-   macros, by their LEF views          2.07 mm2     2.548 mm2    +0.77 mm2   2.548 mm2    r11_5
-   cells at sizing, scan flops         1.46 mm2     2.183 mm2    +1.17 mm2   2.283 mm2    r11_5
-   core                                5.7 mm2      7.652 mm2    +1.95 mm2   7.796 mm2    r11_5
-   margin between core and die         (none)       0.153 mm2    +0.15 mm2   0.154 mm2    r11_5
-   die                                 about 5.7    7.805 mm2    +2.10 mm2   7.950 mm2    r11_5
+   macros, by their LEF views          2.07 mm2     2.548 mm2    +0.77 mm2   2.548 mm2    r11_25
+   cells at sizing, scan flops         1.46 mm2     2.057 mm2    +0.96 mm2   2.283 mm2    r11_25
+   core                                5.7 mm2      7.446 mm2    +1.75 mm2   7.796 mm2    r11_25
+   margin between core and die         (none)       0.151 mm2    +0.15 mm2   0.154 mm2    r11_25
+   die                                 about 5.7    7.597 mm2    +1.90 mm2   7.950 mm2    r11_25
    ==================================  ===========  ===========  ==========  ===========  ===========
 
-The cells are the larger share: synthesis gives 131,517 cells against the
-115,000 planned, and the swap to scan flops adds 0.25 mm2 of the 2.183 mm2.
+The cells are the larger share: synthesis gives 129,404 cells against the
+115,000 planned, and the swap to scan flops adds 0.14 mm2 of the 2.057 mm2.
 The cells that placement, the clock tree, repair and the ECO add later
-(30,182 cells and 0.25 mm2 in build r11_5) do not enlarge the outline, which
-is fixed at the floorplan. They raise the utilization from 61.8% to about
-64% instead. The outline goal of the limits (at most 7,960,000 um2) holds
-this die with 2.0% to spare, and the project's own goal holds it at its new
-figure.
+(0.16 mm2 in build r11_25) do not enlarge the outline, which is fixed at the
+floorplan. They raise the utilization from 61.9% to 64.0% instead. The
+outline goal of the limits (at most 7,960,000 um2) holds this die with 4.6%
+to spare, and the project's own goal holds it at its new figure.
 
 Channels
 --------
@@ -185,14 +185,22 @@ free for the chip.
 Scan
 ----
 
-All flip-flops become scan flip-flops right after the floorplan, with their
-test enable on ``scan_en``. After the first global placement they are
-stitched into 16 chains by location: the flops are sorted into 40 um columns,
-up one column and down the next, and cut into chains whose lengths differ by
-at most one flop. Chain 0 starts with every fabric-domain flop and passes to
+Right after the floorplan every flip-flop becomes a scan flip-flop with its
+test enable on ``scan_en``, but for the shift-register followers of the
+plan's Test section, which stay plain (7,265 in build r11_25). After the
+first global placement the flops are stitched into 16 chains by location. A
+segment is a scan flop with the followers behind it. The segments are sorted
+into 40 um columns, up one column and down the next, each next segment being
+the one nearest the end of the last among the next 32 in that order, and cut
+into chains whose lengths differ by at most one flop. Where a cut falls
+inside a segment, its first follower in the next chain becomes a scan flop (7
+in build r11_25). Chain 0 starts with every fabric-domain flop and passes to
 core-domain flops through a lockup latch (``sg13g2_dllrq_1``), which is open
 while ``clk_fabric`` is low. The other 15 chains lie in the core domain. No
 chain, and no fabric part of chain 0, ends on a synchronizer's first stage.
+Behind the clock tree, a follower with less than 0.05 ns of hold slack
+becomes a scan flop with its scan input on its data net (326 in build
+r11_25), and keeps its place in its chain.
 
 Checks
 ------

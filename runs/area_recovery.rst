@@ -69,6 +69,8 @@ Result
    record_1_1 (sign-off)       153,455     2,354,222   -4.8%      7,804,859
    record_1_1b (sign-off)      154,250     2,361,699   -4.5%      7,804,859
    record_1_1c (sign-off)      153,289     2,355,683   -4.8%      7,804,859
+   r11_25: fifth attempt       148,200     2,219,944   -10.3%     7,596,739
+   record_1_1d (sign-off)      148,180     2,219,944   -10.3%     7,596,739
    ==========================  ==========  ==========  =========  ===========
 
 Run record_1_1b signed off the layout of the flow with the SRAM clock trim
@@ -179,26 +181,95 @@ the hold budget), and the ECO stage needs a trim of the SRAM clock leaves
 that holds on the rerouted wires. With the area of r11_17 only 0.09% under
 the aim, both would have to come with further area.
 
+Fifth attempt: followers with their hold and clock causes mended
+----------------------------------------------------------------
+
+The fifth attempt took the fourth attempt's flow back (a3f58cf) and went at
+the two causes that had kept it out of the release. Every build ran at eight
+threads from the RTL of ea88a5f, and every layout was measured by the
+router's count, which equals sign-off's ``cell_area_um2``.
+
+* Follower hold. Behind the tree, a follower with less than 0.05 ns of hold
+  slack becomes a scan flop where it stands, with its scan input on its data
+  net (4be0639): the chains keep their order, and the multiplexer gives the
+  path delay outside the hold cell allowance. Every hold repair now pads only
+  the ends that miss its margin (``-hold_missed_only``, 864bff5). In
+  r11_20 the revision's ECO stage had added 1,268 cells to pad ends that met
+  its margin of 0.03 ns narrowly; with the option it added 40.
+* A fault of the flow. The register branch trim of the base's ECO stage took
+  the timing derates off and never restored them, so the stage's hold and
+  setup repair ran without the 5% early and late derates. In r11_23 the
+  stage reported a worst hold slack of +0.058 ns where a new session on its
+  layout read -0.104 ns and sign-off -0.093 ns (an SRAM address pin at the
+  slow corner). Release 1.1's flow has the same fault; its layouts held hold
+  because the repairs ahead of routing kept 0.1 ns. The trim now reads the
+  constraints again (864bff5).
+* SRAM clock leads. The register branch trim took an SRAM clock leaf that is
+  a delay cell for no tree cell, so it never marked the cells above such a
+  leaf as driving SRAM pins, and resized them: in r11_23 this moved two
+  leads by 0.2 ns after the SRAM trim had set them. The trims now count
+  delay cells as tree cells and walk through clock gates, the SRAM trims may
+  use three sizes of delay cell, an SRAM-only feeder that leaves a lead short
+  of the window at its largest size is taken out, and the ECO stage trims,
+  repairs and routes in up to three rounds, each on the wires that the last
+  one routed (dacfcfc).
+* Margins. The ECO margin of both stages is 0.06 ns, from the measured
+  agreement with sign-off of r11_25 (0.043 ns base, 0.048 ns revision), and
+  the revision's transition repair aims 20% under the limit, since sign-off
+  read 0.716 ns on a net that the stage read at 0.626 ns.
+
+Synthesis with inferred clock gates was tried as well (r11_19 to r11_24). It
+took 39,389 um2 more off (r11_24 against r11_25), but the gates are not behind the RTL's
+``clock_gate`` wrapper, where the plan's clocking puts every clock gate, and
+the tree builder balanced the registers behind them about one gate delay
+late. It was taken out again (44db5c7, 00a31d8), and r11_25, the flow
+without it, reaches the aim with every own check passing.
+
+.. table:: Builds of the fifth attempt
+
+   =======  ===============================================  ===========  ==============================  ============
+   build    flow                                             um2          own clock check                 hold cells
+   =======  ===============================================  ===========  ==============================  ============
+   r11_18   r11_17 and followers turned back behind the tree 2,227,452    fails (3 SRAM pins)             1.66%
+   r11_19   and clock gating of every enable (602 gates)     2,205,879    fails (insertion 3.27 ns, 733   1.87%
+                                                                          registers, 8 SRAM pins)
+   r11_20   gating of enables of 8 bits or more (382 gates)  2,193,303    fails (98 registers, 4 SRAM)     1.91%
+   r11_21   gating of enables of 16 bits or more             2,185,347    fails (skew 0.756 ns, 519       1.67%
+                                                                          registers, 11 SRAM pins)
+   r11_22   r11_20, repairs pad missed ends only,            2,184,189    fails (6 registers)             1.40%
+            feeder removal, ECO in rounds
+   r11_23   and earlier clocks behind inferred gates,        2,180,555    passes                          1.44%
+            derates restored, output port buffers
+   r11_24   r11_23 rebuilt from commit dacfcfc               2,180,555    passes                          1.44%
+   r11_25   dacfcfc without clock gating (00a31d8)           2,219,944    passes                          1.35%
+   =======  ===============================================  ===========  ==============================  ============
+
+Builds r11_18 to r11_22 ran with the derate fault above, so their ECO
+figures are not given. Sign-off's slack and electrical checks on r11_25 gave
+setup +0.444 ns and hold +0.030 ns in the base, and with the revision's ECO
+at 0.06 ns hold +0.026 ns and hold cells of 1.67% in the revision. The change
+of the plan's Test section that the followers need was reviewed before it
+went into the plan (``doc/design_review.rst``, rows S1, S2 and T1 to T3).
+
 What limits it
 --------------
 
-The release layout (run record_1_1c, counted by sign-off) is 129,015 um2,
-5.8%, over the aim, and release 1.1's first layout (run record_1_1: r11_5
-with its input ports buffered again and the macros of two kinds 4.8 um
-apart) was 127,554 um2, 5.7%, over it, so the goal of 2,226,668 um2 stands
-in signoff/pending with the release's figure. The fourth attempt above
-reached the aim in layout but not with the clock and hold targets. What the
-block holds after the first three attempts, from runs/cells_added.rst's
-count of r11_4 and the unit count of its RTL:
+The fifth attempt reaches the aim: r11_25, the layout of the release flow,
+has 2,219,944 um2, 6,724 um2 (0.3%) under 2,226,668 um2, and the area goal is
+no longer in signoff/pending. The margin is thin, and a change of the flow
+that moves placement can move the tree stage's repairs by some 10,000 um2
+either way, as the fourth attempt showed. What the block holds, from
+runs/cells_added.rst's count of r11_4 and the unit count of its RTL:
 
 * Flip-flops. 17,157 flops are about 43% of the synthesized cell area, and the
   scan swap adds 249,170 um2 (10.6% of the routed area) to them. Of these,
   3,968 are the FFT's register delay lines and 1,440 the bin delays that
   hold each lane's bins for the 20 cycles of the tracker. Both are set by
-  the architecture, and the SRAMs that could hold them are fixed.
-* Constant SRAM pins. 4,862 tie cells (35,298 um2) each hold one SRAM input
-  that the design leaves constant, and they cannot share a tie cell and
-  still route.
+  the architecture, and the SRAMs that could hold them are fixed. Since the
+  fifth attempt 6,932 followers skip the swap (r11_25).
+* Constant SRAM pins. 4,862 tie cells (35,298 um2) each held one SRAM input
+  that the design leaves constant. Pairs within 6 um along a macro edge now
+  share one (2,248 fewer), and groups of eight within 40 um did not route.
 * Placement repair. 11,834 rebuffering cells (84,901 um2) replace 6,558
   synthesized cells, carried by the datapath logic of all units in about
   the proportion of their size and by ``scan_en``.

@@ -393,3 +393,45 @@ against 0.335 ns on record_1_1b, and its timing gave setup +0.545 ns and
 hold +0.040 ns (base) and +0.055 ns (revision). The two rows
 ``check_clock_sram_lead`` and ``check_clock_registers`` have left
 signoff/pending.
+
+The ECO stage slacks in the table above were timed without the derates of
+the constraints: the register branch trim took them off and did not restore
+them, which 864bff5 mended. Sign-off's figures of the same layouts are those
+to read.
+
+Tree of the followers' layout
+-----------------------------
+
+With the shift-register followers (``runs/area_recovery.rst``, Fifth
+attempt) the tree stage's trim missed the lead window on other leaves than
+before, and routing moved leads by -0.05 to +0.12 ns. Three causes were
+found and mended (dacfcfc):
+
+* The register branch trim took an SRAM leaf that the tree stage had made a
+  delay cell for no tree cell, so it did not protect the cells above it, and
+  resized one: in build r11_23 two leads moved by 0.2 ns after the SRAM
+  trim had set them. Delay cells now count as tree cells.
+* Leads that the slowest buffer left too large needed a delay cell, and
+  leads short of the window under a feeder already at its largest size
+  needed that feeder out. Both trims may use three sizes of delay cell, and
+  an SRAM-only feeder is taken out where that helps.
+* One pass of trim and reroute missed its own estimate on the rerouted
+  wires. The ECO stage now trims, repairs and routes in up to three rounds.
+
+.. table:: clk_core at the slow corner, routed and extracted, ``make check-clock``
+
+   ==================================  =============  =============
+   figure                              r11_17         record_1_1d
+   ==================================  =============  =============
+   flow                                6bb5970        860c3c0
+   insertion delay                     2.665 ns       2.665 ns
+   all sinks within                    0.485 ns       0.427 ns
+   registers about their mean          -0.135/+0.146  -0.134/+0.136
+   registers beyond 0.15 ns            0              0
+   SRAM clock pins ahead by            0.181-0.339    0.220-0.291
+   SRAM pins outside 0.2 to 0.3 ns     8              0
+   hold cells, share of cell area      1.74%          1.35%
+   ==================================  =============  =============
+
+Sign-off's clock check passed on record_1_1d in both revisions, with a
+clock skew of 0.288 ns.

@@ -18,6 +18,71 @@ release 1.0's run ``xt_1`` follows.
 Release 1.1
 -----------
 
+Run ``record_1_1d`` (commit ``860c3c0``) repaired the layout of the fifth
+area attempt (``runs/area_recovery.rst``), which is release 1.1's. The stage
+now pads only the hold ends that miss its margin (``-hold_missed_only``),
+with the margin of 0.06 ns that the base's ECO stage uses, and its
+transition repair aims 20% under the limits.
+
+.. table:: Base and revision of release 1.1, as the stage times them (run record_1_1d)
+
+   ====================================  ========  =================  =================
+   figure                                corner    before             after
+   ====================================  ========  =================  =================
+   nets over the transition limit        slow      1 (0.702 ns)       0
+   nets over the transition limit        fast      0                  0
+   hold ends failing                     slow      0                  0
+   hold ends failing                     fast      0                  0
+   worst hold slack                      slow      +0.007 ns          +0.092 ns
+   worst hold slack                      fast      +0.019 ns          +0.060 ns
+   worst setup slack                     slow      +0.481 ns          +0.488 ns
+   hold cells, share of cell area                  1.35% (base)       1.67%
+   ====================================  ========  =================  =================
+
+.. table:: Change against the base of release 1.1 (run record_1_1d)
+
+   ===================================  ================================  =========
+   figure                               record_1_1d                       allowed
+   ===================================  ================================  =========
+   base instances, fill and macros out  148,200
+   added                                1,019
+   resized                              40
+   added or resized                     0.715%                            3%
+   moved                                9 (0.006%)                        1%
+   nets routed again                    2,115, none a clock net
+   router violations                    0                                 0
+   ===================================  ================================  =========
+
+The margin comes from ``make hold-agreement`` and ``make
+hold-agreement-base`` on build r11_25, the same base, against sign-off's
+timing of that build:
+
+.. code-block:: text
+
+   revision (margin 0.05 ns):
+   hold agreement at fast: 21543 ends in both, round reads +0.0030 ns above sign-off at the median, +0.0674 at most, -0.0223 at least
+   hold agreement at fast: worst end +0.0501 ns in the round, +0.0110 ns at sign-off
+   hold agreement at fast: 5080 ends within 0.03 ns of the round's worst, the round reads up to +0.0479 ns above sign-off (u_lane0.u_pfb.u_tap3.u_macro/A_DIN[21])
+   base:
+   hold agreement at fast: 20630 ends in both, round reads +0.0028 ns above sign-off at the median, +0.0667 at most, -0.0223 at least
+   hold agreement at fast: worst end +0.0601 ns in the round, +0.0303 ns at sign-off
+   hold agreement at fast: 4392 ends within 0.03 ns of the round's worst, the round reads up to +0.0426 ns above sign-off (u_lane0.u_pfb.u_tap3.u_macro/A_DIN[13])
+
+Near their worst ends the stages read up to 0.048 ns (revision) and
+0.043 ns (base) above sign-off. With only the missed ends padded, thousands
+of ends sit near the margin, so the difference is larger than the 0.010 and
+0.031 ns measured on the earlier layout, where the stage also padded the
+ends near its margin. A margin of 0.06 ns covers it with at least 0.012 ns to
+spare. With 0.05 ns in the revision, sign-off read +0.011 ns; with 0.06 ns
+it reads +0.026 ns, and hold cells take 1.67% of the cell area. The measured
+difference was not taken again on record_1_1d's revision, whose ECO ran at
+0.06 ns. Sign-off gives the revision +0.444 ns of setup and +0.026 ns of
+hold slack, 0.046% of IR drop, no antenna violation, no DRC marker and a
+clean LVS.
+
+Earlier layout of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The record below is that of run ``record_1_1c`` (commit ``6d7c8bc``), which
 repaired that run's base layout, the layout of release 1.1 with the clock
 tree's twins at the middle macro row and the branch trim of the base's ECO
