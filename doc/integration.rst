@@ -9,8 +9,8 @@ revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
 The figures below name the run or file they come from. They are those of
-release 1.1: ``record_1_1c`` is the whole sign-off run of both revisions at
-commit ``6d7c8bc`` (``runs/release_1_1.rst``), whose final layouts the
+release 1.1: ``record_1_1d`` is the whole sign-off run of both revisions at
+commit ``860c3c0`` (``runs/release_1_1.rst``), whose final layouts the
 hand-off views in ``build/views/base`` and ``build/views/xt`` are built
 from. Release 1.0's figures (run ``signoff_3``, ``runs/signoff_3.rst``)
 are in that release's own copy of this file.
@@ -18,13 +18,13 @@ are in that release's own copy of this file.
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``record_1_1c``, LEF)
+.. table:: Outline of the base revision (``record_1_1d``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
    ==============  ========================  ===============================
-   die             5580.48 x 1398.60         LEF ``SIZE``, origin at 0 0
-   core            5561.28 x 1375.92         9.6 um in at the sides, 11.34 um
+   die             5506.08 x 1379.70         LEF ``SIZE``, origin at 0 0
+   core            5486.88 x 1357.02         9.6 um in at the sides, 11.34 um
                                              at top and bottom
    ==============  ========================  ===============================
 
@@ -77,9 +77,9 @@ Supply
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
 over the core, 2.2 um wide at a pitch of 30.24 um for each net
 (``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF of
-``record_1_1c``, ``VDD`` has 184 straps centred from x = 34.72 um to
-5568.64 um and ``VSS`` has 184 from x = 19.60 um to 5553.52 um, each
-reaching from about y = 11 um to 1388 um. Inside the block the straps feed the Metal1 rails and the Metal5
+``record_1_1d``, ``VDD`` has 181 straps centred from x = 34.72 um to
+5477.92 um and ``VSS`` has 182 from x = 19.60 um to 5493.04 um, each
+reaching from about y = 11 um to 1369 um. Inside the block the straps feed the Metal1 rails and the Metal5
 straps over the SRAMs. Every 40 um gap between macros holds at least one
 strap.
 
@@ -92,13 +92,13 @@ to TopMetal2 connection, for example:
    define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
-The power of the workload run is 133.7 mW at the typical corner
-(``record_1_1c``).
+The power of the workload run is 135.2 mW at the typical corner
+(``record_1_1d``).
 
-The block's own static IR drop is 0.48 mV (0.04%) on ``VSS`` and
-0.42 mV (0.035%) on ``VDD`` against a limit of 3% (``record_1_1c``). The
-analysis took ideal sources at the block's TopMetal1 pin shapes (184 for
-each net), so these figures are the block's share on top of
+The block's own static IR drop is 0.56 mV (0.046%) on ``VSS`` and
+0.44 mV (0.036%) on ``VDD`` against a limit of 3% (``record_1_1d``). The
+analysis took ideal sources at the block's TopMetal1 pin shapes (181 for
+``VDD`` and 182 for ``VSS``), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
 budget was assessed.
 
@@ -110,26 +110,26 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (release 1.1, run ``record_1_1c``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (release 1.1, run ``record_1_1d``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.149 ns         0.131 ns
-   ``clk_core``    typ 1.20 V 25 C     1.422 ns         0.101 ns
-   ``clk_core``    fast 1.32 V -40 C   1.002 ns         0.081 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.920 ns         0.010 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.595 ns         0.011 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.410 ns         0.010 ns
+   ``clk_core``    slow 1.08 V 125 C   2.638 ns         0.127 ns
+   ``clk_core``    typ 1.20 V 25 C     1.687 ns         0.102 ns
+   ``clk_core``    fast 1.32 V -40 C   1.139 ns         0.087 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.997 ns         0.013 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.655 ns         0.010 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.460 ns         0.010 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.298 ns (``record_1_1c``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.426 ns at
+The report gives a clock skew of 0.288 ns (``record_1_1d``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.427 ns at
 the slow corner, SRAM clock pins included, with an insertion delay of
-2.204 ns; the SRAM clock pins lead the registers by 0.208 to 0.294 ns,
+2.665 ns; the SRAM clock pins lead the registers by 0.220 to 0.291 ns,
 inside the planned 0.2 to 0.3 ns, and every register arrives within
--0.130 to +0.133 ns of the registers' mean, inside the planned 0.15 ns
+-0.134 to +0.136 ns of the registers' mean, inside the planned 0.15 ns
 (``runs/clock_tree.rst``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
@@ -297,14 +297,16 @@ Liberty file and its committed copy, with no allowance for any arc. The
 check also fails on a missing arc and on an arc of a kind that the block
 does not time, such as a recovery check written as setup.
 
-.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1c, ps)
+.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1d, ps)
 
    =========  ========  ========  ========
    mode       slow      typical   fast
    =========  ========  ========  ========
-   ``func``   3.74      2.36      1.80
-   ``shift``  8.60      3.08      2.01
+   ``func``   5.13      2.84      2.20
+   ``shift``  10.85     3.76      2.43
    =========  ========  ========  ========
+
+The slow arcs that differ by more than 5 ps lie within 1% of their value.
 
 On the earlier layout r11_5, whose input ports reached their gates without a
 buffer, the setup arcs of ``ahb_haddr`` came out up to 88 ps longer in the
@@ -331,8 +333,8 @@ their gate area and the cumulative area ratio that the block's own wires
 already reach.
 
 In the base LEF of release 1.1 (``build/views/base/bandaisan_mtr.lef``,
-run ``record_1_1c``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
-inputs with figures is 150 to 200 for 23 inputs and above 200 for 19, each
+run ``record_1_1d``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
+inputs with figures is 150 to 200 for 17 inputs and above 200 for 18, each
 of which carries a diode inside the block (``ANTENNADIFFAREA``):
 
 .. table:: Inputs above an area ratio of 200 (base LEF, ``ANTENNAMAXAREACAR``)
@@ -340,25 +342,22 @@ of which carries a diode inside the block (``ANTENNADIFFAREA``):
    ===========================================================  ==========
    pins                                                         area ratio
    ===========================================================  ==========
-   ``ahb_hwdata[19]``, ``scan_in[0]``                           651, 613
-   ``ahb_hwdata[27]``, ``[26]``, ``[11]``, ``[29]``, ``[23]``   525 to 486
-   ``scan_in[3]``                                               469
-   ``ahb_hwdata[31]``, ``[16]``, ``[28]``, ``[25]``, ``[13]``   463 to 429
-   ``ahb_hwdata[0]``, ``[8]``                                   405, 323
-   ``smp0_frame``                                               270
-   ``ahb_hwdata[30]``, ``scan_in[9]``, ``ahb_hwdata[17]``       257 to 215
+   ``res_tready``, ``ahb_hwdata[25]``, ``[14]``, ``[0]``        516 to 475
+   ``ahb_hwdata[2]``, ``scan_in[0]``, ``ahb_hwdata[10]``        469 to 450
+   ``ahb_hwdata[18]``, ``[3]``, ``[6]``, ``[12]``, ``[1]``      436 to 356
+   ``ahb_hwdata[11]``, ``[30]``, ``[24]``, ``[19]``, ``[22]``   276 to 235
+   ``ahb_hwdata[27]``                                           220
    ===========================================================  ==========
 
 Release 1.0's LEF had three inputs above 200. On release 1.1's first
 layout (run ``record_1_1``), ``ahb_hwdata[17]``, ``[23]`` and ``[26]`` each
 drove a single inverter of placement repair that stood 580 to 690 um in
-from the west edge, so the pin's own wire was long; this layout's pins and
-the other inputs were not examined one by one. The figures move from layout
-to layout with the routing of the pins' nets: ``record_1_1b``, whose
-placement was the same, had 19 inputs above 200 with ``ahb_hwdata[17]``
-highest at 544.
+from the west edge, so the pin's own wire was long; the inputs of this
+layout were not examined one by one. The figures move from layout to layout
+with the routing of the pins' nets: ``record_1_1c`` had 19 inputs above 200
+with ``ahb_hwdata[19]`` highest at 651.
 
-The block's own nets break no antenna rule (``record_1_1c``). The chip's wire
+The block's own nets break no antenna rule (``record_1_1d``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -396,10 +395,15 @@ order, and start the first register access six or more fabric cycles after
 Scan
 ----
 
-Every flip-flop is a scan flip-flop in one of 16 chains, with ``scan_in[c]``
-and ``scan_out[c]`` at each end. Chains 0 to 2 hold 1,118 flops and chains 3
-to 15 hold 1,117, as the chain report of the current placement gives and as
-in ``place_5``. Chain 0 starts with the 99 flops of the fabric domain
+Every flip-flop is in one of 16 chains, with ``scan_in[c]`` and
+``scan_out[c]`` at each end, and each chain holds 1,072 or 1,073 flops (run
+``record_1_1d``). Most are scan flops. The 6,932 others are plain flops
+that copy another flop of their clock and shift right behind it in its
+chain, so a shift moves them exactly as a scan flop would be moved
+(``doc/plan.rst``, section Test). A test pattern generator must model them as
+chain cells that take their driver's value in the capture cycle; the order
+of each chain, these flops included, is in the placement stage's chain
+report. Chain 0 starts with the 99 flops of the fabric domain
 and passes to core flops through the lockup latch ``scan_lockup_0``
 (``sg13g2_dllrq_1``), which is open while ``clk_fabric`` is low. The other
 chains lie in the core domain.
@@ -443,7 +447,7 @@ tighter limits (``make xt``). It keeps the floorplan, the macros, the pins,
 the supply grid and the clock tree, and locks every unchanged cell. Only the
 nets it touches are routed again. Its sign-off configuration freezes the
 ports, pins, pin order, outline, clock tree and logic against the base, and
-allows at most 3% of the base's 153,309 placed instances to be added or
+allows at most 3% of the base's 148,200 placed instances to be added or
 resized and 1% to be moved. ``make xt-frozen-check`` holds its macros and
 supply wiring to the base, and ``make xt-equiv`` proves its routed netlist
 against the base's.
@@ -452,32 +456,27 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. In release 1.1 (run ``record_1_1c``) its ECO
-added 601 cells, resized 118 (0.47% of the base) and moved 6, left no net
-over 0.7 ns and took hold cells to 1.48% of the cell area
-(``runs/eco_xt.rst``). Sign-off gives it +0.545 ns of setup and +0.055 ns of
-hold slack, a static IR drop of 0.481 mV (0.04%), no antenna violation, no
-DRC marker and a clean LVS. Its clock tree is the base's (``make
-check-clock`` gives the same insertion delay within 1 ps and the same SRAM leads).
+figures of the pins they reach. In release 1.1 (run ``record_1_1d``) its ECO
+added 1,019 cells, resized 40 (0.72% of the base) and moved 9, left no net
+over 0.7 ns and took hold cells to 1.67% of the cell area
+(``runs/eco_xt.rst``). Its clock tree is the base's.
 
 Open items
 ----------
 
-Release 1.0 is signed off in both revisions (``runs/release_1.rst``).
-Release 1.1 is not: its base misses the project's own routed cell-area goal,
-and ``runs/release_1_1.rst`` gives the state of its runs. The open items of
-release 1.1 are:
+Release 1.0 is signed off in both revisions (``runs/release_1.rst``), and
+so is release 1.1 (run ``release_1_1d``, ``runs/release_1_1.rst``). The
+open items of release 1.1 are:
 
-* ``signoff/pending`` lists the cell-area goal (2,355,683 um2 against
-  2,226,668 um2, run ``record_1_1c``).
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
   sign-off draw survive the testbench (``tb/README.rst``).
-
 * ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
   netlist against the RTL left 1,473 compare points undecided after 30
   minutes. CI proves the synthesized netlist against the RTL and the routed
   netlist against the synthesized one, and the sign-off ``equiv`` and ``rtl``
   checks pass.
+* The plain followers in the chains (see Scan) need a test pattern generator
+  that models them, and the hand-off views hold no chain description.
 * Sign-off did not run the kit's extra rules or the density check, and
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
   checks must cover these.

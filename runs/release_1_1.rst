@@ -12,8 +12,11 @@ technology LEF's vias); run ``record_1_1b`` recorded the new layout and run
 ``release_1_1b`` applied the release bars to it. A third change (twins of
 the clock tree cells that turned back across the middle macro row, and the
 ECO stage's trim of register branches) mended the own clock check; run
-``record_1_1c`` recorded that layout and run ``release_1_1c`` applies the
-release bars to it.
+``record_1_1c`` recorded that layout and run ``release_1_1c`` applied the
+release bars to it, with the base failing on the area goal. The layout of
+the fifth area attempt (``runs/area_recovery.rst``) reached that goal; run
+``record_1_1d`` recorded it and run ``release_1_1d`` signed off both
+revisions.
 
 .. table:: Whole sign-off runs of release 1.1
 
@@ -32,6 +35,10 @@ release bars to it.
                                          (area goal) with 29 passed; own checks pass
    release_1_1c    57a9845  --release    revision PASS; base FAIL on the area goal;
                                          own checks pass
+   record_1_1d     860c3c0  --record     base PASS with 30 passed; revision PASS with
+                                         31 passed (run again alone); own checks pass
+   release_1_1d    d2009ed  --release    base PASS with 31 passed; revision PASS with
+                                         32 passed; own checks pass
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -343,3 +350,49 @@ DRC noted that the kit's extra rules were not run for a release of over
 and the direct proof of the routed netlist against the RTL stay unchecked
 (``signoff/pending``).
 
+
+record_1_1d and release_1_1d
+----------------------------
+
+Run ``record_1_1d`` (``make signoff SIGNOFF_JOBS=2 SIGNOFF_THREADS=7
+THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone at ``860c3c0``) built the
+layout of the fifth area attempt. The base gave SIGNOFF PASS with 30 checks
+passed in 2,281 s. The kernel stopped the revision's sign-off beside it for
+want of memory (a process of 16.7 GB, on a machine of 47 GB without swap),
+so ``make signoff-xt SIGNOFF_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record``
+ran it again alone on the same build: SIGNOFF PASS with 31 checks passed in
+1,734 s. Every own check passed in both.
+
+Run ``release_1_1d`` (``make signoff SIGNOFF_JOBS=1 SIGNOFF_THREADS=8
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone at ``d2009ed``) took
+4,265 s:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+   own-checks: failed: none
+   views-check: 48 passed, 0 failed
+
+.. table:: Main figures of release 1.1 (run record_1_1d)
+
+   ===========================  ==============  ==============
+   figure                       base            revision
+   ===========================  ==============  ==============
+   setup slack, slow corner     +0.444 ns       +0.444 ns
+   hold slack                   +0.030 ns       +0.026 ns
+   routed cell area             2,219,944 um2   2,227,463 um2
+   die                          7,596,739 um2   frozen
+   hold cells                   1.35%           1.67%
+   power, workload run          135.2 mW        135.4 mW
+   static IR drop               0.046%          0.046%
+   ===========================  ==============  ==============
+
+The final DEFs of both revisions are byte for byte those of
+``record_1_1d``. Not run again: release 1.0 under this version of the
+sign-off command, and the hold agreement on the revision's final layout of
+this run (it was measured on build r11_25, whose revision used a margin of
+0.05 ns; ``runs/eco_xt.rst``).
