@@ -403,7 +403,7 @@ Tree of the followers' layout
 -----------------------------
 
 With the shift-register followers (``runs/area_recovery.rst``, Fifth
-attempt) the tree stage's trim missed the lead window on other leaves than
+attempt) the tree stage's trim missed the 0.2 to 0.3 ns window on other leaves than
 before, and routing moved leads by -0.05 to +0.12 ns. Three causes were
 found and mended (dacfcfc):
 
@@ -411,7 +411,7 @@ found and mended (dacfcfc):
   delay cell for no tree cell, so it did not protect the cells above it, and
   resized one: in build r11_23 two leads moved by 0.2 ns after the SRAM
   trim had set them. Delay cells now count as tree cells.
-* Leads that the slowest buffer left too large needed a delay cell, and
+* Leaves that the slowest buffer left too early needed a delay cell, and
   leads short of the window under a feeder already at its largest size
   needed that feeder out. Both trims may use three sizes of delay cell, and
   an SRAM-only feeder is taken out where that helps.
