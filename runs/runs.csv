@@ -74,3 +74,4 @@ r11_24,ea88a5f,dacfcfc,ECO,+0.464,,+0.034,,0,2180555,r11_23 rebuilt from a clean
 r11_25,ea88a5f,00a31d8,ECO,+0.444,,+0.030,,0,2219944,the flow of dacfcfc without synthesis's clock gates (7 and 8 threads give the same layout): 6724 um2 under the aim; make check-clock passes; sign-off --only slack and electrical: base setup +0.444 and hold +0.030 ns; revision hold +0.011 ns at 0.05 ns (1.45% hold cells) and +0.026 ns at 0.06 ns (1.67%); hold agreement 0.043 ns (base) and 0.048 ns (revision)
 record_1_1d,ea88a5f,860c3c0,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --record in a clean clone: base SIGNOFF PASS with 30 passed (2281 s); the revision's run beside it was stopped by the kernel for want of memory and ran again alone (make signoff-xt --record): SIGNOFF PASS with 31 passed (1734 s); every own check passed in both; views-check 48 of 48 in both; revision hold +0.026 ns with 1019 added and 40 resized (0.72%)
 release_1_1d,ea88a5f,d2009ed,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 4265 s): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both; views-check 48 of 48 in both; final DEFs of both revisions identical to record_1_1d
+ci_16,ea88a5f,c9efaf3,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 916 s with the machine otherwise idle
