@@ -244,7 +244,8 @@ SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
 XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv \
-    "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CLOCK_SDC=$(XT_SDC) CHECK_BUILD=$(BUILD)/checks_xt"
+    "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CLOCK_SDC=$(XT_SDC) CHECK_BUILD=$(BUILD)/checks_xt" \
+    "check-scan SCAN_LAYOUT=$(XT_FINAL).odb CHECK_BUILD=$(BUILD)/checks_xt"
 signoff:
 	$(MAKE) $(GDS) $(XT_GDS)
 	@status=0; \

@@ -23,6 +23,7 @@ ci: ci-function
 	$(MAKE) views-check views-check-bad
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check check-bad
-	@echo "ci: control outputs and scan shift"
+	@echo "ci: control outputs, and scan shift in both revisions"
 	$(MAKE) check-control check-scan
+	$(MAKE) check-scan SCAN_LAYOUT=$(XT_FINAL).odb CHECK_BUILD=$(BUILD)/checks_xt
 	@echo "ci: done"

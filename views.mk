@@ -45,7 +45,7 @@ VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$
 
 VIEWS_FILES = $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_pwr.v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_LIBS) \
-    $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) $(VIEWS_STEM)_pins.csv
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) $(VIEWS_STEM)_pins.csv $(VIEWS_STEM)_scan_chains.csv
 
 VIEWS_ENV = THREADS=$(VIEWS_THREADS) VIEWS_NAME=$(VIEWS_NAME) VIEWS_ODB=$(VIEWS_ODB)
 VIEWS_CORNER_ENV = CORNERS="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
@@ -109,6 +109,16 @@ $(VIEWS_STEM)_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).s
 # Pin order from the final DEF
 $(VIEWS_STEM)_pins.csv: $(VIEWS_DEF) scripts/views/pin_order.py
 	python3 scripts/views/pin_order.py $< $@ --source "the final DEF, whose pins every revision keeps"
+
+# Chain description: every chain's elements in shift order, traced in the final layout by the script that
+# the scan shift check (check-scan) runs and simulates on the same layout
+$(VIEWS_STEM)_scan_chains.csv: $(VIEWS_ODB) scripts/scan_order.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@start=$$(date +%s); \
+	LAYOUT_DB=$(VIEWS_ODB) SCAN_ORDER=$(VIEWS_WORK)/scan_order.txt SCAN_MEMBERS=$@ SCAN_NETLIST= \
+	    $(PNR_EXE) -threads $(VIEWS_THREADS) -exit scripts/scan_order.tcl > $(VIEWS_WORK)/scan_chains.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/scan_chains.log; rm -f $@; exit 1; }; \
+	grep "^scan order:" $(VIEWS_WORK)/scan_chains.log; echo "views: scan_order.tcl took $$(( $$(date +%s) - start )) s"
 
 # Port timing of the routed block at each mode and corner, each from wires extracted afresh in a session of its own
 define views_port_timing

@@ -5,7 +5,7 @@ include tools/checks.mk
 
 # Inputs, each one that an earlier stage has left
 CONTROL_NETLIST ?= $(NETLIST)
-SCAN_LAYOUT ?= $(PLACE_DB)
+SCAN_LAYOUT ?= $(BUILD)/gds/$(RESULTS)/6_final.odb
 SCAN_REPORT ?= $(BUILD)/place/$(subst results/,reports/,$(RESULTS))/scan_chains.txt
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(ECO_DB) $(ROUTE_DB)) $(CTS_DB))
 CLOCK_SDC ?= constraints/bandaisan_mtr.sdc

@@ -43,9 +43,50 @@ proc chain_loads {net} {
     return $found
 }
 
-# Walk each chain from its scan input to its scan output
+# Name the clock port that reaches a clock pin through the tree's buffers,
+# inverters and clock gates, with "+" for a rising edge and "-" for a falling one
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set inversions 0
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return "[[lindex $ports 0] getName][expr {$inversions % 2 ? {-} : {+}}]"
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            set input [$inst findITerm A]
+        } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+            set input [$inst findITerm CLK]
+        } else {
+            break
+        }
+        if {[string match sg13g2_inv* $master]} { incr inversions }
+        set net [$input getNet]
+    }
+    return unknown
+}
+
+# Walk each chain from its scan input to its scan output. The members file
+# is the chain description of the hand-off views: one row for each element
+# in shift order, with its cell, its kind (scan flop, plain follower or
+# lockup latch), the clock port and edge at its clock pin, and the
+# inversions from the scan input to its data pin
 set reference [open $::env(SCAN_ORDER) w]
 set members [open $::env(SCAN_MEMBERS) w]
+puts $members "chain,position,instance,cell,kind,clock,inversions"
+proc member {chain position inst pin kind inversions} {
+    set clock_pin [expr {$kind eq "lockup" ? "GATE_N" : "CLK"}]
+    set clock_iterm [$inst findITerm $clock_pin]
+    set clock [expr {$clock_iterm eq "NULL" ? "unknown" : [clock_source $clock_iterm]}]
+    puts $::members [join [list $chain $position [$inst getName] [[$inst getMaster] getName] $kind $clock $inversions] ,]
+}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -71,11 +112,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             set end $target
         } elseif {$kind eq "flop"} {
             incr length
-            puts $members "$chain $length [$target getName]"
+            member $chain $length $target {} [expr {[$target findITerm SCD] eq "NULL" ? "follower" : "scan"}] [expr {$inversions % 2}]
             set net [[$target findITerm Q] getNet]
         } else {
             incr latches
-            puts $members "$chain latch [$target getName]"
+            member $chain latch $target {} lockup [expr {$inversions % 2}]
             set net [[$target findITerm Q] getNet]
         }
     }
@@ -86,5 +127,7 @@ close $reference
 close $members
 
 # Write the netlist that the shift simulation runs
-write_verilog $::env(SCAN_NETLIST)
-puts "scan order: wrote $::env(SCAN_NETLIST)"
+if {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
+    write_verilog $::env(SCAN_NETLIST)
+    puts "scan order: wrote $::env(SCAN_NETLIST)"
+}

@@ -40,7 +40,7 @@ else:
 
 # Trace the chains in the layout and write its netlist
 order = os.path.join(build, "order.txt")
-members = os.path.join(build, "members.txt")
+members = os.path.join(build, "chains.csv")
 netlist = os.path.join(build, "netlist.v")
 for stale in (order, members, netlist):
     if os.path.exists(stale):
