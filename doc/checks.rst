@@ -34,7 +34,7 @@ built and never start a stage, so run ``make synth``, ``make place`` or
    target                input (make variable)               default
    ====================  ==================================  ==============================================
    ``check-control``     ``CONTROL_NETLIST``                 the synthesized netlist
-   ``check-scan``        ``SCAN_LAYOUT``, ``SCAN_REPORT``    the placed database and its chain report
+   ``check-scan``        ``SCAN_LAYOUT``, ``SCAN_REPORT``    the final layout and the placement's chain report
    ``check-clock``       ``CLOCK_LAYOUT``                    the database after the hold ECO, else the
                                                              routed one, else the clock tree stage
    ``own-checks``        all of the above                    runs the three checks, even after a failure
@@ -87,7 +87,10 @@ shifted by one place for each chain, and then gets a pseudo-random tail, for
 must stay unknown for the first ``L`` shifts and then give every bit sent,
 exactly ``L`` shifts later and inverted when the traced inversions are odd.
 A chain that is one flop short or long therefore fails, and so does any
-wrong bit.
+wrong bit. The trace also writes the chain description
+(``chains.csv``), which ``make views`` writes from the same script as
+``NAME_scan_chains.csv``. The check reads the base's final layout by
+default; the revision's sign-off and CI give it the revision's final layout.
 
 Clock tree
 ~~~~~~~~~~
@@ -200,11 +203,15 @@ The clock check, extracting with the technology LEF's vias, gives at the slow
 corner 2.665 ns of insertion, all sinks within 0.427 ns, registers -0.134 to
 +0.136 ns about their mean (the same in the revision), SRAM clock pins 0.220
 to 0.291 ns ahead (0.221 to 0.291 ns), and hold cells at 1.35% (base) and
-1.67% (revision) of the cell area (``runs/clock_tree.rst``). The scan check
-shifts through all 16 chains of the placed layout, with 7,258 plain followers
-among their flops. It runs before the tree stage turns 326 followers into scan
-flops with their scan input on their data net, so it does not see the final
-chains; their order and length are unchanged. On the layout of run
+1.67% (revision) of the cell area (``runs/clock_tree.rst``). In that run the
+scan check shifted through all 16 chains of the placed layout, with 7,258
+plain followers among their flops, before the tree stage turned 326 of them
+into scan flops with their scan input on their data net. Since commit
+``05b054c`` it reads each revision's final layout: on the final layouts of run
+``release_1_1d`` it passed 18 of 18 in each revision, with 10,225 scan flops,
+6,932 plain followers and one lockup latch, chain order and length unchanged
+from the placement's report, and ``check-scan-bad`` caught the cut scan
+enable there too (run ``checks_05b``). On the layout of run
 ``record_1_1c`` the clock check had given 2.204 ns, 0.426 ns, -0.130 to +0.133
 ns and 0.208 to 0.294 ns, with hold cells at 1.29% and 1.48%.
 

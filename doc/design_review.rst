@@ -167,7 +167,7 @@ to T3 are open questions that led to new text or stay open.
      - A follower behind another clock gate than its driver arrives 0.25 ns late and misses hold by about 0.2 ns at the fast corner. Making it a scan flip-flop, as the text said, adds only the multiplexer's delay, so hold still fails, and a delay cell later put on its data net seemed to end its status as a follower.
      - medium
      - The text now says that the change to a scan flip-flop is a preference, that what hold still misses is repaired with delay cells like any other path, and that buffers and delay cells on a follower's data net change nothing, since it still copies its driver. The flow does so: hold repair pads followers' data nets like any end.
-     - sign-off hold in both modes at every corner; the scan shift simulation (``make check-scan``) through every chain on the placed layout
+     - sign-off hold in both modes at every corner; the scan shift simulation (``make check-scan``) through every chain of each revision's final layout
    * - S2
      - A flip-flop drives two copies directly. Both match the definition, but only one can shift behind it. A reader who keeps both plain and puts the second behind the first builds a chain that loses a bit.
      - low

@@ -212,6 +212,8 @@ committed.
                                                  by 1.12, 1 and 0.88, as sign-off does
    ``NAME_func.sdc``, ``NAME_shift.sdc``         constraints of each mode, standing alone
    ``NAME_pins.csv``                             pin order, as committed in ``views/``
+   ``NAME_scan_chains.csv``                      chain description: every element of each chain in
+                                                 shift order (see Scan)
    ============================================  ===================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -401,9 +403,13 @@ Every flip-flop is in one of 16 chains, with ``scan_in[c]`` and
 that copy another flop of their clock and shift right behind it in its
 chain, so a shift moves them exactly as a scan flop would be moved
 (``doc/plan.rst``, section Test). A test pattern generator must model them as
-chain cells that take their driver's value in the capture cycle; the order
-of each chain, these flops included, is in the placement stage's chain
-report. Chain 0 starts with the 99 flops of the fabric domain
+chain cells that take their driver's value in the capture cycle.
+``NAME_scan_chains.csv`` describes each chain as traced in the final
+layout: one row for each element in shift order, with its instance, its
+cell, its kind (``scan``, ``follower`` or ``lockup``), the clock port and
+edge at its clock pin (``clk_core+``), and ``1`` where the value at its data
+pin is the inverse of what entered ``scan_in[c]`` (none is, in release
+1.1). Chain 0 starts with the 99 flops of the fabric domain
 and passes to core flops through the lockup latch ``scan_lockup_0``
 (``sg13g2_dllrq_1``), which is open while ``clk_fabric`` is low. The other
 chains lie in the core domain.
@@ -422,8 +428,8 @@ chains lie in the core domain.
 
 Hold ``scan_en`` and ``test_mode`` low in functional use. Shift at 25 MHz
 (40 ns) on both clock ports, the rate that the sign-off limits give, with
-both resets held high. The project's scan check shifts every chain of the
-stitched layout in this way. The capture cycle of a scan test was not
+both resets held high. The project's scan check shifts every chain of
+each revision's final layout in this way. The capture cycle of a scan test was not
 simulated.
 
 Revisions
@@ -476,7 +482,8 @@ open items of release 1.1 are:
   netlist against the synthesized one, and the sign-off ``equiv`` and ``rtl``
   checks pass.
 * The plain followers in the chains (see Scan) need a test pattern generator
-  that models them, and the hand-off views hold no chain description.
+  that models them; the chain description names each one. The description
+  is a table of this project's own form, not a standard test format.
 * Sign-off did not run the kit's extra rules or the density check, and
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
   checks must cover these.

@@ -75,3 +75,5 @@ r11_25,ea88a5f,00a31d8,ECO,+0.444,,+0.030,,0,2219944,the flow of dacfcfc without
 record_1_1d,ea88a5f,860c3c0,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --record in a clean clone: base SIGNOFF PASS with 30 passed (2281 s); the revision's run beside it was stopped by the kernel for want of memory and ran again alone (make signoff-xt --record): SIGNOFF PASS with 31 passed (1734 s); every own check passed in both; views-check 48 of 48 in both; revision hold +0.026 ns with 1019 added and 40 resized (0.72%)
 release_1_1d,ea88a5f,d2009ed,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 4265 s): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both; views-check 48 of 48 in both; final DEFs of both revisions identical to record_1_1d
 ci_16,ea88a5f,c9efaf3,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 916 s with the machine otherwise idle
+ci_17,ea88a5f,2e72108,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 908 s; an earlier CI run of the same commit had stopped when the disk filled with other builds' files
+checks_05b,ea88a5f,05b054c,own checks,,,,,,,make check-scan and check-scan-bad on the final layouts of release_1_1d in both revisions: 18 passed and 0 failed in each; 16 chains of 1072 or 1073 flops with 10225 scan flops and 6932 plain followers and 1 lockup latch; chain descriptions of both revisions identical; the cut scan enable caught
