@@ -74,9 +74,22 @@ of ends sit near the margin, so the difference is larger than the 0.010 and
 0.031 ns measured on the earlier layout, where the stage also padded the
 ends near its margin. A margin of 0.06 ns covers it with at least 0.012 ns to
 spare. With 0.05 ns in the revision, sign-off read +0.011 ns; with 0.06 ns
-it reads +0.026 ns, and hold cells take 1.67% of the cell area. The measured
-difference was not taken again on record_1_1d's revision, whose ECO ran at
-0.06 ns. Sign-off gives the revision +0.444 ns of setup and +0.026 ns of
+it reads +0.026 ns, and hold cells take 1.67% of the cell area.
+
+Measured again afterwards on the final layouts of run ``release_1_1d``
+against that run's sign-off timing (run ``agree_1_1d``, at commit
+``96d4d5a``), the base gives the same lines as r11_25's base, whose layout it
+is, and the revision, padded at 0.06 ns, gives:
+
+.. code-block:: text
+
+   hold agreement at fast: 21544 ends in both, round reads +0.0030 ns above sign-off at the median, +0.0676 at most, -0.0223 at least
+   hold agreement at fast: worst end +0.0601 ns in the round, +0.0262 ns at sign-off
+   hold agreement at fast: 5504 ends within 0.03 ns of the round's worst, the round reads up to +0.0545 ns above sign-off (u_lane0.u_pfb.u_tap3.u_macro/A_DIN[15])
+
+So near its worst ends the revision's stage reads up to 0.0545 ns above
+sign-off on the layout that was signed off: the 0.06 ns margin covers it,
+with 0.0055 ns to spare rather than the 0.012 ns of build r11_25. Sign-off gives the revision +0.444 ns of setup and +0.026 ns of
 hold slack, 0.046% of IR drop, no antenna violation, no DRC marker and a
 clean LVS.
 

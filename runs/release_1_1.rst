@@ -393,6 +393,7 @@ THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone at ``d2009ed``) took
 
 The final DEFs of both revisions are byte for byte those of
 ``record_1_1d``. Not run again: release 1.0 under this version of the
-sign-off command, and the hold agreement on the revision's final layout of
-this run (it was measured on build r11_25, whose revision used a margin of
-0.05 ns; ``runs/eco_xt.rst``).
+sign-off command. The hold agreement on this run's final layouts was measured
+after the run (run ``agree_1_1d``): the revision's ECO stage reads up to
+0.0545 ns above sign-off near its worst ends, within its 0.06 ns margin
+(``runs/eco_xt.rst``).
