@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist against netlist in eqcheck"""
+"""A netlist against a netlist, or against the RTL's reference, in eqcheck"""
 
 import argparse
 import os
@@ -52,6 +52,10 @@ def main():
     parser.add_argument("--drop-port", action="append", default=[])
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--golden-boxes", help="the .boxes file of a golden written by gatesyn ref; the golden is then that reference")
+    parser.add_argument("--hints", help="folder of synthesis stages that guide the search")
+    parser.add_argument("--plant", metavar="CELL:OTHER",
+                        help="a fault for the bad-input run: the candidate's first instance of CELL becomes OTHER")
     args = parser.parse_args()
 
     # Run in the real folder, with the netlists one folder below
@@ -62,16 +66,37 @@ def main():
         print(f"equiv: {side} {source}, without {' '.join(args.drop_port) or 'no port'}", flush=True)
         (folder / side).mkdir(parents=True)
         text = Path(source).read_text()
+        if side == "candidate" and args.plant:
+            cell, other = args.plant.split(":")
+            match = re.search(r"^(\s*)" + re.escape(cell) + r"(\s+)(\S+)", text, flags=re.M)
+            if match is None:
+                raise SystemExit(f"equiv: no instance of {cell} to plant a fault in")
+            print(f"equiv: planted fault: {match.group(3)} made {other} from {cell}", flush=True)
+            text = text[:match.start()] + match.group(1) + other + match.group(2) + match.group(3) + text[match.end():]
         (folder / side / f"{args.top}.v").write_text(drop_ports(text, args.drop_port, args.top))
+    if args.golden_boxes:
+        shutil.copy(args.golden_boxes, folder / "golden" / "ref.v.boxes")
+    if args.hints:
+        shutil.copytree(os.path.realpath(args.hints), folder / "hints")
 
     # Write the job
     holds = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.hold))
+    if args.golden_boxes:
+        # A reference of word-level cells, whose boxes both sides read
+        paths = (f"input_paths:\n  - {quoted([f'golden/{args.top}.v', 'golden/ref.v.boxes'])}\n"
+                 f"  - {quoted([f'candidate/{args.top}.v', 'golden/ref.v.boxes'])}")
+        reference = ["golden_x: free", "coarse_cells: true"]
+    else:
+        paths = f"input_paths: {quoted([f'golden/{args.top}.v', f'candidate/{args.top}.v'])}"
+        reference = []
     job = [
-        f"input_paths: {quoted([f'golden/{args.top}.v', f'candidate/{args.top}.v'])}",
+        paths,
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
         "mode: replace",
+        *reference,
+        *([f"hints: ['hints']"] if args.hints else []),
         f"clock: {quoted(args.clock)}",
         "control_rule: off",
         f"constants: {{{holds}}}",
@@ -99,6 +124,8 @@ def main():
         watchdog.cancel()
     verdict = "PASS" if status == 0 else "FAIL"
     print(f"equiv: {verdict}, exit {status} after {time.time() - start:.0f} s")
+    if status == 1:
+        print("equiv: not equivalent")
     return 0 if status == 0 else 1
 
 
