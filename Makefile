@@ -226,9 +226,8 @@ route-checks: $(ECO_DB)
 
 # Continuous integration of the layout: the full flow through detailed
 # routing and its checks, the early sign-off of the placed DEF, and the
-# synthesized netlist proved against the RTL. The routed netlist is left to
-# the sign-off run, which proves it against the synthesized one, because
-# the equivalence checker decides it against the RTL in no reasonable time.
+# synthesized netlist proved against the RTL. CI proves the routed netlists
+# afterwards (ci.mk).
 ci-flow: route-checks
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(BUILD)/signoff/ci_early --early $(PLACE_DEF)
 	$(MAKE) equiv
@@ -242,8 +241,8 @@ include scripts/checks.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route
-XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv \
+SIGNOFF_OWN_CHECKS = own-checks check views-check equiv-route equiv-route-rtl
+XT_SIGNOFF_OWN_CHECKS = xt-route-checks xt-frozen-check xt-equiv xt-equiv-rtl \
     "check-clock CLOCK_LAYOUT=$(XT_ECO_DB) CLOCK_SDC=$(XT_SDC) CHECK_BUILD=$(BUILD)/checks_xt" \
     "check-scan SCAN_LAYOUT=$(XT_FINAL).odb CHECK_BUILD=$(BUILD)/checks_xt"
 signoff:

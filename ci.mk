@@ -2,7 +2,8 @@
 
 .PHONY: ci ci-function
 
-CI_XT_TARGETS = equiv-route xt xt-route-checks xt-frozen-check xt-frozen-check-bad xt-equiv
+CI_XT_TARGETS = equiv-route equiv-route-rtl equiv-route-rtl-bad xt xt-route-checks xt-frozen-check xt-frozen-check-bad xt-equiv \
+    xt-equiv-rtl
 
 # Run the testbench, coverage and mutants under the sign-off command
 ci-function:
@@ -13,7 +14,7 @@ ci-function:
 ci: ci-function
 	@echo "ci: flow at full size"
 	$(MAKE) ci-flow
-	@echo "ci: routed netlist proof and the extended-temperature revision"
+	@echo "ci: routed netlist proofs and the extended-temperature revision"
 	@for target in $(CI_XT_TARGETS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) $$target || exit 1; \

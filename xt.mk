@@ -9,7 +9,8 @@ XT_FINAL = $(XT_RESULTS)/6_final
 XT_GDS = $(XT_FINAL).gds
 BASE_FINAL = $(BUILD)/gds/$(RESULTS)/6_final
 
-.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv hold-agreement hold-agreement-base
+.PHONY: xt xt-measure xt-route-checks xt-frozen-check xt-frozen-check-bad equiv-route xt-equiv hold-agreement hold-agreement-base \
+    equiv-route-rtl xt-equiv-rtl equiv-route-rtl-bad
 
 xt: $(XT_GDS)
 
@@ -70,6 +71,26 @@ equiv-route: $(GDS)
 xt-equiv: $(GDS) $(XT_GDS)
 	$(NETLIST_EQUIV) $(EQUIV_SCAN_OFF) --budget $(EQUIV_BUDGET) \
 	    --golden $(BASE_FINAL).v --candidate $(XT_FINAL).v --folder $(XT_BUILD)/equiv
+
+# Prove each revision's routed netlist against the RTL itself, scan held off. The scan outputs stay on both
+# sides, so the proof also shows them low in functional use. On release 1.1's layouts it took 723 s (base) and
+# 125 s (revision) on 6 threads, and the bad-input run found its difference in 88 s (run equiv_rtl_1).
+EQUIV_RTL_BUDGET ?= 3600
+EQUIV_RTL_HOLD = --hold scan_en=0 --hold test_mode=0
+equiv-route-rtl: $(GDS) $(NETLIST)
+	$(RTL_EQUIV) $(EQUIV_RTL_HOLD) --budget $(EQUIV_RTL_BUDGET) --candidate $(BASE_FINAL).v --folder $(BUILD)/equiv_route_rtl
+
+xt-equiv-rtl: $(XT_GDS) $(NETLIST)
+	$(RTL_EQUIV) $(EQUIV_RTL_HOLD) --budget $(EQUIV_RTL_BUDGET) --candidate $(XT_FINAL).v --folder $(XT_BUILD)/equiv_rtl
+
+# The same proof with one AND gate of the base's routed netlist made an OR gate must find the difference
+equiv-route-rtl-bad: $(GDS) $(NETLIST)
+	@$(RTL_EQUIV) $(EQUIV_RTL_HOLD) --budget $(EQUIV_RTL_BUDGET) --candidate $(BASE_FINAL).v --folder $(BUILD)/equiv_route_rtl_bad \
+	    --plant sg13g2_and2_1:sg13g2_or2_1 > $(BUILD)/equiv_route_rtl_bad.log 2>&1 && \
+	    { echo "equiv-route-rtl-bad: the proof passed"; exit 1; } || true
+	@grep -E "^equiv: (planted|FAIL)" $(BUILD)/equiv_route_rtl_bad.log
+	@grep -q "^equiv: not equivalent" $(BUILD)/equiv_route_rtl_bad.log || { echo "equiv-route-rtl-bad: no difference found"; exit 1; }
+	@echo "equiv-route-rtl-bad: the planted fault was found"
 
 # Hold the revision's macros and supply wiring to the base
 XT_FROZEN = python3 scripts/check_xt_frozen.py --base $(BASE_FINAL).def $(foreach macro,$(MACRO_NAMES),--macro $(macro)) \

@@ -18,6 +18,9 @@ revision to each other and to its layout (``scripts/views/check_views.py``).
 base (``scripts/check_xt_frozen.py``). ``make equiv-route`` and
 ``make xt-equiv`` prove the base's routed netlist against its synthesized one
 and the revision's routed netlist against the base's, with the scan held off.
+``make equiv-route-rtl`` and ``make xt-equiv-rtl`` prove each revision's
+routed netlist against the RTL itself, with the scan held off and the scan
+outputs kept.
 
 Running the checks
 ------------------
@@ -158,16 +161,21 @@ reported.
    ========================  ==============================================  ===========================
 
 A copy of the revision's routed netlist with one NAND gate made a NOR was
-found different by the proof that ``make xt-equiv`` runs.
+found different by the proof that ``make xt-equiv`` runs. ``make
+equiv-route-rtl-bad`` makes the first AND gate of the base's routed netlist
+an OR and requires the proof against the RTL to find the difference; it did
+in 88 s (run ``equiv_rtl_1``).
 
 Own checks at sign-off
 ----------------------
 
 ``make signoff`` runs, for each revision, its own checks and then the whole
 sign-off run, and fails when any of them fails. For the base these are
-``own-checks``, ``check``, ``views-check`` and ``equiv-route``, and for the
-extended-temperature revision ``xt-route-checks``, ``xt-frozen-check``,
-``xt-equiv`` and ``views-check REVISION=xt``. A failed check does not stop the
+``own-checks``, ``check``, ``views-check``, ``equiv-route`` and
+``equiv-route-rtl``, and for the extended-temperature revision
+``xt-route-checks``, ``xt-frozen-check``, ``xt-equiv``, ``xt-equiv-rtl``,
+``check-clock`` and ``check-scan`` on its layout and ``views-check
+REVISION=xt``. A failed check does not stop the
 sign-off run, so that one run shows every miss. The own checks are part of the
 Makefile itself, so a checkout without ``scripts/checks.mk`` does not build at
 all::

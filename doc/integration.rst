@@ -476,11 +476,6 @@ open items of release 1.1 are:
 
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
   sign-off draw survive the testbench (``tb/README.rst``).
-* ``signoff/pending`` lists ``equiv_route_rtl``. The proof of the routed
-  netlist against the RTL left 1,473 compare points undecided after 30
-  minutes. CI proves the synthesized netlist against the RTL and the routed
-  netlist against the synthesized one, and the sign-off ``equiv`` and ``rtl``
-  checks pass.
 * The plain followers in the chains (see Scan) need a test pattern generator
   that models them; the chain description names each one. The description
   is a table of this project's own form, not a standard test format.
