@@ -78,4 +78,4 @@ ci_16,ea88a5f,c9efaf3,CI,,,,,,,.ci/run in a clean clone with an empty home folde
 ci_17,ea88a5f,2e72108,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 908 s; an earlier CI run of the same commit had stopped when the disk filled with other builds' files
 checks_05b,ea88a5f,05b054c,own checks,,,,,,,make check-scan and check-scan-bad on the final layouts of release_1_1d in both revisions: 18 passed and 0 failed in each; 16 chains of 1072 or 1073 flops with 10225 scan flops and 6932 plain followers and 1 lockup latch; chain descriptions of both revisions identical; the cut scan enable caught
 agree_1_1d,ea88a5f,96d4d5a,hold agreement,,,+0.026,,,,make hold-agreement and hold-agreement-base on the final layouts of release_1_1d against its sign-off timing at the fast corner: revision's ECO stage reads up to +0.0545 ns above sign-off within 0.03 ns of its worst end (margin 0.06 ns); base as build r11_25 (+0.0426 ns)
-equiv_rtl_1,ea88a5f,495ae3b,equivalence,,,,,,,make equiv-route-rtl and xt-equiv-rtl (6 threads) on the final netlists of release_1_1d (the same netlists rebuilt by CI run ci_17): both EQUIVALENT against the RTL with scan_en and test_mode held at 0 and the scan outputs kept (723 s and 125 s); make equiv-route-rtl-bad with the first AND gate made an OR: not equivalent (exit 1) after 88 s; a first hand-written job of the same proof took 634 s
+equiv_rtl_1,ea88a5f,46c744d,equivalence,,,,,,,make equiv-route-rtl and xt-equiv-rtl (6 threads) on the final netlists of release_1_1d (the same netlists rebuilt by CI run ci_17): both EQUIVALENT against the RTL with scan_en and test_mode held at 0 and the scan outputs kept (723 s and 125 s); make equiv-route-rtl-bad with the first AND gate made an OR: not equivalent (exit 1) after 88 s; a first hand-written job of the same proof took 634 s
