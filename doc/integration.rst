@@ -471,7 +471,8 @@ Open items
 ----------
 
 Release 1.0 is signed off in both revisions (``runs/release_1.rst``), and
-so is release 1.1 (run ``release_1_1d``, ``runs/release_1_1.rst``). The
+so is release 1.1 (commit ``dc17dd3``, run ``release_1_1e``,
+``runs/release_1_1.rst``). The
 open items of release 1.1 are:
 
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the

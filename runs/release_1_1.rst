@@ -16,7 +16,10 @@ ECO stage's trim of register branches) mended the own clock check; run
 release bars to it, with the base failing on the area goal. The layout of
 the fifth area attempt (``runs/area_recovery.rst``) reached that goal; run
 ``record_1_1d`` recorded it and run ``release_1_1d`` signed off both
-revisions.
+revisions. The own checks then grew (scan shift on each final layout, each
+routed netlist proved against the RTL) and the views gained a chain
+description; run ``release_1_1e`` applied the release bars at that commit,
+``dc17dd3``, which is release 1.1.
 
 .. table:: Whole sign-off runs of release 1.1
 
@@ -39,6 +42,10 @@ revisions.
                                          31 passed (run again alone); own checks pass
    release_1_1d    d2009ed  --release    base PASS with 31 passed; revision PASS with
                                          32 passed; own checks pass
+   release_1_1e    dc17dd3  --release    base PASS with 31 passed; revision PASS with
+                                         32 passed; own checks pass, with the proofs
+                                         against the RTL and the scan check on both
+                                         final layouts
    ==============  =======  ===========  ==================================================
 
 record_try_1
@@ -397,3 +404,37 @@ sign-off command. The hold agreement on this run's final layouts was measured
 after the run (run ``agree_1_1d``): the revision's ECO stage reads up to
 0.0545 ns above sign-off near its worst ends, within its 0.06 ns margin
 (``runs/eco_xt.rst``).
+
+
+release_1_1e
+------------
+
+Run ``release_1_1e`` (``make signoff SIGNOFF_JOBS=1 SIGNOFF_THREADS=8
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone at ``dc17dd3``) took
+4,572 s. Its own checks include, since ``05b054c`` and ``46c744d``, the scan
+shift check on each revision's final layout and the proof of each routed
+netlist against the RTL:
+
+.. code-block:: text
+
+   18 passed, 0 failed                      (check-scan, base final layout)
+   own-checks: failed: none
+   views-check: 48 passed, 0 failed
+   equiv: PASS, exit 0 after 4 s            (equiv-route)
+   equiv: PASS, exit 0 after 235 s          (equiv-route-rtl)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr: 31 passed; not applicable: frozen, levels, faults
+   equiv: PASS, exit 0 after 1 s            (xt-equiv)
+   equiv: PASS, exit 0 after 65 s           (xt-equiv-rtl)
+   18 passed, 0 failed                      (check-scan, revision final layout)
+   views-check: 48 passed, 0 failed
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+The final DEFs of both revisions are byte for byte those of
+``release_1_1d`` and ``record_1_1d``, so the figures of ``record_1_1d``
+stand. The views of both revisions now hold ``bandaisan_mtr_scan_chains.csv``.
+The surviving mutants (``signoff/pending``) are unchanged.
+
