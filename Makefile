@@ -287,3 +287,21 @@ include views.mk
 
 # Continuous integration
 include ci.mk
+
+# The kit's extra DRC rules, which the sign-off command leaves out of a release of over 10,000 cells: each
+# revision's configuration with extra_rules set, DRC alone. The longest deck runs on one core for about two
+# hours (run drc_extra_1), so neither CI nor make signoff runs it.
+drc_extra_config = $(BUILD)/drc_extra/$(1).toml
+define drc_extra
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(call drc_extra_config,$(1))
+	@grep -q '^extra_rules = true$$' $(call drc_extra_config,$(1)) || { echo "drc-extra: signoff/$(1).toml sets no extra_rules"; exit 1; }
+	signoff run $(call drc_extra_config,$(1)) --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/drc_extra_$(1)
+endef
+
+.PHONY: drc-extra drc-extra-xt
+drc-extra: $(GDS)
+	$(call drc_extra,$(DESIGN_NAME))
+
+drc-extra-xt: $(XT_GDS)
+	$(call drc_extra,$(XT_NAME))
