@@ -76,12 +76,12 @@ proc clock_source {iterm} {
 # Walk each chain from its scan input to its scan output. The members file
 # is the chain description of the hand-off views: one row for each element
 # in shift order, with its cell, its kind (scan flop, plain follower or
-# lockup latch), the clock port and edge at its clock pin, and the
-# inversions from the scan input to its data pin
+# lockup latch), the clock port and edge at its clock pin, and 1 where the
+# value at its data pin is the inverse of what entered the scan input
 set reference [open $::env(SCAN_ORDER) w]
 set members [open $::env(SCAN_MEMBERS) w]
 puts $members "chain,position,instance,cell,kind,clock,inversions"
-proc member {chain position inst pin kind inversions} {
+proc member {chain position inst kind inversions} {
     set clock_pin [expr {$kind eq "lockup" ? "GATE_N" : "CLK"}]
     set clock_iterm [$inst findITerm $clock_pin]
     set clock [expr {$clock_iterm eq "NULL" ? "unknown" : [clock_source $clock_iterm]}]
@@ -112,11 +112,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             set end $target
         } elseif {$kind eq "flop"} {
             incr length
-            member $chain $length $target {} [expr {[$target findITerm SCD] eq "NULL" ? "follower" : "scan"}] [expr {$inversions % 2}]
+            member $chain $length $target [expr {[$target findITerm SCD] eq "NULL" ? "follower" : "scan"}] [expr {$inversions % 2}]
             set net [[$target findITerm Q] getNet]
         } else {
             incr latches
-            member $chain latch $target {} lockup [expr {$inversions % 2}]
+            member $chain latch $target lockup [expr {$inversions % 2}]
             set net [[$target findITerm Q] getNet]
         }
     }
