@@ -482,7 +482,7 @@ open items of release 1.1 are:
   is a table of this project's own form, not a standard test format.
 * Sign-off did not run the kit's extra rules or the density check, and
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
-  checks must cover these. The extra rules were run once on the revision's
-  final layout of release 1.1 and found nothing (run drc_extra_1, README).
+  checks must cover these. The extra rules were run once on both final
+  layouts of release 1.1 and found nothing (run drc_extra_1, README).
 * The block's share of a chip IR budget and the antenna ratios of the chip
   nets at the block's inputs are left to the chip.

@@ -81,5 +81,6 @@ agree_1_1d,ea88a5f,96d4d5a,hold agreement,,,+0.026,,,,make hold-agreement and ho
 equiv_rtl_1,ea88a5f,46c744d,equivalence,,,,,,,make equiv-route-rtl and xt-equiv-rtl (6 threads) on the final netlists of release_1_1d (the same netlists rebuilt by CI run ci_17): both EQUIVALENT against the RTL with scan_en and test_mode held at 0 and the scan outputs kept (723 s and 125 s); make equiv-route-rtl-bad with the first AND gate made an OR: not equivalent (exit 1) after 88 s; a first hand-written job of the same proof took 634 s
 ci_19,ea88a5f,dc17dd3,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 1199 s; proofs of both routed netlists against the RTL 85 s and 77 s; the planted AND-to-OR swap found in 100 s; scan shift 18 of 18 on both final layouts; views-check 48 of 48
 release_1_1e,ea88a5f,dc17dd3,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 4572 s): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both with scan shift on both final layouts and both routed netlists proved against the RTL (235 s and 65 s); views-check 48 of 48 in both; final DEFs of both revisions identical to release_1_1d
-drc_extra_1,ea88a5f,dc17dd3,DRC,,,,,0,,signoff run --only drc with each configuration's extra_rules set to true (as make drc-extra and drc-extra-xt write it) on the final layouts of release_1_1e: revision drc PASS 3 of 3 items in 7153 s; SRAM macros black boxes and density unchecked as in the release run; a first base run was killed for want of memory beside another run and started again
+drc_extra_1,ea88a5f,dc17dd3,DRC,,,,,0,,signoff run --only drc with each configuration's extra_rules set to true (as make drc-extra and drc-extra-xt write it) on the final layouts of release_1_1e: base drc PASS 3 of 3 items in 7072 s; revision drc PASS 3 of 3 items in 7153 s; SRAM macros black boxes and density unchecked as in the release run; a first base run was killed for want of memory beside another run and started again
 rerun_1_0,971b989,971b989,sign-off,,,,,,,make signoff SIGNOFF_JOBS=1 --release in a clean clone of release 1.0 under sign-off 1.6d: views-check passed; both sign-off runs were killed by the kernel for want of memory (two DRC runs shared the machine) after 1043 s; no verdict, release 1.0 stays not re-run under 1.6d
+ci_20,ea88a5f,a28d823,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 1206 s while the base's extra-rules DRC ran beside it
