@@ -63,7 +63,8 @@ def main():
     if folder.exists():
         shutil.rmtree(folder)
     for side, source in (("golden", args.golden), ("candidate", args.candidate)):
-        print(f"equiv: {side} {source}, without {' '.join(args.drop_port) or 'no port'}", flush=True)
+        dropped = f"without {' '.join(args.drop_port)}" if args.drop_port else "with every port"
+        print(f"equiv: {side} {source}, {dropped}", flush=True)
         (folder / side).mkdir(parents=True)
         text = Path(source).read_text()
         if side == "candidate" and args.plant:
