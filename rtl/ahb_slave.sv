@@ -22,6 +22,7 @@ module ahb_slave (
     output logic [31:0] x_wdata,
     input  logic        x_ack,
     input  logic [31:0] x_rdata,
+    output logic        x_down_seen,
 
     input  logic        irq_core,
     output logic        irq
@@ -87,6 +88,17 @@ module ahb_slave (
     end
 
     assign core_down = !core_up_d2;
+
+    // Tell the core once no request from before its reset can still be on
+    // the way. A request that left in the two cycles before the flag was seen
+    // has been withdrawn by then, and no new one leaves while the flag is set.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_down_seen <= 1'b1;
+        end else begin
+            x_down_seen <= core_down && !x_req;
+        end
+    end
 
     // decode the address phase
     always_comb begin

@@ -379,6 +379,7 @@ module bandaisan_mtr
     logic [31:0] x_wdata;
     logic        x_ack;
     logic [31:0] x_rdata;
+    logic        x_down_seen;
     logic        irq_core;
 
     reg_bank u_regs (
@@ -392,6 +393,7 @@ module bandaisan_mtr
         .x_wdata         (x_wdata),
         .x_ack           (x_ack),
         .x_rdata         (x_rdata),
+        .x_down_seen     (x_down_seen),
         .sop             (sop),
         .aligned         (aligned),
         .busy            (busy),
@@ -452,6 +454,7 @@ module bandaisan_mtr
         .x_wdata       (x_wdata),
         .x_ack         (x_ack),
         .x_rdata       (x_rdata),
+        .x_down_seen   (x_down_seen),
         .irq_core      (irq_core),
         .irq           (irq)
     );

@@ -12,6 +12,7 @@ module reg_bank (
     input  logic [31:0] x_wdata,
     output logic        x_ack,
     output logic [31:0] x_rdata,
+    input  logic        x_down_seen,
 
     input  logic        sop,
     input  logic        aligned,
@@ -92,13 +93,33 @@ module reg_bank (
     logic [31:0] wdata;
 
     // Synchronize the request without reset. The core's reset is synchronous,
-    // and the armed flag already ignores a request left over from before it.
+    // and the armed flag ignores a request left over from before it.
     sync_2ff u_req_sync (
         .clk      (clk),
         .rst_n    (1'b1),
         .async_in (x_req),
         .sync_out (req_sync)
     );
+
+    // Wait after each reset until the slave has seen it. A request raised
+    // before that may have left while this side was already in reset.
+    logic down_seen_sync;
+    logic slave_clear;
+
+    sync_2ff u_down_seen_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .async_in (x_down_seen),
+        .sync_out (down_seen_sync)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slave_clear <= 1'b0;
+        end else if (down_seen_sync) begin
+            slave_clear <= 1'b1;
+        end
+    end
 
     // decode the captured address
     logic       in_registers;
@@ -141,7 +162,7 @@ module reg_bank (
     // Capture the request once and answer it. A request seen low after its
     // capture was withdrawn by a fabric reset or a refused transfer, so the
     // access completes without an acknowledge, and the armed flag then lets
-    // the next request in.
+    // the next request in. After a reset the flag waits for the slave too.
     logic complete;
 
     assign complete = (access && !memory_access) || (state == S_MEMORY && memory_ack);
@@ -152,7 +173,7 @@ module reg_bank (
             armed <= 1'b0;
             x_ack <= 1'b0;
         end else begin
-            if (!req_sync) begin
+            if (!req_sync && slave_clear) begin
                 armed <= 1'b1;
             end
             case (state)
