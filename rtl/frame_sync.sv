@@ -37,7 +37,7 @@ module frame_sync (
     assign strobe_pair = in_valid0 & in_frame0 & in_valid1 & in_frame1;
     assign gap         = locked & ~(in_valid0 & in_valid1);
     assign strobe      = locked & (strobe_pair ^ (word_count == 9'd0));
-    assign step        = locked & ((in_frame0 ^ in_frame1) | (in_valid0 ^ in_valid1));
+    assign step        = locked & (((in_valid0 & in_frame0) ^ (in_valid1 & in_frame1)) | (in_valid0 ^ in_valid1));
     assign fault       = gap | strobe | step;
 
     // A strobe pair starts a frame on word 0 while locked, and realigns the
