@@ -46,7 +46,18 @@ module ahb_slave_tb;
     logic clk_core   = 1'b0;
     logic clk_fabric = 1'b0;
 
-    always #4 clk_core = !clk_core;
+    // Delay the next core edge by core_slip when it is set, to move the
+    // phase between the clocks. The period is otherwise fixed.
+    real core_slip = 0.0;
+
+    always begin
+        #4;
+        if (core_slip > 0.0) begin
+            pause(core_slip);
+            core_slip = 0.0;
+        end
+        clk_core = !clk_core;
+    end
 
     initial begin
         #3.3;
@@ -93,6 +104,7 @@ module ahb_slave_tb;
     logic [31:0] x_wdata;
     logic        x_ack;
     logic [31:0] x_rdata;
+    logic        x_down_seen;
     logic        irq_core;
 
     // core-side inputs
@@ -159,6 +171,9 @@ module ahb_slave_tb;
         .x_wdata       (x_wdata),
         .x_ack         (x_ack),
         .x_rdata       (x_rdata),
+`ifndef RELEASE_1_1
+        .x_down_seen   (x_down_seen),
+`endif
         .irq_core      (irq_core),
         .irq           (irq)
     );
@@ -181,6 +196,9 @@ module ahb_slave_tb;
         .x_wdata         (x_wdata),
         .x_ack           (x_ack),
         .x_rdata         (x_rdata),
+`ifndef RELEASE_1_1
+        .x_down_seen     (x_down_seen),
+`endif
         .sop             (sop),
         .aligned         (aligned),
         .busy            (busy),
@@ -358,6 +376,13 @@ module ahb_slave_tb;
         core_reset_fall = $realtime;
     end
 
+    // time the core clock edges
+    realtime core_edge = 0;
+
+    always @(posedge clk_core) begin
+        core_edge = $realtime;
+    end
+
     // count start pulses
     int starts = 0;
 
@@ -514,6 +539,45 @@ module ahb_slave_tb;
         read_word(base + 16'(word * 8), low, what);
         read_word(base + 16'(word * 8) + 16'h4, high, what);
         value = {high, low};
+    endtask
+
+    // wait for the fabric edge that samples the address phase at ADDR
+    task automatic wait_address(bit [15:0] addr);
+        int guard_cycles;
+        guard_cycles = 0;
+        @(negedge clk_fabric);
+        while (!(hsel && htrans == NONSEQ && hready && haddr == addr) && guard_cycles < 1000) begin
+            @(negedge clk_fabric);
+            guard_cycles++;
+        end
+        if (guard_cycles == 1000) begin
+            failed++;
+            $error("FAIL address phase at 0x%04h never came", addr);
+        end
+        @(posedge clk_fabric);
+    endtask
+
+    // Queue two transfers back to back and pull the core reset pin low for
+    // three core cycles and 3 ns, FALL ns after the edge that samples the
+    // second. PHASE is that edge's time after the last core edge.
+    task automatic reset_behind(input transfer_t first, input transfer_t second, input real fall,
+                                output result_t first_result, output result_t second_result,
+                                output real phase);
+        requests.push_back(first);
+        requests.push_back(second);
+        fork
+            begin
+                wait_address(second.addr);
+                phase = $realtime - core_edge;
+                pause(fall);
+                reset_core(27.0);
+            end
+            begin
+                wait_result(first_result);
+                wait_result(second_result);
+            end
+        join
+        wait_fabric(6);
     endtask
 
     function automatic bit [63:0] memory_word(bit [15:0] base, int word);
@@ -862,6 +926,89 @@ module ahb_slave_tb;
                 end
             end
             $display("ahb_slave: %0d writes raised during a core reset took effect after it", late);
+        end
+
+        $display("ahb_slave: core reset behind the address phase of a high-half write");
+        set_memory_delay(0, 3);
+        for (int pass = 0; pass < 3; pass++) begin
+            bit [15:0] base;
+            int        index;
+            bit [63:0] old_word;
+            bit [63:0] new_word;
+            bit [7:0]  phases;
+            int        old_count;
+            int        new_count;
+            int        half_count;
+            base       = (pass == 0) ? 16'h2000 : (pass == 1) ? 16'h3000 : 16'h1000;
+            index      = 162;
+            old_word   = 64'h12E1_AE9F_A5AA_2AA4;
+            new_word   = 64'h9AB7_B208_AB97_3F0E;
+            phases     = '0;
+            old_count  = 0;
+            new_count  = 0;
+            half_count = 0;
+            for (int shift = 0; shift < 8; shift++) begin
+                core_slip = 1.0;
+                for (int j = 0; j < 8; j++) begin
+                    result_t low_result;
+                    real     phase;
+
+                    // load STAGING, then reset the core behind the high half
+                    window_write(base, index, old_word, "word before core reset");
+                    reset_behind(make(base + 16'(index * 8), 1'b1, new_word[31:0]),
+                                 make(base + 16'(index * 8) + 16'h4, 1'b1, new_word[63:32]), 0.5 + j,
+                                 low_result, r, phase);
+                    phases[$rtoi(phase)] = 1'b1;
+                    check(!low_result.error && low_result.shape_ok, "low half ahead of the core reset: OKAY");
+                    check(r.error && r.shape_ok, "high half behind the core reset: two-cycle ERROR");
+
+                    // read the word back
+                    window_read(base, index, word, "word after core reset");
+                    check(word == memory_word(base, index), "word after core reset reads as stored");
+                    check(word == old_word || word == new_word,
+                          $sformatf("window 0x%04h, phase %.1f ns, fall %.1f ns: word 0x%016h old or new",
+                                    base, phase, 0.5 + j, word));
+                    old_count  += (word == old_word) ? 1 : 0;
+                    new_count  += (word == new_word) ? 1 : 0;
+                    half_count += (word != old_word && word != new_word) ? 1 : 0;
+                end
+            end
+            check(phases == 8'hFF, "core resets at every nanosecond of the core period");
+            $display("ahb_slave: window 0x%04h, 64 core resets: %0d old, %0d new, %0d half written",
+                     base, old_count, new_count, half_count);
+        end
+
+        // A register write in the same timing is raised no later than the
+        // edge at which the slave sees the core-down flag. It must not be
+        // performed after the reset, and FRAMES keeps its reset value.
+        begin
+            int reset_count;
+            int new_count;
+            reset_count = 0;
+            new_count   = 0;
+            for (int shift = 0; shift < 8; shift++) begin
+                core_slip = 1.0;
+                for (int j = 0; j < 8; j++) begin
+                    result_t staging_result;
+                    real     phase;
+
+                    write_word(A_FRAMES, 32'hAE9F, "FRAMES before core reset");
+                    reset_behind(make(A_STAGING, 1'b1, 32'hAB97_3F0E),
+                                 make(A_FRAMES, 1'b1, 32'h9AB7_B208), 0.5 + j,
+                                 staging_result, r, phase);
+                    check(!staging_result.error && staging_result.shape_ok, "STAGING ahead of the core reset: OKAY");
+                    check(r.error && r.shape_ok, "FRAMES behind the core reset: two-cycle ERROR");
+
+                    read_word(A_FRAMES, data, "FRAMES after core reset");
+                    check(data == 32'h1,
+                          $sformatf("phase %.1f ns, fall %.1f ns: FRAMES 0x%04h, write not performed after the core reset",
+                                    phase, 0.5 + j, data));
+                    reset_count += (data == 32'h1) ? 1 : 0;
+                    new_count   += (data == 32'hB208) ? 1 : 0;
+                end
+            end
+            $display("ahb_slave: FRAMES, 64 core resets: %0d reset value, %0d new value",
+                     reset_count, new_count);
         end
 
         $display("ahb_slave: short core reset pulses");
