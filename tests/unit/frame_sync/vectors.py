@@ -90,6 +90,13 @@ def build(rng):
     s.frame()
     s.frame(changes={50: (0, 0, 1, 0)})
 
+    # stray frame line on one bus with valid low on both, mid-frame and on word 0
+    for stray in ((0, 1, 0, 0), (0, 0, 0, 1)):
+        s.frame()
+        s.frame(changes={300: stray})
+        s.frame()
+        s.frame(changes={0: stray})
+
     # a pair with valid low on one bus does not align
     s.idle(10, junk=False)
     s.add(1, 1, 0, 1)
@@ -119,7 +126,7 @@ def classify(locked, expect, v0, f0, v1, f1):
     pair = v0 and f0 and v1 and f1
     gap = int(not v0 or not v1)
     strobe = int((pair and expect != 0) or (not pair and expect == 0))
-    step = int(f0 != f1 or v0 != v1)
+    step = int((v0 and f0) != (v1 and f1) or v0 != v1)
     return gap, strobe, step
 
 
