@@ -158,13 +158,18 @@ reason = "bits 5:2 are zero in both the header beat and the ratio beat of the re
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_ahb.core_up_stage1", "u_ahb.core_up_sync"]
-reason = "the core reset sets the core-down flag at once and is released through two fabric flops"
+reason = "the core reset clears these two flops at once and is released through them. The slave reads the flag two fabric flops later, and the core refuses after its reset any request raised before then (u_ahb.x_down_seen)"
 
 # Register crossing
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.x_req"]
 reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.x_down_seen"]
+reason = "level from the slave that it has seen the core reset and holds no request, into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
