@@ -26,16 +26,32 @@ set_clock_uncertainty -setup 0.6 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 0.04 [get_clocks clk_fabric]
 
 # Clock crossing
-# The fabric-to-core request passes a two-flop synchronizer while the address
-# and data beside it are held, so the paths into the core domain are bounded
-# to one core period and carry no hold check. The scan path of chain 0 also
-# crosses here in shift mode, where its lockup latch holds the last fabric bit
-# for half a cycle.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# The acknowledge, the interrupt and the held read data return the same way.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# In functional operation the clocks are asynchronous. The fabric-to-core
+# request passes a two-flop synchronizer while the address and data beside it
+# are held, so the paths into the core domain are bounded to one core period
+# and carry no hold check. The acknowledge, the interrupt and the held read
+# data return the same way.
+if {$mode ne "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+}
+
+# While shifting, both clock ports take the tester's clock with their rising
+# edges together, and chain 0 passes from the fabric domain to the core domain
+# through its lockup latch into a scan input. That path is synchronous and is
+# timed like any other. The crossing's capture registers take their scan
+# input too, so nothing crosses through their data pins, whose checks the
+# library keeps regardless of the scan select. Only those pins keep the bound.
+if {$mode eq "shift"} {
+    set core_captures [get_pins {u_regs.addr*/D u_regs.write*/D u_regs.wdata*/D u_regs.u_req_sync.stage1*/D u_regs.u_down_seen_sync.stage1*/D}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $core_captures
+    set_false_path -hold -from [get_clocks clk_fabric] -to $core_captures
+    set fabric_captures [get_pins {u_ahb.ahb_hrdata*/D u_ahb.u_ack_sync.stage1*/D u_ahb.u_irq_sync.stage1*/D}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_captures
+    set_false_path -hold -from [get_clocks clk_core] -to $fabric_captures
+}
 
 # Test mode
 if {$mode eq "func"} {
