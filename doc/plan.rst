@@ -252,9 +252,25 @@ phase ``p``:
    c  = clip((COS_K0 * 2^18 + sum of COS_Ki * pi + 2^19) >>> 20, 0, 32767)
 
 ``s`` and ``c`` approximate ``32767 sin(t pi / 4)`` and ``32767 cos(t pi /
-4)``. The coefficients are the least-squares fit over the 32,768 points of an
-octant, kept with two fraction bits, written by ``model/gen_sincos.py`` into
-``rtl/lsq_sincos_pkg.sv``. The octant then gives the result:
+4)``. The coefficients are the least-squares fit in ``t`` at the 32,768 step
+centres of an octant, times four and rounded half away from zero, written by
+``model/gen_sincos.py`` into ``rtl/lsq_sincos_pkg.sv``. Note that a fit to the
+truncated terms ``p1`` to ``p4`` gives ``SIN_K3`` = -11274 and ``COS_K0`` =
+131067 instead.
+
+.. table:: Polynomial coefficients
+
+   =====  ==========  ==========
+   ``i``  ``SIN_Ki``  ``COS_Ki``
+   =====  ==========  ==========
+   0      1           131068
+   1      102904      13
+   2      256         -40510
+   3      -11273      203
+   4      790         1906
+   =====  ==========  ==========
+
+The octant then gives the result:
 
 .. table:: Octant unfolding
 
