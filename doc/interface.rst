@@ -127,8 +127,9 @@ Registers
 ``IRQ_STATUS.PACKET`` is set when the last beat of a packet is taken, and
 ``IRQ_STATUS.FAULT`` when any ``FAULT`` bit is set. The registers sit in the
 core domain and a core reset returns them to their reset values. Settings
-written while a measurement runs take effect at its next start (see
-Measurement sequence in the design specification). Bits not named read 0.
+written while a measurement runs, except ``CTRL.CONTINUOUS``, take effect at
+its next start (see Measurement sequence in the design specification). Bits
+not named read 0.
 
 Memory windows
 --------------

@@ -109,8 +109,10 @@ history and ``f+3`` is the first warm frame.
 Every decision about a frame is taken at its first word, from the settings
 in force in the core at that cycle, and travels with the frame through the
 pipeline: whether it is warm, its FFT scaling, whether it acquires, and
-whether it is accumulated. A register write that reaches the core before the
-first word of frame ``f`` applies to frame ``f`` onwards.
+whether it is accumulated. A ``START`` that reaches the core before the
+first word of frame ``f`` applies its settings to frame ``f`` onwards, and
+frames between measurements use the settings latched at the last start,
+``FFT_SCALE`` included.
 
 Filter bank
 -----------
@@ -336,37 +338,41 @@ number of frames:
    ==========  ==================================================================
 
 The settings ``REFSEL``, ``FRAMES``, ``GAIN``, ``FFT_SCALE``, ``SETTLE`` and
-``CTRL.CORRECT`` are latched in the cycle in which the core sees the
-``START`` write, and ``STATUS.BUSY`` rises then. A write to a setting takes
-effect at the next start. The measurement's first frame is the first frame
-that begins after the start. That frame, or the first warm frame after it,
-acquires. Write the settings before ``START``, because a setting written
+``CTRL.CORRECT``, including a ``CORRECT`` written in the same ``CTRL`` write
+as ``START``, are latched in the cycle in which the core sees the ``START``
+write, and ``STATUS.BUSY`` rises then. A write to a setting takes effect at
+the next start. ``CTRL.CONTINUOUS`` is not latched. It is read in the cycle
+in which the next measurement would start, so setting it during a measurement
+makes the next one start then. The measurement's first frame is the first
+frame that begins after the start. That frame, or the first warm frame after
+it, acquires. Write the settings before ``START``, because a setting written
 between the start and the measurement's first frame belongs to the next
 measurement.
 
-In continuous mode (``CTRL.CONTINUOUS``) the next measurement starts as soon
-as the readout has read the last sums, and latches the settings again. Its
-first frame is the first frame that begins at least five frames after the
-last accumulated frame of the packet before (``L + 5``), or the first to
-begin after the readout has read the last sums if that is later. With the
-reference unchanged it needs no acquire and no settle: its first frame is
-accumulated at once. With ``REFSEL`` changed, its first frame acquires, then
-``SETTLE`` frames settle. Clearing ``CONTINUOUS`` lets the running
-measurement finish and starts no other. ``STATUS.BUSY`` stays high from the
-start until the last beat of the last packet has been sent.
+In continuous mode (``CTRL.CONTINUOUS``) the next measurement starts four
+cycles after the readout has read the last sums, and latches the settings
+again. Its first frame is the first frame that begins at least five frames
+after the last accumulated frame of the packet before (``L + 5``), or the
+first to begin after that start if that is later. With the reference
+unchanged it needs no acquire and no settle: its first frame is accumulated
+at once. With ``REFSEL`` changed, its first frame acquires, then ``SETTLE``
+frames settle. Clearing ``CONTINUOUS`` lets the running measurement finish
+and starts no other. ``STATUS.BUSY`` stays high from the start until the
+last beat of the last packet has been sent.
 
 A sample fault discards the sums of a measurement that has not begun its
 readout. It then restarts with the same latched settings after the warm-up:
 acquire, settle and all ``N`` frames again, and its header has the
 ``RESTARTED`` flag. A packet whose readout has begun always completes; the
-next measurement then waits for warm-up as usual. Whether a fault that comes
+next measurement then waits for warm-up as usual. When the fault comes
+before that measurement starts, it acquires and settles even with ``REFSEL``
+unchanged (``ACQUIRED`` 1, ``RESTARTED`` 0). Whether a fault that comes
 while the last accumulated frame is still in the pipeline restarts the
 measurement depends on whether its last sum was written; tests keep faults
 away from that frame.
 
-Whatever the measurement does, every warm frame is tracked with the latched
-reference and gains, including frames between measurements and during
-readout.
+Whatever the measurement does, every warm frame is tracked, including frames
+between measurements and during readout.
 
 Readout
 -------
@@ -424,8 +430,8 @@ The second beat of a tone is taken 29 cycles after its receiver A read, the
 latency of the pipeline. ``readout_cycles`` is therefore 1,303, which leaves
 a margin of 297 cycles to the limit of 1,600. Where this specification says
 that the readout has read the last sums, it means the receiver B read of tone
-255. The next continuous measurement starts, and latches its settings, four
-cycles after that read, in the cycle after its data reaches the readout.
+255. The next continuous measurement starts in the cycle after the data of
+that read reaches the readout.
 
 Readout starts at most 1,152 cycles after the first word of the last
 accumulated frame ``L``. The last sums are then read at most 2,430 cycles
@@ -480,7 +486,8 @@ Header
    47:32    frames averaged (``FRAMES`` as latched, 0 reported as 1)
    31:16    number of the first accumulated frame
    15:12    zero
-   11       ``ACQUIRED``: the measurement began with an acquire
+   11       ``ACQUIRED``: the measurement began with an acquire, as every
+            measurement that a fault restarted does
    10       ``RESTARTED``: a sample fault restarted the measurement
    9        zero
    8        ``FFT_SAT``: an accumulated frame saturated in either lane
