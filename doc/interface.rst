@@ -124,12 +124,19 @@ Registers
    0x034   ``STAGING``      RW    0x0         low half of the next 64-bit memory word
    ======  ===============  ====  ==========  ===============================================================
 
-``IRQ_STATUS.PACKET`` is set when the last beat of a packet is taken, and
-``IRQ_STATUS.FAULT`` when any ``FAULT`` bit is set. The registers sit in the
-core domain and a core reset returns them to their reset values. Settings
-written while a measurement runs, except ``CTRL.CONTINUOUS``, take effect at
-its next start (see Measurement sequence in the design specification). Bits
-not named read 0.
+``STATUS.WARM`` is high when the frame in progress had three clean,
+consecutive frames before it. It is taken at each frame's first word and
+clears two cycles after a fault, while ``ALIGNED`` clears in the fault cycle.
+``STATUS.READOUT`` is high from the readout start until two cycles after the
+last beat of its packet is taken.
+
+``IRQ_STATUS.PACKET`` is set when the last beat of a packet is taken.
+``IRQ_STATUS.FAULT`` is set by every sample fault, whether or not its
+``FAULT`` bit is already set. The registers sit in the core domain and a
+core reset returns them to their reset values. Settings written while a
+measurement runs, except ``CTRL.CONTINUOUS``, take effect at its next
+start (see Measurement sequence in the design specification). Bits not
+named read 0.
 
 Memory windows
 --------------
