@@ -386,9 +386,12 @@ that comes six or more fabric cycles after it completes normally.
 
 ``rst_fabric_n`` resets the AHB-Lite slave and the fabric side of the
 crossing at once and is released through a two-flop synchronizer. The core
-keeps running. After the rise, the slave holds ``ahb_hreadyout`` low for two
-or three fabric cycles and then gives one two-cycle ERROR response, which
-ends any transfer whose address phase came during the reset.
+keeps running. ``ahb_hreadyout`` is low, with ``ahb_hresp`` low, at the first
+three rising edges of ``clk_fabric`` after the rise (four when the rise comes
+just before an edge), and the slave then gives one two-cycle ERROR response,
+which ends any transfer whose address phase came during the reset. A
+transfer still waiting when ``rst_fabric_n`` falls also ends with this
+ERROR.
 
 At power-up, assert both with both clocks running, release them in any
 order, and start the first register access six or more fabric cycles after

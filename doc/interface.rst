@@ -73,32 +73,45 @@ The slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Every other size, an unaligned address and an unmapped address
 get a two-cycle ERROR response and have no effect. IDLE and BUSY transfers
 get a zero-wait OKAY. A NONSEQ or SEQ transfer is accepted when ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high. Every accepted transfer crosses
-to the core domain and back, so it takes a number of wait states, about 8 to
-12 fabric cycles. Writes to read-only registers and read-only bits are
-ignored.
+``ahb_htrans[1]`` and ``ahb_hready`` are high. Writes to read-only registers
+and read-only bits are ignored.
+
+Every accepted transfer crosses to the core domain and back. At 125 and
+50 MHz this takes 5 wait states for a register, or for a low half written to
+a memory window, and 6 or 7 for a memory word. A memory word that waits two
+core cycles for its macro, as a correction word can while the readout runs,
+takes up to 8. A transfer whose address phase comes in the last cycle of the
+transfer before takes one or two wait states more, and one whose address
+phase comes in the next cycle up to one more, so 5 to 10 occur in all.
 
 The slave gives ERROR, and performs nothing, while the core is in reset or
 its reset has just ended (the core-down flag in the design specification).
 A transfer still waiting for its acknowledge when the slave sees the
 core-down flag ends with ERROR. One whose acknowledge is already on its way
-back when the core reset comes may end with OKAY, and has then taken effect. The slave
-sees the end of a core reset three to five fabric cycles after ``rst_core_n``
-rises, so a transfer whose address phase comes within two fabric cycles after
-the rise gets ERROR, and one that comes six or more fabric cycles after it
-completes normally. After
-its own reset ends, the slave holds ``ahb_hreadyout`` low until its internal
-reset has ended (two or three fabric cycles), and then gives one two-cycle
-ERROR response. This assumes the usual interconnect, in which ``ahb_hready``
-comes from a default slave while no slave is selected. A transfer whose address phase comes in the first fabric cycle
-after ``rst_fabric_n`` rises therefore ends with ERROR. That ends any
-transfer whose address phase came while the slave was in reset. A master
-that had no transfer waiting ignores it, because ``ahb_hresp`` is only read
-in a data phase of this slave.
+back when the core reset comes may end with OKAY, and has then taken
+effect. The slave sees the end of a core reset three to five fabric cycles
+after ``rst_core_n`` rises, so a transfer whose address phase comes within
+two fabric cycles after the rise gets ERROR, and one that comes six or more
+fabric cycles after it completes normally.
+
+After its own reset, ``ahb_hreadyout`` is low, with ``ahb_hresp`` low, at the
+first three rising edges of ``clk_fabric`` after ``rst_fabric_n`` rises (four
+when the rise comes just before an edge), and the slave then gives one
+two-cycle ERROR response. This assumes the usual interconnect, in which
+``ahb_hready`` comes from a default slave while no slave is selected. A
+transfer whose address phase comes in the first fabric cycle after
+``rst_fabric_n`` rises therefore ends with ERROR. That ends any transfer
+whose address phase came while the slave was in reset, and a transfer still
+waiting when ``rst_fabric_n`` falls also ends with this ERROR. A master that
+had no transfer waiting ignores it, because ``ahb_hresp`` is only read in a
+data phase of this slave.
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` of the core registers, passed
 through a two-flop synchronizer into the fabric domain and driven from a
-fabric flip-flop.
+fabric flip-flop. A fabric reset clears this synchronizer and flip-flop, so
+``irq`` is low from the fall of ``rst_fabric_n`` to the fifth rising edge of
+``clk_fabric`` after its rise (the sixth when the rise comes just before an
+edge).
 
 Registers
 ---------
