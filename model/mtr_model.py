@@ -121,8 +121,8 @@ class Measurement:
         self.fft_sat = False
 
     def restart(self):
-        # Open point: a restarted measurement always acquires, so its header
-        # has ACQUIRED as well as RESTARTED.
+        # A restarted measurement always acquires, so its header has
+        # ACQUIRED as well as RESTARTED.
         self.clear()
         self.restarted = True
         self.acquired = True
@@ -401,7 +401,7 @@ class Core:
             return
 
         # check the word
-        # Open point: each fault bit is its own condition, so one word can set
+        # Each fault bit is its own condition, so one word can set
         # several (a lone strobe on word 0 sets STROBE and STEP, valid on one
         # bus sets GAP and STEP). A strobe without valid is no strobe.
         faults = 0
@@ -449,7 +449,7 @@ class Core:
         self.frame = None
         self.history = []
 
-        # Open point: a fault after the start and before the readout, warm-up
+        # A fault after the start and before the readout, warm-up
         # included, restarts the measurement and sets RESTARTED.
         if meas and meas.phase in ("warmup", "settle", "accum", "closing", "next"):
             meas.restart()
@@ -483,7 +483,7 @@ class Core:
             self.latched = meas.settings
             meas.phase = "warmup"
         elif meas and meas.phase == "next" and index >= meas.first_index:
-            # Open point: a continuous measurement whose first frame is not
+            # A continuous measurement whose first frame is not
             # warm waits for warm-up and acquires, as after a fault.
             if meas.refsel_changed or not warm:
                 meas.phase = "warmup"
@@ -491,8 +491,8 @@ class Core:
                 meas.acquired = False
                 meas.enter_accumulate()
 
-        # Open point: frames outside a measurement use the settings latched by
-        # the last start, or the reset values.
+        # Frames outside a measurement use the settings latched by the last
+        # start, or the reset values.
         frame = Frame(number, index, cycle, warm, self.latched)
         frame.acquire = first_warm
 
@@ -615,7 +615,7 @@ class Core:
 
     def resolve(self, cycle):
         """Start the next continuous measurement once the last sums are read."""
-        # Open point: the settings are latched when the last sums are read,
+        # The settings are latched four cycles after the last sums are read,
         # which falls in frame L + 4, so frames up to L + 4 keep the old ones.
         meas = self.meas
         if not meas or meas.phase != "pending" or cycle < meas.packet.last_read_max:
