@@ -102,13 +102,15 @@ module reg_bank (
     );
 
     // Wait after each reset until the slave has seen it. A request raised
-    // before that may have left while this side was already in reset.
+    // before that may have left while this side was already in reset. The
+    // reset clears the synchronizer, so a level left from an earlier reset
+    // never counts.
     logic down_seen_sync;
     logic slave_clear;
 
     sync_2ff u_down_seen_sync (
         .clk      (clk),
-        .rst_n    (1'b1),
+        .rst_n    (rst_n),
         .async_in (x_down_seen),
         .sync_out (down_seen_sync)
     );
