@@ -69,6 +69,19 @@ set height [expr {max($height_by_area, $height_by_row)}]
 
 set core_width [snap [expr {$aspect * $height - 2 * $margin_x}] $site_width]
 set core_height [snap [expr {$height - 2 * $margin_y}] $row_height]
+
+# Keep a released outline when one is given, provided the cells still fit in it
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+    lassign $::env(FLOORPLAN_DIE) frozen_width frozen_height
+    set frozen_core_width [expr {$frozen_width - 2 * $margin_x}]
+    set frozen_core_height [expr {$frozen_height - 2 * $margin_y}]
+    if {$frozen_core_width < $core_width - 1e-6 || $frozen_core_height < $core_height - 1e-6} {
+        puts [format "floorplan: the outline %.2f x %.2f um is smaller than the derived one" $frozen_width $frozen_height]
+        exit 1
+    }
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
