@@ -379,10 +379,11 @@ falls). The SRAM contents are kept.
 
 While the core is in reset, the fabric side holds a core-down flag and
 answers every transfer with ERROR. A transfer still waiting for the core
-ends with ERROR, and may or may not have taken effect. The flag clears three
-to five ``clk_fabric`` cycles after ``rst_core_n`` rises. A transfer whose
-address phase comes within two fabric cycles of the rise gets ERROR, and one
-that comes six or more fabric cycles after it completes normally.
+ends with ERROR, and may or may not have taken effect. The slave sees the
+flag clear three to five ``clk_fabric`` cycles after ``rst_core_n`` rises. A
+transfer whose address phase comes within two fabric cycles of the rise gets
+ERROR, and one that comes six or more fabric cycles after it completes
+normally.
 
 ``rst_fabric_n`` resets the AHB-Lite slave and the fabric side of the
 crossing at once and is released through a two-flop synchronizer. The core
@@ -395,7 +396,7 @@ ERROR.
 
 At power-up, assert both with both clocks running, release them in any
 order, and start the first register access six or more fabric cycles after
-``rst_core_n`` rises.
+the later of the two rises.
 
 Scan
 ----

@@ -197,6 +197,8 @@ Requests that meet
                                                begin meanwhile are tracked and not accumulated
    core reset during a transfer                ERROR; the access may or may not have taken effect, and is
                                                never half done
+   core reset between the two halves of a      ``STAGING`` returns to 0, so the high half is written above a
+   memory word                                 low half of 0; after a core reset, write both halves again
    core reset alone                            core registers, measurement, alignment and the packet in
                                                progress are reset; SRAM contents are kept; the fabric side
                                                refuses transfers with ERROR until the reset has ended

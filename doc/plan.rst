@@ -594,24 +594,25 @@ request until it sees the acknowledge low.
 The fabric domain holds a core-down flag. It is set asynchronously by
 ``rst_core_n`` low and released by a fabric-domain synchronizer after
 ``rst_core_n`` rises, and then passes two more fabric flip-flops without
-reset, whose output alone the slave reads. The slave therefore sees a core
-reset two fabric edges after ``rst_core_n`` falls, and in those two cycles it
-can still raise a request while the core is already in reset. Once it sees
-the flag, the slave answers every transfer with an ERROR response, a transfer
-waiting for its acknowledge ends with ERROR, and its request is withdrawn.
+reset, whose output alone the slave reads. The slave therefore acts on a
+core reset from the third fabric edge after ``rst_core_n`` falls, and at the
+first two it can still raise a request while the core is already in reset.
+Once it sees the flag, the slave answers every transfer with an ERROR
+response, a transfer waiting for its acknowledge ends with ERROR, and its
+request is withdrawn.
 
-The slave sends the core a third signal, ``x_down_seen``, from a flip-flop
-that is set while the slave sees the flag and holds no request, and also
-while the slave is in reset. It rises one fabric cycle after any withdrawn
-request has fallen, and stays high until the slave sees the core's reset end.
-The core side passes it through a two-flop synchronizer. After its own reset
-the core accepts no request until it has seen ``x_down_seen`` high, and then
-only one that it has seen low before. A request raised before a core reset,
-or in the two cycles before the slave saw it, is therefore never performed
-after the reset, and a memory word is never written with the low half that
-the reset cleared from ``STAGING``. The signal falls one fabric cycle after the
-slave sees the core's reset end, and the core has left its reset long before,
-so the next request is accepted as usual.
+The slave sends the core a third signal, ``x_down_seen``, from a flip-flop.
+It is high while the slave is in reset. Otherwise it takes, at every fabric
+edge, whether the slave sees the flag and holds no request, so it rises one
+fabric cycle after any withdrawn request has fallen and falls one cycle after
+the slave sees the core's reset end. The core side passes it through a
+two-flop synchronizer that the core reset clears. After its own reset the
+core accepts no request until it has seen ``x_down_seen`` high, and then only
+one that it has seen low before. A request raised before a core reset, or at
+the two edges before the slave acts on it, is therefore never performed
+after the reset. A high half cut by the reset thus never lands above the low
+half that the reset cleared from ``STAGING``. The core has left its reset
+long before the signal falls, so the next request is accepted as usual.
 
 A transfer that ends with ERROR because of a reset may or may not have taken
 effect, and is never half done: a register keeps its old value or takes the
