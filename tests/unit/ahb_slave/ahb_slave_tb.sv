@@ -580,6 +580,90 @@ module ahb_slave_tb;
         wait_fabric(6);
     endtask
 
+    // Pull the fabric reset pin low for CYCLES fabric cycles with the core
+    // running, wait out the ERROR response that follows the release, then
+    // wait GAP more cycles.
+    task automatic reset_fabric_alone(int cycles, int gap);
+        int guard_cycles;
+        @(negedge clk_fabric);
+        rst_fabric_pin = 1'b0;
+        wait_fabric(cycles);
+        pause(3.0);
+        rst_fabric_pin = 1'b1;
+
+        // find the last cycle of the ERROR response
+        guard_cycles = 0;
+        @(negedge clk_fabric);
+        while (!(hresp && hreadyout) && guard_cycles < 20) begin
+            @(negedge clk_fabric);
+            guard_cycles++;
+        end
+        check(guard_cycles < 20, "ERROR response after a fabric reset");
+        wait_fabric(gap);
+    endtask
+
+    // Assert both resets, release the core pin CORE_AT ns after a fabric
+    // edge and the fabric pin GAP cycles and FABRIC_AT ns after that edge.
+    task automatic power_up(real core_at, int gap, real fabric_at);
+        @(negedge clk_fabric);
+        rst_core_pin   = 1'b0;
+        rst_fabric_pin = 1'b0;
+        wait_fabric(3);
+        fork
+            begin
+                pause(core_at);
+                rst_core_pin = 1'b1;
+            end
+            begin
+                wait_fabric(gap);
+                pause(fabric_at);
+                rst_fabric_pin = 1'b1;
+            end
+        join
+    endtask
+
+    // Reset the core for three core cycles and 3 ns, and have the address
+    // phase of T sampled at fabric edge SAMPLE_EDGE, counted from the first
+    // edge after the pin rises. Edge 5 is the first whose transfer the slave
+    // takes. With SECOND set, a second reset of the same width falls
+    // SECOND_FALL ns after edge 4, where the slave's core-down flag clears.
+    // PHASE is edge 4's time after the last core edge, and RAISED tells
+    // whether the request rose before (1) or after (2) the second fall.
+    task automatic reset_then_transfer(input transfer_t t, input int sample_edge, input bit second,
+                                       input real second_fall, output result_t r,
+                                       output real phase, output int raised);
+        realtime second_time;
+        second_time  = 0;
+        request_rise = 0;
+        @(posedge clk_fabric);
+        pause(4.0);
+        reset_core(27.0);
+        @(posedge clk_fabric);
+        fork
+            begin
+                wait_fabric(sample_edge - 3);
+                @(negedge clk_fabric);
+                requests.push_back(t);
+            end
+            begin
+                wait_fabric(3);
+                phase = $realtime - core_edge;
+            end
+            begin
+                if (second) begin
+                    pause(60.0 + second_fall);
+                    second_time = $realtime;
+                    reset_core(27.0);
+                end
+            end
+            begin
+                wait_result(r);
+            end
+        join
+        wait_fabric(6);
+        raised = (request_rise == 0) ? 0 : (request_rise < second_time || !second) ? 1 : 2;
+    endtask
+
     function automatic bit [63:0] memory_word(bit [15:0] base, int word);
         case (base)
             16'h1000: return u_coef_mem.words[word];
@@ -1009,6 +1093,221 @@ module ahb_slave_tb;
             end
             $display("ahb_slave: FRAMES, 64 core resets: %0d reset value, %0d new value",
                      reset_count, new_count);
+        end
+
+        $display("ahb_slave: fabric reset, then a core reset behind a high-half write");
+        begin
+            int old_count;
+            int new_count;
+            int half_count;
+            int reset_count;
+            int frames_count;
+            old_count    = 0;
+            new_count    = 0;
+            half_count   = 0;
+            reset_count  = 0;
+            frames_count = 0;
+            for (int k = 0; k < 16; k++) begin
+                bit [15:0] base;
+                int        index;
+                bit [15:0] address;
+                bit [63:0] old_word;
+                bit [63:0] new_word;
+                real       fall;
+                real       phase;
+                result_t   low_result;
+
+                base      = (k % 3 == 0) ? 16'h2000 : (k % 3 == 1) ? 16'h3000 : 16'h1000;
+                index     = 100 + k;
+                address   = base + 16'(index * 8);
+                old_word  = {$urandom, $urandom};
+                new_word  = {$urandom, $urandom};
+                fall      = 0.5 + (3 * k) % 8;
+                core_slip = 1.0;
+
+                // reset the slave alone, then cut the high half
+                window_write(base, index, old_word, "word before fabric reset");
+                reset_fabric_alone(2 + k % 3, 1 + k % 5);
+                reset_behind(make(address, 1'b1, new_word[31:0]), make(address + 16'h4, 1'b1, new_word[63:32]),
+                             fall, low_result, r, phase);
+                check(!low_result.error && low_result.shape_ok, "low half after a fabric reset: OKAY");
+                check(r.error && r.shape_ok, "high half behind a core reset after a fabric reset: two-cycle ERROR");
+
+                // read the word back
+                window_read(base, index, word, "word after fabric and core resets");
+                check(word == memory_word(base, index), "word after fabric and core resets reads as stored");
+                check(word == old_word || word == new_word,
+                      $sformatf("fabric reset first, window 0x%04h, phase %.1f ns, fall %.1f ns: word 0x%016h old or new",
+                                base, phase, fall, word));
+                old_count  += (word == old_word) ? 1 : 0;
+                new_count  += (word == new_word) ? 1 : 0;
+                half_count += (word != old_word && word != new_word) ? 1 : 0;
+
+                // repeat with a FRAMES write
+                reset_fabric_alone(2 + (k + 1) % 3, 1 + (k + 2) % 5);
+                reset_behind(make(A_STAGING, 1'b1, 32'hAB97_3F0E), make(A_FRAMES, 1'b1, 32'h9AB7_B208),
+                             fall, low_result, r, phase);
+                check(!low_result.error && low_result.shape_ok, "STAGING after a fabric reset: OKAY");
+                check(r.error && r.shape_ok, "FRAMES behind a core reset after a fabric reset: two-cycle ERROR");
+                read_word(A_FRAMES, data, "FRAMES after fabric and core resets");
+                check(data == 32'h1,
+                      $sformatf("fabric reset first, phase %.1f ns, fall %.1f ns: FRAMES 0x%04h, write not performed after the core reset",
+                                phase, fall, data));
+                reset_count  += (data == 32'h1) ? 1 : 0;
+                frames_count += (data == 32'hB208) ? 1 : 0;
+            end
+            $display("ahb_slave: fabric reset first, 16 core resets: %0d old, %0d new, %0d half written; FRAMES %0d reset value, %0d new value",
+                     old_count, new_count, half_count, reset_count, frames_count);
+        end
+
+        $display("ahb_slave: power-up with the core released first, then a core reset behind a high-half write");
+        begin
+            int old_count;
+            int new_count;
+            int half_count;
+            int reset_count;
+            int frames_count;
+            old_count    = 0;
+            new_count    = 0;
+            half_count   = 0;
+            reset_count  = 0;
+            frames_count = 0;
+            for (int k = 0; k < 16; k++) begin
+                bit [15:0] base;
+                int        index;
+                bit [15:0] address;
+                bit [63:0] old_word;
+                bit [63:0] new_word;
+                real       fall;
+                real       phase;
+                result_t   low_result;
+
+                base      = (k % 3 == 0) ? 16'h3000 : (k % 3 == 1) ? 16'h1000 : 16'h2000;
+                index     = 140 + k;
+                address   = base + 16'(index * 8);
+                old_word  = {$urandom, $urandom};
+                new_word  = {$urandom, $urandom};
+                fall      = 0.5 + (5 * k) % 8;
+                core_slip = 1.0;
+
+                // power up, then cut the high half
+                window_write(base, index, old_word, "word before power-up");
+                power_up(2.0 + (k % 4) * 4.5, 1 + k % 6, 0.7 + (7 * k) % 19);
+                wait_fabric(6 + k % 3);
+                reset_behind(make(address, 1'b1, new_word[31:0]), make(address + 16'h4, 1'b1, new_word[63:32]),
+                             fall, low_result, r, phase);
+                check(!low_result.error && low_result.shape_ok, "low half after power-up: OKAY");
+                check(r.error && r.shape_ok, "high half behind a core reset after power-up: two-cycle ERROR");
+
+                // read the word back
+                window_read(base, index, word, "word after power-up and core reset");
+                check(word == memory_word(base, index), "word after power-up and core reset reads as stored");
+                check(word == old_word || word == new_word,
+                      $sformatf("power-up first, window 0x%04h, phase %.1f ns, fall %.1f ns: word 0x%016h old or new",
+                                base, phase, fall, word));
+                old_count  += (word == old_word) ? 1 : 0;
+                new_count  += (word == new_word) ? 1 : 0;
+                half_count += (word != old_word && word != new_word) ? 1 : 0;
+
+                // repeat with a FRAMES write
+                power_up(2.0 + ((k + 2) % 4) * 4.5, 1 + (k + 3) % 6, 0.7 + (11 * k) % 19);
+                wait_fabric(6 + (k + 1) % 3);
+                reset_behind(make(A_STAGING, 1'b1, 32'hAB97_3F0E), make(A_FRAMES, 1'b1, 32'h9AB7_B208),
+                             fall, low_result, r, phase);
+                check(!low_result.error && low_result.shape_ok, "STAGING after power-up: OKAY");
+                check(r.error && r.shape_ok, "FRAMES behind a core reset after power-up: two-cycle ERROR");
+                read_word(A_FRAMES, data, "FRAMES after power-up and core reset");
+                check(data == 32'h1,
+                      $sformatf("power-up first, phase %.1f ns, fall %.1f ns: FRAMES 0x%04h, write not performed after the core reset",
+                                phase, fall, data));
+                reset_count  += (data == 32'h1) ? 1 : 0;
+                frames_count += (data == 32'hB208) ? 1 : 0;
+            end
+            $display("ahb_slave: power-up first, 16 core resets: %0d old, %0d new, %0d half written; FRAMES %0d reset value, %0d new value",
+                     old_count, new_count, half_count, reset_count, frames_count);
+        end
+
+        $display("ahb_slave: second core reset as the slave sees the first one end");
+        begin
+            bit [15:0] base;
+            int        index;
+            bit [15:0] address;
+            bit [63:0] old_word;
+            bit [63:0] new_word;
+            real       phase;
+            int        raised;
+            int        runs;
+            int        raised_count [3];
+            int        old_count;
+            int        new_count;
+            int        half_count;
+            int        reset_count;
+            int        frames_count;
+
+            // find the earliest address phase after a core reset
+            reset_then_transfer(make(A_STAGING, 1'b1, 32'h5A5A_0004), 4, 1'b0, 0.0, r, phase, raised);
+            check(r.error && r.shape_ok, "address phase at edge 4 after a core reset: ERROR");
+            reset_then_transfer(make(A_STAGING, 1'b1, 32'h5A5A_0005), 5, 1'b0, 0.0, r, phase, raised);
+            check(!r.error && r.shape_ok, "address phase at edge 5 after a core reset: OKAY");
+            expect_word(A_STAGING, 32'h5A5A_0005, "earliest write after a core reset");
+
+            // The first reset clears STAGING, so a high half that is
+            // performed lands above a low half of zero.
+            base         = 16'h2000;
+            index        = 77;
+            address      = base + 16'(index * 8) + 16'h4;
+            old_word     = 64'h3C5D_19E4_77A1_0B62;
+            new_word     = 64'hC1F0_8E2B_0000_0000;
+            runs         = 0;
+            raised_count = '{0, 0, 0};
+            old_count    = 0;
+            new_count    = 0;
+            half_count   = 0;
+            reset_count  = 0;
+            frames_count = 0;
+            window_write(base, index, old_word, "word before two core resets");
+            for (int shift = 0; shift < 4; shift++) begin
+                core_slip = 2.0;
+                for (int step = 0; step < 46; step++) begin
+                    real second_fall;
+                    second_fall = -45.0 + 2.0 * step + 0.5 * shift;
+
+                    // cut the high half with the second reset
+                    reset_then_transfer(make(address, 1'b1, new_word[63:32]), 5, 1'b1, second_fall,
+                                        r, phase, raised);
+                    check(r.error && r.shape_ok, "high half between two core resets: two-cycle ERROR");
+                    raised_count[raised]++;
+
+                    // read the word back
+                    window_read(base, index, word, "word after two core resets");
+                    check(word == memory_word(base, index), "word after two core resets reads as stored");
+                    check(word == old_word || word == new_word,
+                          $sformatf("two core resets, phase %.1f ns, second fall %.1f ns: word 0x%016h old or new",
+                                    phase, second_fall, word));
+                    old_count  += (word == old_word) ? 1 : 0;
+                    new_count  += (word == new_word) ? 1 : 0;
+                    half_count += (word != old_word && word != new_word) ? 1 : 0;
+                    if (word != old_word) begin
+                        window_write(base, index, old_word, "word restored");
+                    end
+
+                    // repeat with a FRAMES write
+                    reset_then_transfer(make(A_FRAMES, 1'b1, 32'h9AB7_B208), 5, 1'b1, second_fall,
+                                        r, phase, raised);
+                    check(r.error && r.shape_ok, "FRAMES between two core resets: two-cycle ERROR");
+                    read_word(A_FRAMES, data, "FRAMES after two core resets");
+                    check(data == 32'h1,
+                          $sformatf("two core resets, phase %.1f ns, second fall %.1f ns: FRAMES 0x%04h, write not performed after the second reset",
+                                    phase, second_fall, data));
+                    reset_count  += (data == 32'h1) ? 1 : 0;
+                    frames_count += (data == 32'hB208) ? 1 : 0;
+                    runs++;
+                end
+            end
+            $display("ahb_slave: two core resets, %0d second falls from -45.0 to +46.5 ns of the slave's release: requests %0d none, %0d before, %0d after the second fall",
+                     runs, raised_count[0], raised_count[1], raised_count[2]);
+            $display("ahb_slave: two core resets: %0d old, %0d new, %0d half written; FRAMES %0d reset value, %0d new value",
+                     old_count, new_count, half_count, reset_count, frames_count);
         end
 
         $display("ahb_slave: short core reset pulses");
