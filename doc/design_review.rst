@@ -199,3 +199,58 @@ touch: what drives each reset in test mode, whether ``rst_core_n`` must be
 held high while shifting for the core-down flag, and the clock of the lockup
 latch (the Floorplan document's Scan section gives it). They are outside this
 change and were left as the plan states them.
+
+Core reset in the register crossing
+-----------------------------------
+
+In release 1.1 a core reset of three cycles that fell just after the address
+phase of a high-half memory write let the core write the word with the low
+half that the reset had cleared. The change of the Register crossing section
+that mends it (the slave's ``x_down_seen``) was reviewed by a reviewer who had
+only the requirements and the changed documents, and who worked concrete
+cases through it edge by edge. Row K1 is the fault that led to the change,
+rows K2 to K5 are the review's findings.
+
+.. list-table:: Findings on the register crossing
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A high-half write waits for the acknowledge of the low half to fall, and ``rst_core_n`` falls just after its address phase for three cycles and 3 ns. Before the slave sees the flag it raises the request, the core arms in its first cycle out of reset, and the high half is written above a ``STAGING`` of 0, while the transfer ends with ERROR.
+     - high
+     - The slave's ``x_down_seen``: after its reset the core accepts no request before it has seen the slave see the reset, and then only one that it has seen low.
+     - unit bench ``ahb_slave`` (a cut high half in three windows and a cut ``FRAMES`` write, eight clock phases and eight fall times; the earlier RTL fails 54 words and 32 writes), testbench run ``core_reset``
+   * - K2
+     - The low half of a word ends OKAY, a core reset follows, and the high half is written afterwards, or retried alone after it ended with ERROR. It ends OKAY above a ``STAGING`` of 0.
+     - high
+     - No change to the design: ``STAGING`` is a core register, and the register map gives its reset value. The interface specification now lists the case among the outcomes, and asks for both halves again after a core reset.
+     - not covered by a test
+   * - K3
+     - The text did not say when ``x_down_seen`` falls after a fabric reset alone. Read as held high until a core reset ends, it stays high, and the next core reset arms the core at once, so a request raised before the slave sees that reset is performed.
+     - medium
+     - The design specification defines ``x_down_seen`` at every fabric edge: high in the slave's reset, otherwise whether the slave sees the flag and holds no request. The RTL already did so.
+     - unit bench ``ahb_slave`` (a fabric reset first, and a power-up that releases ``rst_core_n`` first, each before a cut high half)
+   * - K4
+     - The integration notes timed the first access after power-up from the rise of ``rst_core_n`` alone. With ``rst_fabric_n`` released later, the access falls in the slave's reset or its ERROR response.
+     - low
+     - The first access comes six or more fabric cycles after the later of the two rises.
+     - text only
+   * - K5
+     - Two core resets in close succession. The core's synchronizer of ``x_down_seen`` still holds the level of the first reset when the second ends, and arms the core before the slave has seen the second.
+     - low
+     - The core reset clears that synchronizer.
+     - unit bench ``ahb_slave`` (a second core reset swept over 92 ns around the edge at which the slave sees the first end, at four clock phases)
+
+The review also corrected two statements of the figures: the slave sees the
+flag clear three to five cycles after ``rst_core_n`` rises (the flag itself
+clears earlier), and it acts on a core reset from the third fabric edge after
+the fall. No fault was found in the other cases: the shortest core reset at
+every point of a transfer, with the acknowledge on its way back, and while
+the slave waits for an acknowledge to fall; an address phase right after a
+core reset ends; a fabric reset alone, during, overlapping or ending just
+before a core reset; and power-up in either order.
