@@ -125,6 +125,9 @@ export CLOCK_ROW_MAX_DELAYS = 3
 # The routed trim of register branches acts on a branch with a register
 # this far from the mean (ns), 0.01 inside the plan's 0.15, for the reroute
 export REGISTER_CLOCK_RETRIM_LIMIT = 0.14
+# Cells up such a branch, through its clock gate, tried when no size of its top
+# cell brings it inside
+export REGISTER_CLOCK_RETRIM_LEVELS = 3
 # Cells tried on a buffer at the top of such a branch: the slowest delay cell
 # as well, for an early branch that already has the smallest buffer
 export REGISTER_CLOCK_RETRIM_BUFFERS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

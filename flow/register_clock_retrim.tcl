@@ -131,10 +131,13 @@ dict for {name way} $branches {
 puts "register clock retrim: [dict size $branches] branches past $retrim_limit ns on one side of the mean"
 
 # A branch that no size of its own top cell brings inside the limit, such as
-# one behind a clock gate, which has a single size, is trimmed one level up:
+# one behind a clock gate, which has a single size, is trimmed further up:
 # the buffer or inverter that drives the gate or the top cell takes the size
 # that brings all registers beneath it, through gates too, closest to the
-# mean, if that is better than before and drives no SRAM clock pin.
+# mean, if that is better than before and drives no SRAM clock pin. Where the
+# branch is still outside, the next cell up is tried, up to
+# REGISTER_CLOCK_RETRIM_LEVELS cells, since the slow stage of a branch can be
+# a small balancing buffer that the tree builder put a few levels higher.
 proc retrim_registers_beneath {inst} {
     set pins {}
     set pending [list $inst]
@@ -156,41 +159,48 @@ proc retrim_registers_beneath {inst} {
     }
     return $pins
 }
-set mean_now [retrim_mean $registers]
-set raised 0
-dict for {name way} $branches {
-    if {[retrim_reach $below($name) $mean_now] <= $retrim_limit} continue
-    set top [$block findInst $name]
+proc retrim_cell_above {inst} {
     set input_pin NULL
-    foreach iterm [$top getITerms] {
+    foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_pin $iterm }
     }
-    if {$input_pin eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} continue
+    if {$input_pin eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} { return NULL }
     set cell [[[$input_pin getNet] getFirstOutput] getInst]
     if {[[$cell getMaster] getName] eq $::env(SCAN_CLOCK_GATE)} {
         set input_pin [$cell findITerm CLK]
-        if {[$input_pin getNet] eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} continue
+        if {[$input_pin getNet] eq "NULL" || [[$input_pin getNet] getFirstOutput] eq "NULL"} { return NULL }
         set cell [[[$input_pin getNet] getFirstOutput] getInst]
     }
-    set cell_name [$cell getName]
-    if {![retrim_tree_cell $cell] || [info exists has_sram($cell_name)]} continue
+    return $cell
+}
+set mean_now [retrim_mean $registers]
+set raised 0
+dict for {name way} $branches {
+    set cell [$block findInst $name]
+    for {set level 0} {$level < $::env(REGISTER_CLOCK_RETRIM_LEVELS)} {incr level} {
+        if {[retrim_reach $below($name) $mean_now] <= $retrim_limit} break
+        set cell [retrim_cell_above $cell]
+        if {$cell eq "NULL"} break
+        set cell_name [$cell getName]
+        if {![retrim_tree_cell $cell] || [info exists has_sram($cell_name)]} break
 
-    # The cell above takes its best size for all registers beneath it
-    set pins [retrim_registers_beneath $cell]
-    set first_cell [[$cell getMaster] getName]
-    set first_reach [retrim_reach $pins $mean_now]
-    set kind [expr {[string match sg13g2_inv* $first_cell] ? "inv" : "buf"}]
-    set choice [list $first_cell $first_reach]
-    foreach size [dict get $retrim_sizes $kind] {
-        replace_cell $cell_name $size
-        set reach [retrim_reach $pins [retrim_mean $registers]]
-        if {$reach < [lindex $choice 1]} { set choice [list $size $reach] }
+        # The cell above takes its best size for all registers beneath it
+        set pins [retrim_registers_beneath $cell]
+        set first_cell [[$cell getMaster] getName]
+        set first_reach [retrim_reach $pins $mean_now]
+        set kind [expr {[string match sg13g2_inv* $first_cell] ? "inv" : "buf"}]
+        set choice [list $first_cell $first_reach]
+        foreach size [dict get $retrim_sizes $kind] {
+            replace_cell $cell_name $size
+            set reach [retrim_reach $pins [retrim_mean $registers]]
+            if {$reach < [lindex $choice 1]} { set choice [list $size $reach] }
+        }
+        replace_cell $cell_name [lindex $choice 0]
+        set mean_now [retrim_mean $registers]
+        if {[lindex $choice 0] ne $first_cell} { incr raised }
+        puts [format "register clock retrim: above %-26s %-26s %5d registers  %-14s %.3f -> %-14s %.3f ns from the mean" \
+            $name $cell_name [llength $pins] $first_cell $first_reach [lindex $choice 0] [retrim_reach $pins $mean_now]]
     }
-    replace_cell $cell_name [lindex $choice 0]
-    set mean_now [retrim_mean $registers]
-    if {[lindex $choice 0] ne $first_cell} { incr raised }
-    puts [format "register clock retrim: above %-26s %-26s %5d registers  %-14s %.3f -> %-14s %.3f ns from the mean" \
-        $name $cell_name [llength $pins] $first_cell $first_reach [lindex $choice 0] [retrim_reach $pins $mean_now]]
 }
 puts "register clock retrim: $raised cells above such branches resized"
 

@@ -102,7 +102,9 @@ foreach feeder $retrim_feeders {
 # size is taken out, so that its leaves hang one buffer higher up the tree,
 # where that brings the least lead under it closer to the window and no lead
 # more than SRAM_CLOCK_RETRIM_REACH past its high edge, which the delay cells
-# of the leaf trim below take back
+# of the leaf trim below take back. Where the least lead is still inside the
+# window, the feeder is taken out only if every lead under it stays inside,
+# since the leaf cells' steps are too coarse to take back a small overshoot.
 set retrim_reach $::env(SRAM_CLOCK_RETRIM_REACH)
 set retrim_feeders_removed 0
 foreach feeder $retrim_feeders {
@@ -120,7 +122,8 @@ foreach feeder $retrim_feeders {
     set leads_now [dict values [leaf_leads $under]]
     set least_now [::tcl::mathfunc::min {*}$leads_now]
     set greatest_now [::tcl::mathfunc::max {*}$leads_now]
-    if {$least_now > $least && $greatest_now <= $window_high + $retrim_reach} {
+    set reach_allowed [expr {$least < $window_low ? $retrim_reach : 0.0}]
+    if {$least_now > $least && $greatest_now <= $window_high + $reach_allowed} {
         end_trial -keep
         incr retrim_feeders_removed
         set kept "taken out"
