@@ -306,8 +306,9 @@ drc-extra: $(GDS)
 drc-extra-xt: $(XT_GDS)
 	$(call drc_extra,$(XT_NAME))
 
-# Clock offset that chain 0 allows between the clock ports while shifting, read from a sign-off run's own
-# layout and wires at the slow and fast corners, each in a session of its own
+# Clock offset that chain 0 allows between the clock ports while shifting, from a final layout and the
+# wires that its sign-off run extracted, at the slow and fast corners, each in a session of its own
+SHIFT_OFFSET_LAYOUT ?= $(BUILD)/gds/$(RESULTS)/6_final.odb
 SHIFT_OFFSET_RUN ?= $(BUILD)/signoff/full
 SHIFT_OFFSET_SDC ?= constraints/bandaisan_mtr.sdc
 SHIFT_OFFSET_OUT ?= $(BUILD)/shift_offset/$(notdir $(SHIFT_OFFSET_RUN))
@@ -321,9 +322,9 @@ shift-offset:
 	@for corner in slow fast; do \
 	    libs="$(SHIFT_OFFSET_LIBS_slow)"; spef=$(SHIFT_OFFSET_SPEF_slow); \
 	    if [ $$corner = fast ]; then libs="$(SHIFT_OFFSET_LIBS_fast)"; spef=$(SHIFT_OFFSET_SPEF_fast); fi; \
-	    CORNER_LIBS="$$libs" LAYOUT_DB=$(SHIFT_OFFSET_RUN)/layout/final.odb SPEF=$(SHIFT_OFFSET_RUN)/parasitics/$$spef.spef \
+	    CORNER_LIBS="$$libs" LAYOUT_DB=$(SHIFT_OFFSET_LAYOUT) SPEF=$(SHIFT_OFFSET_RUN)/parasitics/$$spef.spef \
 	        SDC_FILES=$(SHIFT_OFFSET_SDC) LOCKUP_PIN=scan_lockup_0/Q CORNER=$$corner OFFSET_CSV=$(SHIFT_OFFSET_OUT)/$$corner.csv \
-	        openroad -no_splash -no_init -threads $(THREADS) -exit scripts/shift_offset.tcl > $(SHIFT_OFFSET_OUT)/$$corner.log 2>&1 \
+	        THREADS=$(THREADS) $(PNR_EXE) -exit scripts/shift_offset.tcl > $(SHIFT_OFFSET_OUT)/$$corner.log 2>&1 \
 	        || { tail -5 $(SHIFT_OFFSET_OUT)/$$corner.log; exit 1; }; \
 	    grep "^shift-offset:" $(SHIFT_OFFSET_OUT)/$$corner.log; \
 	done

@@ -1,12 +1,12 @@
 # Chain 0 clock offset while shifting
 
+set_thread_count $::env(THREADS)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(LAYOUT_DB)
 
 # Read the sign-off run's wires for this corner
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
-sta::set_path_divider /
+report_parasitic_annotation
 
 # Read the constraints of the shift mode
 set ::clock_tree_built 1
