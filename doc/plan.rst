@@ -606,7 +606,9 @@ It is high while the slave is in reset. Otherwise it takes, at every fabric
 edge, whether the slave sees the flag and holds no request, so it rises one
 fabric cycle after any withdrawn request has fallen and falls one cycle after
 the slave sees the core's reset end. The core side passes it through a
-two-flop synchronizer that the core reset clears. After its own reset the
+two-flop synchronizer and reads that only from the third cycle after its own
+reset, so that a level left in it from an earlier reset never counts.
+After its own reset the
 core accepts no request until it has seen ``x_down_seen`` high, and then only
 one that it has seen low before. A request raised before a core reset, or at
 the two edges before the slave acts on it, is therefore never performed
@@ -696,4 +698,17 @@ shows it. Release 1.1 changed it for these reasons:
                                                (``runs/setup_margin.rst``)
    FIFO rows guarded past the depth            the proof of the synthesized netlist gave no
                                                answer with 11 entries (``runs/area_recovery.rst``)
+   ==========================================  ============================================
+
+Release 1.2 changed it for these reasons:
+
+.. table:: RTL changes of release 1.2
+
+   ==========================================  ============================================
+   change                                      reason and record
+   ==========================================  ============================================
+   the slave's ``x_down_seen``, and the core   a short core reset half-wrote a memory word
+   arming only after it has seen it            (Design review, K1; unit bench ``ahb_slave``)
+   ``STEP`` from strobes qualified by valid    a frame line with valid low set ``STEP``
+                                               (unit bench ``frame_sync``)
    ==========================================  ============================================

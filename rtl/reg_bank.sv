@@ -103,23 +103,30 @@ module reg_bank (
 
     // Wait after each reset until the slave has seen it. A request raised
     // before that may have left while this side was already in reset. The
-    // reset clears the synchronizer, so a level left from an earlier reset
-    // never counts.
-    logic down_seen_sync;
-    logic slave_clear;
+    // synchronizer is read only from the third cycle after the reset, so a
+    // level left in it from an earlier reset never counts.
+    logic       down_seen_sync;
+    logic       slave_clear;
+    logic [1:0] since_reset;
 
     sync_2ff u_down_seen_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .async_in (x_down_seen),
         .sync_out (down_seen_sync)
     );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            since_reset <= 2'd0;
             slave_clear <= 1'b0;
-        end else if (down_seen_sync) begin
-            slave_clear <= 1'b1;
+        end else begin
+            if (since_reset != 2'd3) begin
+                since_reset <= since_reset + 2'd1;
+            end
+            if (down_seen_sync && since_reset == 2'd3) begin
+                slave_clear <= 1'b1;
+            end
         end
     end
 
