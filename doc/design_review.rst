@@ -243,7 +243,7 @@ rows K2 to K5 are the review's findings.
    * - K5
      - Two core resets in close succession. The core's synchronizer of ``x_down_seen`` still holds the level of the first reset when the second ends, and arms the core before the slave has seen the second.
      - low
-     - The core reads that synchronizer only from the third cycle after its reset, when a level from before has left it. Clearing the synchronizer with the core reset instead would give ``rst_core_n`` both recovery and setup checks of ``clk_core`` in the shift mode, which one Liberty arc can't hold.
+     - The core reset clears that synchronizer. Test mode holds the clear off, so that ``rst_core_n``, which test mode passes straight to the core's synchronous resets, reaches no recovery check of ``clk_core`` while shifting.
      - unit bench ``ahb_slave`` (a second core reset swept over 92 ns around the edge at which the slave sees the first end, at four clock phases)
 
 The review also corrected two statements of the figures: the slave sees the

@@ -606,8 +606,7 @@ It is high while the slave is in reset. Otherwise it takes, at every fabric
 edge, whether the slave sees the flag and holds no request, so it rises one
 fabric cycle after any withdrawn request has fallen and falls one cycle after
 the slave sees the core's reset end. The core side passes it through a
-two-flop synchronizer and reads that only from the third cycle after its own
-reset, so that a level left in it from an earlier reset never counts.
+two-flop synchronizer that the core reset clears, except in test mode.
 After its own reset the
 core accepts no request until it has seen ``x_down_seen`` high, and then only
 one that it has seen low before. A request raised before a core reset, or at

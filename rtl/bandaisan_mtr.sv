@@ -386,6 +386,7 @@ module bandaisan_mtr
         .clk             (clk_core),
         .reg_clk         (reg_clk),
         .rst_n           (rst_core),
+        .test_mode       (test_mode),
         .reg_clock_en    (reg_clock_en),
         .x_req           (x_req),
         .x_addr          (x_addr),

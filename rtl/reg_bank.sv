@@ -4,6 +4,7 @@ module reg_bank (
     input  logic        clk,
     input  logic        reg_clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     output logic        reg_clock_en,
 
     input  logic        x_req,
@@ -103,30 +104,27 @@ module reg_bank (
 
     // Wait after each reset until the slave has seen it. A request raised
     // before that may have left while this side was already in reset. The
-    // synchronizer is read only from the third cycle after the reset, so a
-    // level left in it from an earlier reset never counts.
-    logic       down_seen_sync;
-    logic       slave_clear;
-    logic [1:0] since_reset;
+    // reset clears the synchronizer, so a level left from an earlier reset
+    // never counts. Test mode holds that clear off, so that the reset pin
+    // reaches no asynchronous check of the core clock while shifting.
+    logic down_seen_sync;
+    logic down_seen_rst_n;
+    logic slave_clear;
+
+    assign down_seen_rst_n = rst_n | test_mode;
 
     sync_2ff u_down_seen_sync (
         .clk      (clk),
-        .rst_n    (1'b1),
+        .rst_n    (down_seen_rst_n),
         .async_in (x_down_seen),
         .sync_out (down_seen_sync)
     );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            since_reset <= 2'd0;
             slave_clear <= 1'b0;
-        end else begin
-            if (since_reset != 2'd3) begin
-                since_reset <= since_reset + 2'd1;
-            end
-            if (down_seen_sync && since_reset == 2'd3) begin
-                slave_clear <= 1'b1;
-            end
+        end else if (down_seen_sync) begin
+            slave_clear <= 1'b1;
         end
     end
 

@@ -189,6 +189,9 @@ module ahb_slave_tb;
         .clk             (clk_core),
         .reg_clk         (reg_clk),
         .rst_n           (rst_core),
+`ifndef RELEASE_1_1
+        .test_mode       (1'b0),
+`endif
         .reg_clock_en    (reg_clock_en),
         .x_req           (x_req),
         .x_addr          (x_addr),
