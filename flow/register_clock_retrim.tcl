@@ -134,7 +134,8 @@ puts "register clock retrim: [dict size $branches] branches past $retrim_limit n
 # one behind a clock gate, which has a single size, is trimmed further up:
 # the buffer or inverter that drives the gate or the top cell takes the size
 # that brings all registers beneath it, through gates too, closest to the
-# mean, if that is better than before and drives no SRAM clock pin. Where the
+# mean, if that is better than before and keeps the SRAM leads beneath it
+# in their window (below). Where the
 # branch is still outside, the next cell up is tried, up to
 # REGISTER_CLOCK_RETRIM_LEVELS cells, since the slow stage of a branch can be
 # a small balancing buffer that the tree builder put a few levels higher.
@@ -173,6 +174,23 @@ proc retrim_cell_above {inst} {
     }
     return $cell
 }
+# A cell above SRAM clock pins may change only where every SRAM lead stays
+# SRAM_CLOCK_RETRIM_MARGIN inside the window, or moves no nearer its edge.
+# Before the last round a lead may also pass the high edge by up to
+# SRAM_CLOCK_RETRIM_REACH, which the next round's leaf trim takes back.
+lassign $::env(SRAM_CLOCK_WINDOW) lead_low lead_high
+set lead_margin $::env(SRAM_CLOCK_RETRIM_MARGIN)
+set lead_over [expr {$eco_round < $::env(ECO_CLOCK_ROUNDS) ? $::env(SRAM_CLOCK_RETRIM_REACH) : -$lead_margin}]
+set sram_leaves [sram_clock_leaves [sram_clock_pin_list]]
+proc retrim_leads_kept {before after} {
+    global lead_low lead_high lead_margin lead_over
+    dict for {leaf lead} $after {
+        set was [dict get $before $leaf]
+        if {$lead >= $lead_low + $lead_margin && $lead <= $lead_high + $lead_over} continue
+        if {min($lead - $lead_low, $lead_high - $lead) < min($was - $lead_low, $lead_high - $was)} { return 0 }
+    }
+    return 1
+}
 set mean_now [retrim_mean $registers]
 set raised 0
 dict for {name way} $branches {
@@ -182,7 +200,9 @@ dict for {name way} $branches {
         set cell [retrim_cell_above $cell]
         if {$cell eq "NULL"} break
         set cell_name [$cell getName]
-        if {![retrim_tree_cell $cell] || [info exists has_sram($cell_name)]} break
+        if {![retrim_tree_cell $cell]} break
+        set guard_srams [info exists has_sram($cell_name)]
+        if {$guard_srams} { set leads_before [leaf_leads $sram_leaves] }
 
         # The cell above takes its best size for all registers beneath it
         set pins [retrim_registers_beneath $cell]
@@ -193,6 +213,7 @@ dict for {name way} $branches {
         foreach size [dict get $retrim_sizes $kind] {
             replace_cell $cell_name $size
             set reach [retrim_reach $pins [retrim_mean $registers]]
+            if {$guard_srams && ![retrim_leads_kept $leads_before [leaf_leads $sram_leaves]]} continue
             if {$reach < [lindex $choice 1]} { set choice [list $size $reach] }
         }
         replace_cell $cell_name [lindex $choice 0]
