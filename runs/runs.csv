@@ -84,3 +84,10 @@ release_1_1e,ea88a5f,dc17dd3,sign-off,+0.444,0.00,+0.030,,0,2219944,make signoff
 drc_extra_1,ea88a5f,dc17dd3,DRC,,,,,0,,signoff run --only drc with each configuration's extra_rules set to true (as make drc-extra and drc-extra-xt write it) on the final layouts of release_1_1e: base drc PASS 3 of 3 items in 7072 s; revision drc PASS 3 of 3 items in 7153 s; SRAM macros black boxes and density unchecked as in the release run; a first base run was killed for want of memory beside another run and started again
 rerun_1_0,971b989,971b989,sign-off,,,,,,,make signoff SIGNOFF_JOBS=1 --release in a clean clone of release 1.0 under sign-off 1.6d: views-check passed; both sign-off runs were killed by the kernel for want of memory (two DRC runs shared the machine) after 1043 s; no verdict, release 1.0 stays not re-run under 1.6d
 ci_20,ea88a5f,a28d823,CI,,,,,,,.ci/run in a clean clone with an empty home folder: passed in 1206 s while the base's extra-rules DRC ran beside it
+r12_1,5a89ef2,5a89ef2,ECO,+0.471,,+0.041,,,2212400,first layout of the release 1.2 RTL with the outline derived again: die 5503.20 x 1375.92 um (release 1.1's 5506.08 x 1379.70 um); slacks are sign-off --only slack of the base (quick_b12b); the shift mode without the bound on the crossing's capture pins read hold -1.193 ns at u_regs.addr[3] (quick_b12); revision hold +0.027 ns
+r12_2,82fb8a0,1cf613a,ECO,+0.441,,+0.027,,,2208600,release 1.1's outline kept (FLOORPLAN_DIE): signoff --only slack electrical placement (quick_c): base setup +0.441 and hold +0.027 ns; revision hold +0.041 ns; make own-checks fails the clock check (123 registers up to +0.193 ns from the mean behind the lane clock gate; 4 SRAM clock pins 0.315 to 0.334 ns ahead)
+r12_3,82fb8a0,9956fb2,ECO,+0.441,,+0.027,,,2208500,register branch trim up to three cells up and feeder removal kept only where every lead fits: make own-checks passes (registers -0.134 to +0.129 ns; SRAM pins 0.203 to 0.283 ns); make check passes; signoff --only slack electrical placement (quick_d): base setup +0.441 and hold +0.027 ns; revision hold +0.041 ns
+record_try_1_2,82fb8a0,9956fb2,sign-off,,,,,,,make signoff --record in a clean clone: stopped in make views of both revisions; with the x_down_seen synchronizer cleared by the core reset, rst_core_n reached a recovery check of clk_core beside the setup checks of the synchronous resets in the shift mode, which the shift-mode timing model can't hold in one arc; no verdict
+r12_4,f12817e,f12817e,ECO,,,,,,2226733,the synchronizer without reset and read from the third cycle after the reset: make own-checks fails the clock check (insertion 3.236 ns over 3.0 ns; the tree came out with 12 levels against 9); the routed cell area 65 um2 over the aim; not taken
+r12_5,3dfe344,f12817e,ECO,,,,,,2211621,the synchronizer cleared by rst_n | test_mode: make own-checks fails the clock check (5 registers of a branch of 58 at +0.160 ns; the trim up the tree stopped at a buffer with an SRAM clock pin beneath); insertion 2.367 ns
+r12_6,3dfe344,c68c484,ECO,+0.526,,+0.043,,,2211900,the register trim may size a cell above SRAM clock pins while their leads stay in the window (sg13g2_buf_16 on the chain; branch at 0.081 ns): make own-checks and make check pass (registers -0.136 to +0.073 ns; SRAM pins 0.212 to 0.289 ns); signoff --only slack electrical placement (quick_h): base setup +0.526 and hold +0.043 ns; the shift-mode models of make views written
