@@ -27,7 +27,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT = 4
 export FLOORPLAN_MARGIN = 9.6 11.34
-# Release 1.1's outline, kept so that the chip's floorplan and the block's pins stay as handed off
+# Release 1.1's outline, kept so that the block still fits the chip's floorplan as handed off
 export FLOORPLAN_DIE = 5506.08 1379.70
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
