@@ -112,9 +112,10 @@ channel 1 takes 313.74 um and channel 2 the rest. Release 1.0 had 2.283 mm2
 of cells and a die of 5638.56 um by 1409.94 um.
 ``flow/floorplan.tcl`` computes both strips from the synthesized netlist at
 every run and prints them. Since release 1.2 it keeps the outline of release
-1.1 (``FLOORPLAN_DIE`` in ``flow/config.mk``), so that the chip's floorplan and
-the block's pins stay as handed off, and stops if the derived strip is
-larger. The synthesis of release 1.2 gives 2.049 mm2 of cells with 7,299
+1.1 (``FLOORPLAN_DIE`` in ``flow/config.mk``), so that the block still fits
+the chip's floorplan as handed off, and stops if the derived strip is
+larger. The pin placer still orders the pins within their planned spans, so
+their offsets follow the layout (``views/bandaisan_mtr_pins.csv``). The synthesis of release 1.2 gives 2.049 mm2 of cells with 7,299
 plain followers, a derived strip of 1375.3 um, and 61.7% in the kept outline
 (build r12_6).
 

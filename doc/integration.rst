@@ -48,7 +48,9 @@ Pins
 It gives each pin's direction, edge, layer and offset (the centre of the
 pin along its edge, measured from the die's lower left corner). Sign-off
 compares it with the pin order that ``make views`` writes from the final
-layout. Every pin is a 0.2 um by 0.72 um rectangle at the die edge.
+layout. The pin placer orders the pins within their planned spans, so the
+offsets follow each release's layout: the table gives release 1.2's. Every
+pin is a 0.2 um by 0.72 um rectangle at the die edge.
 On the north and south edges two pins often share one offset, one on Metal2
 and one on Metal4.
 
@@ -57,13 +59,13 @@ and one on Metal4.
    =====================================================  =====  ==============  ====================  =====
    pins                                                   edge   layers          offset (um)           count
    =====================================================  =====  ==============  ====================  =====
-   ``smp0_*``                                             south  Metal2, Metal4  152.16 to 175.20      34
+   ``smp0_*``                                             south  Metal2, Metal4  140.64 to 156.00      34
    ``clk_core``                                           south  Metal2          2282.40               1
-   ``rst_core_n``                                         south  Metal4          2397.60               1
-   ``smp1_*``                                             south  Metal2, Metal4  5405.28 to 5420.64    34
-   ``res_*``                                              north  Metal2, Metal4  2629.92 to 2996.64    67
-   ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 552.30      34
-   ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          690.06 to 1167.18     93
+   ``rst_core_n``                                         south  Metal4          2360.16               1
+   ``smp1_*``                                             south  Metal2, Metal4  5349.60 to 5364.96    34
+   ``res_*``                                              north  Metal2, Metal4  2558.88 to 2946.72    67
+   ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 544.74      34
+   ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          682.50 to 1147.86     93
    =====================================================  =====  ==============  ====================  =====
 
 The sample buses come from the digitizer on the south side, the result
@@ -432,9 +434,35 @@ chains lie in the core domain.
 
 Hold ``scan_en`` and ``test_mode`` low in functional use. Shift at 25 MHz
 (40 ns) on both clock ports, the rate that the sign-off limits give, with
-both resets held high. The project's scan check shifts every chain of
-each revision's final layout in this way. The capture cycle of a scan test was not
-simulated.
+both resets held high, and drive both ports from one tester clock with
+their rising edges together.
+
+Chain 0 is the only path of the shift that crosses between the clocks. Its
+lockup latch passes the last fabric bit while ``clk_fabric`` is low, and the
+first core flip-flop takes it at the next rising edge of ``clk_core``, so the
+edges may stand apart by nearly half a period. The shift mode times this
+path with the clock trees of the layout, the derates and the sign-off
+uncertainties (``make shift-offset``). Its setup slack is the time by which
+``clk_core`` may rise before ``clk_fabric`` at the pins, and its hold slack
+the time by which it may rise after:
+
+.. table:: Clock offset allowed while shifting
+
+   ===============  ==================  ==================
+   revision         ``clk_core`` early  ``clk_core`` late
+   ===============  ==================  ==================
+   base             TBD                 TBD
+   xt               TBD                 TBD
+   ===============  ==================  ==================
+
+The figures are the smaller of the slow and fast corners, from the sign-off
+runs of ``record_1_2``. Keep ``clk_core`` within TBD ns of ``clk_fabric``
+either way. Every other chain lies in one clock domain and does not depend
+on the offset.
+
+The project's scan check shifts every chain of each revision's final layout
+with both clocks from one edge and the cells' timing off. The capture cycle
+of a scan test was not simulated.
 
 Revisions
 ---------
