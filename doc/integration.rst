@@ -451,12 +451,13 @@ the time by which it may rise after:
    ===============  ==================  ==================
    revision         ``clk_core`` early  ``clk_core`` late
    ===============  ==================  ==================
-   base             TBD                 TBD
-   xt               TBD                 TBD
+   base             18.133 ns           20.117 ns
+   xt               18.133 ns           20.097 ns
    ===============  ==================  ==================
 
-The figures are the smaller of the slow and fast corners, from the sign-off
-runs of ``record_1_2``. Keep ``clk_core`` within TBD ns of ``clk_fabric``
+The figures are the smaller of the slow and fast corners (the slow corner
+sets the early limit and the fast corner the late one), from the sign-off
+runs of ``record_1_2``. Keep ``clk_core`` within 18 ns of ``clk_fabric``
 either way. Every other chain lies in one clock domain and does not depend
 on the offset.
 
