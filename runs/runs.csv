@@ -91,3 +91,5 @@ record_try_1_2,82fb8a0,9956fb2,sign-off,,,,,,,make signoff --record in a clean c
 r12_4,f12817e,f12817e,ECO,,,,,,2226733,the synchronizer without reset and read from the third cycle after the reset: make own-checks fails the clock check (insertion 3.236 ns over 3.0 ns; the tree came out with 12 levels against 9); the routed cell area 65 um2 over the aim; not taken
 r12_5,3dfe344,f12817e,ECO,,,,,,2211621,the synchronizer cleared by rst_n | test_mode: make own-checks fails the clock check (5 registers of a branch of 58 at +0.160 ns; the trim up the tree stopped at a buffer with an SRAM clock pin beneath); insertion 2.367 ns
 r12_6,3dfe344,c68c484,ECO,+0.526,,+0.043,,,2211900,the register trim may size a cell above SRAM clock pins while their leads stay in the window (sg13g2_buf_16 on the chain; branch at 0.081 ns): make own-checks and make check pass (registers -0.136 to +0.073 ns; SRAM pins 0.212 to 0.289 ns); signoff --only slack electrical placement (quick_h): base setup +0.526 and hold +0.043 ns; the shift-mode models of make views written
+ci_21,3dfe344,11b0e13,CI,,,,,,,.ci/run in a clean clone with an empty home folder beside the recording run: failed after 1701 s in views-check on the committed pin order (the new layout's pin placer moved 134 pins along their edges); every step before it passed, the unit benches and both revisions' proofs against the RTL among them
+record_1_2,3dfe344,c68c484,sign-off,+0.526,0.00,+0.043,,0,2211868,make signoff --record in a clean clone with the revisions one after the other (about 5460 s beside a CI run): base SIGNOFF FAIL with 29 passed and revision SIGNOFF FAIL with 30 passed, each failing only rebuilt on the pin order committed before the new layout; every own check passed but views-check on the same pin order (47 of 48); proofs against the RTL 77 s and 733 s; revision setup +0.529 and hold +0.042 ns with 1402 added and 62 resized (0.99%); make shift-offset: chain 0 setup +18.133 ns (slow) and hold +20.117 ns (base) and +20.097 ns (revision) at the fast corner
