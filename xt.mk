@@ -73,9 +73,10 @@ xt-equiv: $(GDS) $(XT_GDS)
 	    --golden $(BASE_FINAL).v --candidate $(XT_FINAL).v --folder $(XT_BUILD)/equiv
 
 # Prove each revision's routed netlist against the RTL itself, scan held off. The scan outputs stay on both
-# sides, so the proof also shows them low in functional use. On release 1.1's layouts it took 723 s (base) and
-# 125 s (revision) on 6 threads, and the bad-input run found its difference in 88 s (run equiv_rtl_1).
-EQUIV_RTL_BUDGET ?= 3600
+# sides, so the proof also shows them low in functional use. Its time depends much on the machine's load: on
+# release 1.2's layouts the revision's took 733 s in run record_1_2 and 3,053 s in a CI run beside two
+# layout runs (ci_22), so each proof gets two hours.
+EQUIV_RTL_BUDGET ?= 7200
 EQUIV_RTL_HOLD = --hold scan_en=0 --hold test_mode=0
 equiv-route-rtl: $(GDS) $(NETLIST)
 	$(RTL_EQUIV) $(EQUIV_RTL_HOLD) --budget $(EQUIV_RTL_BUDGET) --candidate $(BASE_FINAL).v --folder $(BUILD)/equiv_route_rtl
