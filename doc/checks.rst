@@ -187,41 +187,38 @@ Results
 -------
 
 The figures are from the own checks of ``make signoff`` in a clean clone at
-commit ``860c3c0`` (run ``record_1_1d``, release 1.1), on each revision's
+commit ``c68c484`` (run ``record_1_2``, release 1.2), on each revision's
 final layout.
 
-.. table:: Results of the own checks (``record_1_1d``)
+.. table:: Results of the own checks (``record_1_2``)
 
    ========================  ============================================  ==================================
    check                     input                                         result
    ========================  ============================================  ==================================
    ``check-control``         RTL and synthesized netlist                   28 passed, 0 failed
-   ``check-scan``            ``3_place.odb`` with its chain report         18 passed, 0 failed
+   ``check-scan``            each revision's final layout                  18 passed, 0 failed, in each
+                                                                           revision
    ``check-clock``           routed layout after the ECO, slow corner      10 passed, 0 failed, in each
                                                                            revision
    ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
-   ``views-check``           each revision's views and final layout        48 passed, 0 failed
+   ``views-check``           each revision's views and final layout        47 passed, 1 failed (the pin
+                                                                           order, written anew since)
    ``xt-route-checks``       revision, func and shift                      0 failed in each mode
    ``xt-frozen-check``       revision against the base                     3 passed, 0 failed
    ``equiv-route``           base routed netlist against synthesized one   equivalent
+   ``equiv-route-rtl``       base routed netlist against the RTL           equivalent (77 s)
    ``xt-equiv``              revision's routed netlist against the base's  equivalent
+   ``xt-equiv-rtl``          revision's routed netlist against the RTL     equivalent (733 s)
    ========================  ============================================  ==================================
 
 The clock check, extracting with the technology LEF's vias, gives at the slow
-corner 2.665 ns of insertion, all sinks within 0.427 ns, registers -0.134 to
-+0.136 ns about their mean (the same in the revision), SRAM clock pins 0.220
-to 0.291 ns ahead (0.221 to 0.291 ns), and hold cells at 1.35% (base) and
-1.67% (revision) of the cell area (``runs/clock_tree.rst``). In that run the
-scan check shifted through all 16 chains of the placed layout, with 7,258
-plain followers among their flops, before the tree stage turned 326 of them
-into scan flops with their scan input on their data net. Since commit
-``05b054c`` it reads each revision's final layout: on the final layouts of run
-``release_1_1d`` it passed 18 of 18 in each revision, with 10,225 scan flops,
-6,932 plain followers and one lockup latch, chain order and length unchanged
-from the placement's report, and ``check-scan-bad`` caught the cut scan
-enable there too (run ``checks_05b``). On the layout of run
-``record_1_1c`` the clock check had given 2.204 ns, 0.426 ns, -0.130 to +0.133
-ns and 0.208 to 0.294 ns, with hold cells at 1.29% and 1.48%.
+corner 2.280 ns of insertion, all sinks within 0.362 ns, registers -0.136 to
++0.073 ns about their mean (the same in the revision), SRAM clock pins 0.212
+to 0.289 ns ahead, and hold cells at 1.17% (base) and 1.62% (revision) of the
+cell area. The scan check shifted through all 16 chains of each final
+layout, with 10,216 scan flops, 6,945 plain followers and one lockup latch;
+the tree stage had turned 346 followers into scan flops with their scan
+input on their data net.
 
 Limits
 ------
