@@ -9,16 +9,16 @@ revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
 The figures below name the run or file they come from. They are those of
-release 1.1: ``record_1_1d`` is the whole sign-off run of both revisions at
-commit ``860c3c0`` (``runs/release_1_1.rst``), whose final layouts the
-hand-off views in ``build/views/base`` and ``build/views/xt`` are built
-from. Release 1.0's figures (run ``signoff_3``, ``runs/signoff_3.rst``)
-are in that release's own copy of this file.
+release 1.2: ``record_1_2`` is the recording run of both revisions at commit
+``c68c484``, and ``release_1_2`` the release run, whose final layouts are the
+same to the cell and from which the hand-off views in ``build/views/base``
+and ``build/views/xt`` are built (``runs/release_1_2.rst``). The figures of
+earlier releases are in those releases' own copies of this file.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``record_1_1d``, LEF)
+.. table:: Outline of the base revision (``release_1_2``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
@@ -79,7 +79,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
 over the core, 2.2 um wide at a pitch of 30.24 um for each net
 (``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF of
-``record_1_1d``, ``VDD`` has 181 straps centred from x = 34.72 um to
+``release_1_2``, ``VDD`` has 181 straps centred from x = 34.72 um to
 5477.92 um and ``VSS`` has 182 from x = 19.60 um to 5493.04 um, each
 reaching from about y = 11 um to 1369 um. Inside the block the straps feed the Metal1 rails and the Metal5
 straps over the SRAMs. Every 40 um gap between macros holds at least one
@@ -94,11 +94,11 @@ to TopMetal2 connection, for example:
    define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
-The power of the workload run is 135.2 mW at the typical corner
-(``record_1_1d``).
+The power of the workload run is 136.2 mW at the typical corner
+(``record_1_2``).
 
-The block's own static IR drop is 0.56 mV (0.046%) on ``VSS`` and
-0.44 mV (0.036%) on ``VDD`` against a limit of 3% (``record_1_1d``). The
+The block's own static IR drop is 0.43 mV (0.036%) on ``VSS`` and
+0.41 mV (0.035%) on ``VDD`` against a limit of 3% (``release_1_2``). The
 analysis took ideal sources at the block's TopMetal1 pin shapes (181 for
 ``VDD`` and 182 for ``VSS``), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
@@ -112,27 +112,27 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (release 1.1, run ``record_1_1d``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (release 1.2, run ``release_1_2``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.638 ns         0.127 ns
-   ``clk_core``    typ 1.20 V 25 C     1.687 ns         0.102 ns
-   ``clk_core``    fast 1.32 V -40 C   1.139 ns         0.087 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.997 ns         0.013 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.655 ns         0.010 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.460 ns         0.010 ns
+   ``clk_core``    slow 1.08 V 125 C   2.288 ns         0.134 ns
+   ``clk_core``    typ 1.20 V 25 C     1.488 ns         0.114 ns
+   ``clk_core``    fast 1.32 V -40 C   1.030 ns         0.095 ns
+   ``clk_fabric``  slow 1.08 V 125 C   0.966 ns         0.024 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.636 ns         0.009 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.449 ns         0.004 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.288 ns (``record_1_1d``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.427 ns at
+The report gives a clock skew of 0.229 ns (``release_1_2``). The project's
+clock check puts every ``clk_core`` sink of the same tree within 0.362 ns at
 the slow corner, SRAM clock pins included, with an insertion delay of
-2.665 ns; the SRAM clock pins lead the registers by 0.220 to 0.291 ns,
+2.280 ns; the SRAM clock pins lead the registers by 0.212 to 0.289 ns,
 inside the planned 0.2 to 0.3 ns, and every register arrives within
--0.134 to +0.136 ns of the registers' mean, inside the planned 0.15 ns
-(``runs/clock_tree.rst``). The Liberty models carry
+-0.136 to +0.073 ns of the registers' mean, inside the planned 0.15 ns
+(``record_1_2``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
 
@@ -301,16 +301,16 @@ Liberty file and its committed copy, with no allowance for any arc. The
 check also fails on a missing arc and on an arc of a kind that the block
 does not time, such as a recovery check written as setup.
 
-.. table:: Largest difference of each model from the routed block (base revision of release 1.1, run record_1_1d, ps)
+.. table:: Largest difference of each model from the routed block (base revision of release 1.2, run release_1_2, ps)
 
    =========  ========  ========  ========
    mode       slow      typical   fast
    =========  ========  ========  ========
-   ``func``   5.13      2.84      2.20
-   ``shift``  10.85     3.76      2.43
+   ``func``   5.04      5.29      3.92
+   ``shift``  9.85      5.29      3.93
    =========  ========  ========  ========
 
-The slow arcs that differ by more than 5 ps lie within 1% of their value.
+The arcs that differ by more than 5 ps lie within 1% of their value.
 
 On the earlier layout r11_5, whose input ports reached their gates without a
 buffer, the setup arcs of ``ahb_haddr`` came out up to 88 ps longer in the
@@ -336,9 +336,9 @@ The LEF carries antenna figures for every signal pin except
 their gate area and the cumulative area ratio that the block's own wires
 already reach.
 
-In the base LEF of release 1.1 (``build/views/base/bandaisan_mtr.lef``,
-run ``record_1_1d``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
-inputs with figures is 150 to 200 for 17 inputs and above 200 for 18, each
+In the base LEF of release 1.2 (``build/views/base/bandaisan_mtr.lef``,
+run ``release_1_2``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
+inputs with figures is 150 to 200 for 16 inputs and above 200 for 6, each
 of which carries a diode inside the block (``ANTENNADIFFAREA``):
 
 .. table:: Inputs above an area ratio of 200 (base LEF, ``ANTENNAMAXAREACAR``)
@@ -346,11 +346,9 @@ of which carries a diode inside the block (``ANTENNADIFFAREA``):
    ===========================================================  ==========
    pins                                                         area ratio
    ===========================================================  ==========
-   ``res_tready``, ``ahb_hwdata[25]``, ``[14]``, ``[0]``        516 to 475
-   ``ahb_hwdata[2]``, ``scan_in[0]``, ``ahb_hwdata[10]``        469 to 450
-   ``ahb_hwdata[18]``, ``[3]``, ``[6]``, ``[12]``, ``[1]``      436 to 356
-   ``ahb_hwdata[11]``, ``[30]``, ``[24]``, ``[19]``, ``[22]``   276 to 235
-   ``ahb_hwdata[27]``                                           220
+   ``ahb_hwdata[9]``, ``[8]``, ``[10]``                         520 to 500
+   ``ahb_haddr[10]``, ``[3]``                                   406 to 404
+   ``scan_in[2]``                                               333
    ===========================================================  ==========
 
 Release 1.0's LEF had three inputs above 200. On release 1.1's first
@@ -359,9 +357,10 @@ drove a single inverter of placement repair that stood 580 to 690 um in
 from the west edge, so the pin's own wire was long; the inputs of this
 layout were not examined one by one. The figures move from layout to layout
 with the routing of the pins' nets: ``record_1_1c`` had 19 inputs above 200
-with ``ahb_hwdata[19]`` highest at 651.
+with ``ahb_hwdata[19]`` highest at 651, and release 1.1's ``record_1_1d`` 18
+with ``res_tready`` highest at 516.
 
-The block's own nets break no antenna rule (``record_1_1d``). The chip's wire
+The block's own nets break no antenna rule (``release_1_2``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -405,7 +404,7 @@ Scan
 
 Every flip-flop is in one of 16 chains, with ``scan_in[c]`` and
 ``scan_out[c]`` at each end, and each chain holds 1,072 or 1,073 flops (run
-``record_1_1d``). Most are scan flops. The 6,932 others are plain flops
+``record_1_2``). Most are scan flops. The 6,945 others are plain flops
 that copy another flop of their clock and shift right behind it in its
 chain, so a shift moves them exactly as a scan flop would be moved
 (``doc/plan.rst``, section Test). A test pattern generator must model them as
@@ -495,9 +494,9 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. In release 1.1 (run ``record_1_1d``) its ECO
-added 1,019 cells, resized 40 (0.72% of the base) and moved 9, left no net
-over 0.7 ns and took hold cells to 1.67% of the cell area
+figures of the pins they reach. In release 1.2 (run ``record_1_2``) its ECO
+added 1,402 cells, resized 62 (0.99% of the base) and moved 15, left no net
+over 0.7 ns and took hold cells to 1.62% of the cell area
 (``runs/eco_xt.rst``). Its clock tree is the base's.
 
 Open items
