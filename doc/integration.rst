@@ -502,10 +502,10 @@ over 0.7 ns and took hold cells to 1.62% of the cell area
 Open items
 ----------
 
-Release 1.0 is signed off in both revisions (``runs/release_1.rst``), and
-so is release 1.1 (commit ``dc17dd3``, run ``release_1_1e``,
-``runs/release_1_1.rst``). The
-open items of release 1.1 are:
+Releases 1.0 and 1.1 are signed off in both revisions
+(``runs/release_1.rst``, ``runs/release_1_1.rst``), and so is release 1.2
+(commit ``5394a3e``, run ``release_1_2``, ``runs/release_1_2.rst``). The
+open items of release 1.2 are:
 
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
   sign-off draw survive the testbench (``tb/README.rst``).
@@ -515,6 +515,10 @@ open items of release 1.1 are:
 * Sign-off did not run the kit's extra rules or the density check, and
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
   checks must cover these. The extra rules were run once on both final
-  layouts of release 1.1 and found nothing (run drc_extra_1, README).
+  layouts of release 1.1 and found nothing (run drc_extra_1, README), and
+  not on those of release 1.2.
+* A core reset between the low and the high half of a memory word leaves
+  ``STAGING`` at 0, so write both halves again after a core reset (interface
+  specification, Requests that meet).
 * The block's share of a chip IR budget and the antenna ratios of the chip
   nets at the block's inputs are left to the chip.

@@ -438,3 +438,85 @@ The final DEFs of both revisions are byte for byte those of
 stand. The views of both revisions now hold ``bandaisan_mtr_scan_chains.csv``.
 The surviving mutants (``signoff/pending``) are unchanged.
 
+What release 1.1 changed
+------------------------
+
+The earlier release 1.1 layout (commit ``57a9845``, runs ``record_1_1c``
+and ``release_1_1c``) signed off the revision but not the base, which missed
+the routed cell-area goal by 5.8%. A fifth area attempt
+(``runs/area_recovery.rst``, Fifth attempt) reached it:
+
+* Flip-flops that copy another flip-flop of their clock stay plain and
+  shift right behind it in their chain (shift-register followers, 6,932 of
+  them), which saves the scan multiplexer. The change of the plan's Test
+  section was reviewed before it went in (``doc/plan.rst``, section Test,
+  and ``doc/design_review.rst``, rows S1 to T3). A follower that misses hold
+  behind the tree becomes a scan flop where it stands (326).
+* Neighbouring constant SRAM pins of one polarity share a tie cell, the
+  chains take the nearest of the next 32 segments, and synthesis builds at
+  high effort.
+* Every hold repair pads only the ends that miss its margin. The base's ECO
+  stage had repaired hold and setup without the timing derates, a fault of
+  release 1.1's flow as well, and now keeps them; both ECO stages keep
+  0.06 ns, derived from the measured difference to sign-off.
+* The clock trims take delay cells for tree cells, walk through clock
+  gates, may use delay cells and take out an SRAM-only feeder, and the ECO
+  stage trims, repairs and routes in up to three rounds
+  (``runs/clock_tree.rst``).
+* The ECO stage buffers an output port that a gate drives directly.
+
+The routed cell area is 2,219,944 um2, 10.3% below release 1.0 and
+6,724 um2 (0.3%) under the aim of 2,226,668 um2, in an outline of
+5506.08 by 1379.70 um derived again at 62% and 4:1 (``doc/floorplan.rst``).
+Synthesis with inferred clock gates took 39,389 um2 more off but was not
+taken, since the plan puts every clock gate behind the RTL's wrapper.
+
+Release 1.1 also changed, each with its record:
+
+* Area by unit and by what layout adds, as the reason for the changes
+  (``runs/area_by_unit.rst``).
+* The readout reads a tone every five cycles, on two correction and two
+  product multipliers, a divider of eight stages and an output FIFO of 11
+  entries, bit-exact, 1,303 cycles a packet. The change was specified and
+  reviewed before it was built (``doc/plan.rst``, section Readout, and
+  ``doc/design_review.rst``).
+* Layout times the test inputs over the shift period
+  (``runs/area_recovery.rst``).
+* Each derotator multiplier has its own operand registers, the cause of
+  release 1.0's worst path (``runs/setup_margin.rst``).
+* The reset synchronizers are synthesized as modules of their own, and the
+  result FIFO guards its rows past its depth, both for the proofs and the
+  crossing check (``runs/area_recovery.rst``, ``tools/synth.tcl``).
+* Macros of two kinds stand 4.8 um apart in their group, since abutted they
+  broke the kit's well rules.
+* The ECO stage buffers every input port again, trims the SRAM clock leads
+  on the routed layout, and repairs hold, timing the wires extracted with
+  the technology LEF's vias.
+* The views hold reset recovery arcs and shift-mode models, and every model
+  agrees with the block's own timing within 5 ps or 1%, with no allowance
+  (``doc/integration.rst``).
+* The revision freezes its supply-only layers, its routed checks read its
+  own constraints, the two ECO stages share their corner loading, and its
+  hold margin is derived from the measured difference to sign-off
+  (``runs/eco_xt.rst``).
+* ``scan_in[0]`` has the same budget as every other scan port.
+* Since ``05b054c`` the scan shift check runs on each revision's final
+  layout, after the tree stage has turned 326 followers into scan flops,
+  and the views hold a chain description (``NAME_scan_chains.csv``: every
+  chain element in shift order with its cell, kind, clock and inversion).
+  On the final layouts of run ``release_1_1d`` it passed 18 of 18 in each
+  revision, with 10,225 scan flops, 6,932 plain followers and one lockup
+  latch in the 16 chains, the same in both revisions (run ``checks_05b``,
+  ``runs/checks_1_1.rst``).
+  Run ``release_1_1d`` checked the chains of the placed layout; run
+  ``release_1_1e`` checked both final layouts.
+* Since ``46c744d`` each revision's routed netlist is proved against the RTL
+  itself (``make equiv-route-rtl``, ``make xt-equiv-rtl``), with the
+  synthesis stages as the proof's hints, scan held off and the scan outputs
+  kept, so that they are also shown low in functional use; the row
+  ``equiv_route_rtl`` left ``signoff/pending``. Both final netlists of run
+  ``release_1_1d`` were proved equivalent (723 s and 125 s on 6 threads), and
+  the same proof with one AND gate made an OR found the difference
+  (``make equiv-route-rtl-bad``, 88 s; run ``equiv_rtl_1``,
+  ``runs/checks_1_1.rst``). Runs
+  ``release_1_1e`` and ci_19 include these proofs.

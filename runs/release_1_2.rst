@@ -109,3 +109,26 @@ crossing in the shift mode:
    base      18.133 ns    19.289 ns    20.812 ns    20.117 ns
    xt        18.133 ns    19.289 ns    20.791 ns    20.097 ns
    ========  ===========  ===========  ===========  ===========
+
+Release run
+-----------
+
+Run ``release_1_2`` (``make signoff SIGNOFF_JOBS=1 SIGNOFF_THREADS=8
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone at ``5394a3e``, alone
+on the machine, 5,195 s) rebuilt the same layout and applied the release
+bars:
+
+.. code-block:: text
+
+   own-checks: failed: none                 (base)
+   views-check: 48 passed, 0 failed
+   equiv: PASS, exit 0 after 80 s           (equiv-route-rtl)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr: 31 passed; not applicable: frozen, levels, faults
+   equiv: PASS, exit 0 after 698 s          (xt-equiv-rtl)
+   views-check: 48 passed, 0 failed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+The mutants check drew the same four survivors as in release 1.1, now
+numbered 8, 16, 18 and 25 (``signoff/pending``).
