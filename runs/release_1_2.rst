@@ -132,3 +132,20 @@ bars:
 
 The mutants check drew the same four survivors as in release 1.1, now
 numbered 8, 16, 18 and 25 (``signoff/pending``).
+
+Unit benches on release 1.1's RTL
+---------------------------------
+
+The committed unit benches, run on release 1.1's RTL (a worktree at
+``dc17dd3`` with this release's bench files, and ``+define+RELEASE_1_1``
+added to its copy of ``tests/unit/ahb_slave/files.f`` to leave out the new
+ports), fail as they must, while both pass on the current RTL:
+
+.. code-block:: text
+
+   ahb_slave: window 0x2000, 64 core resets: 48 old, 0 new, 16 half written
+   ahb_slave: window 0x3000, 64 core resets: 45 old, 0 new, 19 half written
+   ahb_slave: window 0x1000, 64 core resets: 45 old, 0 new, 19 half written
+   ahb_slave: FRAMES, 64 core resets: 32 reset value, 32 new value
+   5639 passed, 136 failed                   (ahb_slave)
+   177732 passed, 4 failed                   (frame_sync)
