@@ -80,9 +80,15 @@ Every accepted transfer crosses to the core domain and back. At 125 and
 50 MHz this takes 5 wait states for a register, or for a low half written to
 a memory window, and 6 or 7 for a memory word. A memory word that waits two
 core cycles for its macro, as a correction word can while the readout runs,
-takes up to 8. A transfer whose address phase comes in the last cycle of the
-transfer before takes one or two wait states more, and one whose address
-phase comes in the next cycle up to one more, so 5 to 10 occur in all.
+takes up to 8. A transfer whose address phase comes in the last cycle of an
+OKAY transfer before takes one or two wait states more, and one whose address
+phase comes in the next cycle up to one more. After a fabric reset the slave
+sends no request to the core before the ninth rising edge of ``clk_fabric``
+after ``rst_fabric_n`` rises (the tenth when the rise comes just before an
+edge), so a transfer whose address phase comes before then takes up to three
+wait states more. So 5 to 10 wait states occur in all, except that a memory
+word that waits two core cycles for its macro can take 11 as the first
+transfer after a fabric reset.
 
 The slave gives ERROR, and performs nothing, while the core is in reset or
 its reset has just ended (the core-down flag in the design specification).
