@@ -149,3 +149,41 @@ ports), fail as they must, while both pass on the current RTL:
    ahb_slave: FRAMES, 64 core resets: 32 reset value, 32 new value
    5639 passed, 136 failed                   (ahb_slave)
    177732 passed, 4 failed                   (frame_sync)
+
+After the release
+-----------------
+
+Run ``wait_reset`` (simulator, at ``38316bc``) decided the total in the
+interface specification's paragraph on wait states (AHB-Lite slave). It was
+a scratch copy of the slave's unit bench, not kept, whose test sequence
+pulled the fabric reset and then read ID or a correction word with its
+address phase sampled at the 5th to 8th rising edge of ``clk_fabric`` after
+the rise, over 128 samples of core-clock phase and reset timing, against the
+same read with no reset before it. The memory model answered after 0 to 5
+core cycles; 4 is the correction port's acknowledge with the readout holding
+the macro for two cycles, and the line labelled 6 is the read of ID. The
+simulator ran with two threads:
+
+.. code-block:: text
+
+   delay 2: normal 6..7, after fabric reset 6..10
+   delay 4: normal 7..8, after fabric reset 7..11
+   delay 6: normal 5..5, after fabric reset 5..8
+
+The register read took 8, 7, 6 and 5 wait states at edges 5 to 8 (read from
+the successive versions of the scratch bench, one printing each read). A memory
+word waiting for its macro reached 11 at edge 5 in 4 of the 128 samples,
+which the paragraph now states as the one case above 10. No test was added
+for it, and the run cannot be rebuilt from committed files.
+
+Run ``ci_23`` (``.ci/run`` in a clean clone at ``a4af653`` with an empty
+home folder, alone on the machine) passed in 2,332 s, the first CI run with
+the proofs' budget of 7,200 s (``e07fbbe``):
+
+.. code-block:: text
+
+   equiv: PASS, exit 0 after 772 s          (equiv-route-rtl)
+   equiv: PASS, exit 0 after 346 s          (xt-equiv-rtl)
+   views-check: 48 passed, 0 failed
+   views-check-bad: every planted fault was caught
+   ci: done

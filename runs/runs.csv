@@ -96,4 +96,5 @@ record_1_2,3dfe344,c68c484,sign-off,+0.526,0.00,+0.043,,0,2211868,make signoff -
 ci_22,3dfe344,42dbeb9,CI,,,,,,,.ci/run in a clean clone with an empty home folder beside the recording and release runs: passed in 5046 s; proofs against the RTL 846 s (base) and 3053 s (revision) of their 3600 s budget; views-check 48 of 48; scan shift in both revisions
 release_1_2,3dfe344,5394a3e,sign-off,+0.526,0.00,+0.043,,0,2211868,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 5195 s; alone on the machine): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both, the scan shift check on both final layouts and the proofs of both routed netlists against the RTL (80 s and 698 s) among them; views-check 48 of 48 in both
 unit_old_1_2,dc17dd3,4c36223,unit benches,,,,,,,the committed ahb_slave and frame_sync benches on release 1.1's RTL (worktree at dc17dd3 with +define+RELEASE_1_1): ahb_slave 5639 passed and 136 failed (54 half-written words in the three windows and 32 FRAMES writes performed after the reset among them); frame_sync 177732 passed and 4 failed (FAULT 5 and 7 for 1 and 3); both pass on the current RTL
+wait_reset,3dfe344,38316bc,simulation,,,,,,,scratch copy of the ahb_slave unit bench (not kept): reads sampled at the 5th to 8th fabric edge after a fabric reset over 128 samples of core phase and reset timing; register 8/7/6/5 wait states; a memory word with the correction port's two-cycle wait up to 11 (4 of 128 samples) against 8 without the reset; decided the wait-state total of the interface specification
 ci_23,3dfe344,a4af653,CI,,,,,,,.ci/run in a clean clone with an empty home folder alone on the machine: passed in 2332 s; proofs against the RTL 772 s (base) and 346 s (revision) of their 7200 s budget; views-check 48 of 48; scan shift in both revisions; every unit bench passed
