@@ -86,7 +86,10 @@ phase comes in the next cycle up to one more. After a fabric reset the slave
 sends no request to the core before the ninth rising edge of ``clk_fabric``
 after ``rst_fabric_n`` rises (the tenth when the rise comes just before an
 edge), so a transfer whose address phase comes before then takes up to three
-wait states more. In all, 5 to 10 wait states occur, except that a memory
+wait states more. A transfer whose address phase comes before the tenth
+rising edge of ``clk_fabric`` after ``rst_core_n`` falls (the eleventh when
+the fall comes just before an edge) can also take up to three wait states
+more. In all, 5 to 10 wait states occur, except that a memory
 word that waits two core cycles for its macro can take 11 as the first
 transfer after a fabric reset.
 
