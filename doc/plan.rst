@@ -711,3 +711,17 @@ Release 1.2 changed it for these reasons:
    ``STEP`` from strobes qualified by valid    a frame line with valid low set ``STEP``
                                                (unit bench ``frame_sync``)
    ==========================================  ============================================
+
+Release 1.3 changed it for this reason:
+
+.. table:: RTL change of release 1.3
+
+   ==========================================  ============================================
+   change                                      reason and record
+   ==========================================  ============================================
+   a fault after a packet's readout has        with the readout held up, the next
+   begun makes the next continuous             continuous measurement summed its first
+   measurement acquire and settle              warm frame at once, with ``ACQUIRED`` 0
+                                               (unit bench ``measure_ctrl``,
+                                               ``runs/release_1_3.rst``)
+   ==========================================  ============================================

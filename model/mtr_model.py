@@ -108,6 +108,7 @@ class Measurement:
         self.acquired = True
         self.restarted = False
         self.refsel_changed = False
+        self.read_faulted = False
         self.first_index = None
         self.packet = None
         self.clear()
@@ -455,6 +456,8 @@ class Core:
             meas.restart()
         elif meas and meas.phase == "starting":
             meas.restarted = True
+        elif meas and meas.phase == "pending":
+            meas.read_faulted = True
 
     # Frames
 
@@ -483,9 +486,11 @@ class Core:
             self.latched = meas.settings
             meas.phase = "warmup"
         elif meas and meas.phase == "next" and index >= meas.first_index:
-            # A continuous measurement whose first frame is not
-            # warm waits for warm-up and acquires, as after a fault.
-            if meas.refsel_changed or not warm:
+            # A continuous measurement acquires and settles when REFSEL
+            # changed or a fault came after the readout before it began;
+            # one whose first frame is not warm waits for warm-up and
+            # acquires, as after a fault.
+            if meas.refsel_changed or meas.read_faulted or not warm:
                 meas.phase = "warmup"
             else:
                 meas.acquired = False
@@ -626,6 +631,7 @@ class Core:
         following = Measurement(None)
         following.settings = Settings(self.registers)
         following.refsel_changed = following.settings.refsel != self.latched.refsel
+        following.read_faulted = meas.read_faulted
         following.first_index = meas.last_index + 5
         following.phase = "next"
         self.latched = following.settings

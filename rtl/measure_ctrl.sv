@@ -69,6 +69,7 @@ module measure_ctrl
     logic        align_pending;
     logic        need_full;
     logic        start_faulted;
+    logic        read_faulted;
     logic        readout_pending;
     logic        acc_on;
     logic [1:0]  epoch_seen;
@@ -164,6 +165,7 @@ module measure_ctrl
             align_pending   <= 1'b1;
             need_full       <= 1'b0;
             start_faulted   <= 1'b0;
+            read_faulted    <= 1'b0;
             readout_pending <= 1'b0;
             epoch_seen      <= 2'd0;
             gap_count       <= 3'd7;
@@ -176,11 +178,15 @@ module measure_ctrl
         end else begin
             epoch_seen <= epoch;
 
-            // remember a fault, also one between a start and its first frame
+            // remember a fault, also one between a start and its first
+            // frame, and one after the readout of a packet has begun
             if (epoch_changed) begin
                 align_pending <= 1'b1;
                 if (start_pending) begin
                     start_faulted <= 1'b1;
+                end
+                if (phase == P_READ || done_now) begin
+                    read_faulted <= 1'b1;
                 end
             end
 
@@ -267,17 +273,20 @@ module measure_ctrl
             end
 
             // Begin the next measurement when the last sums have been read.
-            // A fault during the readout needs no acquire of its own here,
-            // because the first warm frame after it acquires anyway and a
-            // first frame that is not warm waits for warm-up.
+            // It acquires and settles when REFSEL has changed or when a
+            // fault came after the readout of the packet began, in this
+            // cycle included; otherwise its first frame is accumulated at
+            // once. A first frame that is not warm waits for warm-up and
+            // acquires.
             if (phase == P_READ && reading_done && !readout_pending) begin
+                read_faulted <= 1'b0;
                 if (continuous) begin
                     phase          <= P_GAP;
-                    need_full      <= (ref_sel != lat_ref);
+                    need_full      <= (ref_sel != lat_ref) || read_faulted || epoch_changed;
                     accum_count    <= 16'd0;
                     flag_acquired  <= 1'b0;
                     flag_restarted <= 1'b0;
-                        flag_fft_sat   <= 1'b0;
+                    flag_fft_sat   <= 1'b0;
                 end else begin
                     phase <= P_IDLE;
                 end

@@ -98,3 +98,4 @@ release_1_2,3dfe344,5394a3e,sign-off,+0.526,0.00,+0.043,,0,2211868,make signoff 
 unit_old_1_2,dc17dd3,4c36223,unit benches,,,,,,,the committed ahb_slave and frame_sync benches on release 1.1's RTL (worktree at dc17dd3 with +define+RELEASE_1_1): ahb_slave 5639 passed and 136 failed (54 half-written words in the three windows and 32 FRAMES writes performed after the reset among them); frame_sync 177732 passed and 4 failed (FAULT 5 and 7 for 1 and 3); both pass on the current RTL
 wait_reset,3dfe344,38316bc,simulation,,,,,,,scratch copy of the ahb_slave unit bench (not kept): reads sampled at the 5th to 8th fabric edge after a fabric reset over 128 samples of core phase and reset timing; register 8/7/6/5 wait states; a memory word with the correction port's two-cycle wait up to 11 (4 of 128 samples) against 8 without the reset; decided the wait-state total of the interface specification
 ci_23,3dfe344,a4af653,CI,,,,,,,.ci/run in a clean clone with an empty home folder alone on the machine: passed in 2332 s; proofs against the RTL 772 s (base) and 346 s (revision) of their 7200 s budget; views-check 48 of 48; scan shift in both revisions; every unit bench passed
+mc_fault_read,66ef33e,66ef33e,unit bench,,,,,,,measure_ctrl unit bench with the new cases of a fault in a held-up readout: release 1.2's RTL 2127 passed and 8 failed (frame f + 3 acquired and summed at once with ACQUIRED 0); mended RTL 2151 passed and 0 failed

@@ -751,13 +751,87 @@ module measure_ctrl_tb;
         @(negedge clk);
         continuous = 1'b0;
         wait_idle();
-        // fault in frame 7; 8-10 warm up, 11 acquires; the last sums are read in frame 15
+        // fault in frame 7; 8-10 warm up, 11 acquires for the tracker; the
+        // last sums are read in frame 15, and the next measurement, warm at
+        // its first frame 16, still acquires there before it sums 17
         expect_sequence(4, 0, 1, "before the fault");
         expect_plain(8, 10, "warm-up after the fault");
         expect_frame(11, 1'b1, 1'b0, 1'b0, 1'b0, "first warm frame after the fault acquires");
         expect_plain(12, 15, "long readout");
-        expect_frame(16, 1'b0, 1'b1, 1'b1, 1'b1, "next measurement sums at once");
-        expect_header(1, 1, 1, 16, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, "no acquire of its own");
+        expect_sequence(16, 0, 1, "next measurement acquires");
+        expect_header(1, 1, 1, 17, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "acquired after a fault in readout");
+        expect_clean("fault in a long readout");
+
+        $display("measure_ctrl: fault during a held-up readout, next starts at the first warm frame");
+        begin
+            int f;
+            reset_all();
+            @(negedge clk);
+            frames      = 16'd2;
+            settle      = 4'd2;
+            continuous  = 1'b1;
+            read_cycles = 3 * FRAME_LENGTH;
+            align();
+            wait_frame(3);
+            pulse_start();
+            @(posedge clk iff readout_start);
+            repeat (20) @(negedge clk);
+            fault(1);
+            f = next_number;
+            wait_packets(2);
+            @(negedge clk);
+            continuous = 1'b0;
+            wait_idle();
+            // 4 acquires, 5-6 settle, 7-8 summed (L = 8); fault in frame 10,
+            // f = 11 after it; the last sums are read in frame f + 2, so the
+            // first frame after the start is f + 3, the first warm one
+            check(f == 11, $sformatf("frame after the realignment is %0d", f));
+            expect_sequence(4, 2, 2, "before the fault");
+            expect_header(0, 0, 2, 7, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "packet in readout completes");
+            expect_plain(9, f + 2, "readout and warm-up");
+            expect_sequence(f + 3, 2, 2, "first warm frame acquires and settles");
+            expect_header(1, 1, 2, f + 6, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+                          "acquired after a fault in a held-up readout");
+            expect_clean("fault in a held-up readout");
+        end
+
+        $display("measure_ctrl: fault in the cycle in which the next measurement starts");
+        begin
+            int acquire_frame;
+            reset_all();
+            @(negedge clk);
+            frames      = 16'd1;
+            settle      = 4'd1;
+            continuous  = 1'b1;
+            read_cycles = 6 * FRAME_LENGTH;
+            align();
+            wait_frame(3);
+            pulse_start();
+            @(posedge clk iff readout_start);
+            @(negedge clk iff reading_done);
+            check(u_measure.phase == u_measure.P_READ && !u_measure.readout_pending,
+                  "the next measurement starts at this edge");
+            epoch     = epoch + 2'd1;
+            streaming = 1'b0;
+            @(negedge clk);
+            align();
+            wait_packets(2);
+            @(negedge clk);
+            continuous = 1'b0;
+            wait_idle();
+            acquire_frame = -1;
+            foreach (tag_log[n]) begin
+                if (n > 5 && tag_log[n].acquire && acquire_frame < 0) begin
+                    acquire_frame = n;
+                end
+            end
+            check(acquire_frame > 5 && tag_log[acquire_frame - 1].warm == 1'b0,
+                  "the acquire is the first warm frame after the fault");
+            expect_sequence(acquire_frame, 1, 1, "fault at the start");
+            expect_header(1, 1, 1, acquire_frame + 2, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+                          "acquired after a fault at the start");
+            expect_clean("fault at the start");
+        end
 
         $display("measure_ctrl: fault between START and its first frame");
         reset_all();
