@@ -14,3 +14,9 @@ PNR_EXE = /usr/local/bin/laypnr
 # of the pre-tree hook built as skew
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
     -no_timing -latency_as_skew
+
+# Repair after global routing (flow/global_route.tcl): hold padding only where
+# an end misses the margin, and setup repair only on failing paths, since
+# laypnr otherwise sizes all cells together before detailed routing, also on
+# paths that meet setup
+export GLOBAL_ROUTE_REPAIR_ARGS = -hold_missed_only -few_cells
