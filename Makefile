@@ -88,7 +88,7 @@ $(CTS_DB): $(BUILD)/stamps/cts.sha
 	$(call seed,cts,$(PLACE_DB))
 	$(call flow_steps,cts,do-cts)
 
-STAGE_INPUTS_grt = $(CTS_DB) $(FLOW_SETTINGS) flow/global_route.tcl
+STAGE_INPUTS_grt = $(CTS_DB) $(FLOW_SETTINGS) flow/global_route.tcl tools/tools.mk
 $(GRT_DB): $(BUILD)/stamps/grt.sha
 	rm -rf $(BUILD)/grt
 	$(call seed,grt,$(CTS_DB))
