@@ -24,6 +24,86 @@ reference model had the same omission and now follows the same rule; the
 cases it writes into ``tests/cases`` did not change, since no run has a
 fault during a readout.
 
+Layout runs
+-----------
+
+The RTL change moves the synthesized netlist, so the layout is a new run of
+the flow, as for release 1.2, and the extended-temperature revision is its
+ECO as before. Every run below was made with eight threads.
+
+.. table:: Layout runs of release 1.3
+
+   ========  =======  =======  ==================================================
+   run       RTL      flow     outcome
+   ========  =======  =======  ==================================================
+   r13_1     085eb5d  085eb5d  clock check passes, insertion 2.960 ns; routed
+                               cells 2,234,711 um2, 8,043 um2 over the goal
+   r12_6r    3dfe344  5394a3e  release 1.2 built again for comparison: the same
+                               tree (latency 1822.7 to 2186.0 ps)
+   r13_1c    085eb5d  scratch  r13_1 with gate copies allowed in the tree
+                               builder: the same tree; not taken
+   r13_2     085eb5d  scratch  pins fixed at release 1.2's offsets: 2,220,601
+                               um2, clock check fails (a branch 0.281 ns late
+                               behind a tree net round the middle row); not taken
+   r13_3     085eb5d  7d75892  no setup repair of met paths after the global
+                               route: 2,225,196 um2, clock check passes
+   ========  =======  =======  ==================================================
+
+r13_1 was the first recording run, started in a clean clone at ``085eb5d``
+and stopped once the base's own checks had passed and its area was known.
+Its clock tree was one level deeper at the lane clock gate than release
+1.2's: timed on the placement estimate behind the tree, the gate's clock
+pin came at 1.249 ns against 0.727 ns, the tree's latency at 2359 to 2747 ps against
+1823 to 2186 ps, and the insertion delay on the routed layout at 2.960 ns
+against 2.280 ns. With the longer unshared clock paths, 936 hold ends
+missed the margin after the global route (worst -0.257 ns, total -16.0 ns)
+against 223 (-0.173 and -2.9 ns). The repair after the global route, with
+no setup end failing, then sized all cells together, inserting 1,697
+buffers and resizing 2,308 cells for 0.2% more area, where release 1.2's
+layout had resized 732 cells and inserted none, and padded the 936 hold
+ends with 603 delay cells against 187. Of the 22,843 um2 that r13_1's
+routed cells had over release 1.2's, 12,800 um2 came from the buffers of
+that step and 5,450 um2 from its hold cells.
+
+Two ideas were tried on scratch copies and not kept. Allowing the tree
+builder to copy clock gates (r13_1c) left the tree as it was. Fixing the
+pins at release 1.2's offsets (r13_2) gave a tree with the lane clock gate
+two levels from the root and 2,220,601 um2 of routed cells, but the tree
+builder put branch points into the middle macro row, whose lane 0 stretch
+runs 2,108 um without a gap; legalization moved them to its north side, and
+the tree nets that reach across the row were routed round it, one of
+3,093 um between pins some 300 um apart. The branch behind them came out
+0.281 ns late at 789 registers, four SRAM clock pins led by as little as
+0.008 ns, and one tree pin saw a transition of 0.562 ns. That layout fails
+the clock check, and the flow's crossing repair, which handles a tree cell
+moved to the side away from its driver, does not cover it.
+
+r13_3 keeps r13_1's placement and tree and changes only the repair after
+the global route, which now takes ``-few_cells``: with no setup end failing
+there it changes no cell for setup, and pads the hold ends as before (604
+delay cells). The routed cells came out at 2,225,196 um2, 1,472 um2 under
+the goal, and the clock check passed as on r13_1. ``signoff run --only
+slack,electrical,placement`` on that build (quick_a) passed with setup
+slack +0.379 ns and hold slack +0.022 ns.
+
+.. table:: Base layout before and after
+
+   =====================  ==============  ==============  ==============
+   figure                 release 1.2     r13_1           r13_3
+   =====================  ==============  ==============  ==============
+   routed cell area       2,211,868 um2   2,234,711 um2   2,225,196 um2
+   clock insertion        2.280 ns        2.960 ns        2.961 ns
+   registers about mean   -0.136/+0.073   -0.125/+0.116   -0.127/+0.111
+   SRAM clock pins ahead  0.212-0.289 ns  0.209-0.290 ns  0.224-0.283 ns
+   hold cells             1.17%           1.41%           1.40%
+   =====================  ==============  ==============  ==============
+
+The pin placer orders the pins within their spans from the placement, so
+186 of the 264 signal pins moved along their edges against release 1.2, by
+up to 313 um, and 32 of them changed between Metal2 and Metal4; none left
+its edge or span. The pin order was written anew from r13_3 before the
+recording run (``165cfa4``).
+
 Unit bench
 ----------
 

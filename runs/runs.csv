@@ -99,3 +99,8 @@ unit_old_1_2,dc17dd3,4c36223,unit benches,,,,,,,the committed ahb_slave and fram
 wait_reset,3dfe344,38316bc,simulation,,,,,,,scratch copy of the ahb_slave unit bench (not kept): reads sampled at the 5th to 8th fabric edge after a fabric reset over 128 samples of core phase and reset timing; register 8/7/6/5 wait states; a memory word with the correction port's two-cycle wait up to 11 (4 of 128 samples) against 8 without the reset; decided the wait-state total of the interface specification
 ci_23,3dfe344,a4af653,CI,,,,,,,.ci/run in a clean clone with an empty home folder alone on the machine: passed in 2332 s; proofs against the RTL 772 s (base) and 346 s (revision) of their 7200 s budget; views-check 48 of 48; scan shift in both revisions; every unit bench passed
 mc_fault_read,66ef33e,66ef33e,unit bench,,,,,,,measure_ctrl unit bench with the new cases of a fault in a held-up readout: release 1.2's RTL 2127 passed and 8 failed (frame f + 3 acquired and summed at once with ACQUIRED 0); mended RTL 2151 passed and 0 failed
+r13_1,085eb5d,085eb5d,ECO,,,,,,2234711,first layout of the mended RTL (a recording run in a clean clone stopped after the base's own checks): clock check passes (insertion 2.960 ns; registers -0.125 to +0.116 ns; SRAM pins 0.209 to 0.290 ns); routed cells 8043 um2 over the area goal; the tree one level deeper at the lane clock gate (1.249 against 0.727 ns); after the global route 936 hold ends missed (TNS -16.0 ns) and the repair inserted 1697 buffers on met paths; sign-off rebuilt failed on the pin order; 186 pins moved
+r12_6r,3dfe344,5394a3e,GDS,,,,,,,release 1.2's flow built again in a scratch worktree for comparison: the same tree (latency 1822.7 to 2186.0 ps); after the global route 223 hold ends missed and the repair resized 732 cells and inserted no buffer
+r13_1c,085eb5d,scratch,CTS,,,,,,,r13_1 with clock gate copies allowed in the tree builder: the same tree; not taken
+r13_2,085eb5d,scratch,ECO,,,,,,2220601,pins fixed at release 1.2's offsets (scratch change of the pin hook, not kept): tree latency 1961.6 to 2332.3 ps; clock check fails: 789 registers up to +0.281 ns behind tree nets routed round the middle macro row (one of 3093 um), 4 SRAM pins down to 0.008 ns ahead, a clock transition of 0.562 ns
+r13_3,085eb5d,7d75892,ECO,+0.379,,+0.022,,,2225196,setup repair after the global route held to failing paths (-few_cells): no cell changed for setup there and 604 hold cells; clock check passes (insertion 2.961 ns; registers -0.127 to +0.111 ns; SRAM pins 0.224 to 0.283 ns; hold cells 1.40%); signoff --only slack electrical placement (quick_a) passes: setup +0.379 and hold +0.022 ns; 1472 um2 under the area goal
