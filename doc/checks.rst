@@ -187,10 +187,10 @@ Results
 -------
 
 The figures are from the own checks of ``make signoff`` in a clean clone at
-commit ``c68c484`` (run ``record_1_2``, release 1.2), on each revision's
+commit ``165cfa4`` (run ``record_1_3``, release 1.3), on each revision's
 final layout.
 
-.. table:: Results of the own checks (``record_1_2``)
+.. table:: Results of the own checks (``record_1_3``)
 
    ========================  ============================================  ==================================
    check                     input                                         result
@@ -201,24 +201,24 @@ final layout.
    ``check-clock``           routed layout after the ECO, slow corner      10 passed, 0 failed, in each
                                                                            revision
    ``check``                 ``3_place.odb`` against the floorplan         14 passed, 0 failed
-   ``views-check``           each revision's views and final layout        47 passed, 1 failed (the pin
-                                                                           order, written anew since)
+   ``views-check``           each revision's views and final layout        48 passed, 0 failed, in each
+                                                                           revision
    ``xt-route-checks``       revision, func and shift                      0 failed in each mode
    ``xt-frozen-check``       revision against the base                     3 passed, 0 failed
    ``equiv-route``           base routed netlist against synthesized one   equivalent
-   ``equiv-route-rtl``       base routed netlist against the RTL           equivalent (77 s)
+   ``equiv-route-rtl``       base routed netlist against the RTL           equivalent (76 s)
    ``xt-equiv``              revision's routed netlist against the base's  equivalent
-   ``xt-equiv-rtl``          revision's routed netlist against the RTL     equivalent (733 s)
+   ``xt-equiv-rtl``          revision's routed netlist against the RTL     equivalent (296 s)
    ========================  ============================================  ==================================
 
 The clock check, extracting with the technology LEF's vias, gives at the slow
-corner 2.280 ns of insertion, all sinks within 0.362 ns, registers -0.136 to
-+0.073 ns about their mean (the same in the revision), SRAM clock pins 0.212
-to 0.289 ns ahead, and hold cells at 1.17% (base) and 1.62% (revision) of the
-cell area. The scan check shifted through all 16 chains of each final
-layout, with 10,216 scan flops, 6,945 plain followers and one lockup latch;
-the tree stage had turned 346 followers into scan flops with their scan
-input on their data net.
+corner 2.961 ns of insertion, all sinks within 0.393 ns, registers -0.127 to
++0.111 ns about their mean (-0.121 to +0.110 ns in the revision), SRAM clock
+pins 0.224 to 0.283 ns ahead, and hold cells at 1.40% (base) and 1.85%
+(revision) of the cell area. The scan check shifted through all 16 chains of
+each final layout, with 10,135 scan flops, 7,027 plain followers and one
+lockup latch; the tree stage had turned 281 followers into scan flops with
+their scan input on their data net.
 
 Limits
 ------

@@ -104,6 +104,60 @@ up to 313 um, and 32 of them changed between Metal2 and Metal4; none left
 its edge or span. The pin order was written anew from r13_3 before the
 recording run (``165cfa4``).
 
+Recording run
+-------------
+
+Run ``record_1_3`` (``make signoff SIGNOFF_JOBS=1 SIGNOFF_THREADS=8
+THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone at ``165cfa4``, alone on
+the machine, 4,623 s) rebuilt the layout of r13_3 to the cell (routed cells
+2,225,196 um2, the same clock check figures) and wrote ``runs/signoff.csv``.
+Against release 1.2's figures, the wire length had risen by 2.5%, beyond the
+2% that the release bars allow, and the setup slack had fallen by 0.147 ns:
+
+.. code-block:: text
+
+   own-checks: failed: none                 (base)
+   views-check: 48 passed, 0 failed
+   equiv: PASS, exit 0 after 76 s           (equiv-route-rtl)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bandaisan_mtr: 30 passed; not applicable: frozen, levels, faults, record
+   equiv: PASS, exit 0 after 296 s          (xt-equiv-rtl)
+   views-check: 48 passed, 0 failed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bandaisan_mtr_xt: 31 passed; not applicable: levels, faults, record
+
+.. table:: Figures of record_1_3 against release 1.2
+
+   ========================  ==============  ==============  ==============  ==============
+   figure                    1.2 base        1.3 base        1.2 xt          1.3 xt
+   ========================  ==============  ==============  ==============  ==============
+   setup slack               +0.526 ns       +0.379 ns       +0.529 ns       +0.379 ns
+   hold slack                +0.043 ns       +0.022 ns       +0.042 ns       +0.021 ns
+   routed cell area          2,211,868 um2   2,225,196 um2   2,222,301 um2   2,235,519 um2
+   wire length               6.756 m         6.925 m         6.763 m         6.931 m
+   power, workload run       136.2 mW        137.1 mW        136.5 mW        137.4 mW
+   synthesized cells         128,532         128,765         same            same
+   timed endpoints           57,129          56,969          same            same
+   ========================  ==============  ==============  ==============  ==============
+
+The revision's ECO added 1,386 cells, resized 111 (1.01% of the base's
+147,685 instances, at most 3%) and moved 37 (0.025%, at most 1%), and took
+hold cells to 1.85% of the cell area (1.62% in release 1.2). The mutants
+check drew the same four survivors as in release 1.2, numbered 8, 16, 18
+and 25 (26 of 30 and 20 of 20 caught).
+
+``make shift-offset`` on this run's final layouts and wires gave chain 0's
+crossing in the shift mode:
+
+.. table:: Chain 0 while shifting (record_1_3)
+
+   ========  ===========  ===========  ===========  ===========
+   revision  setup, slow  setup, fast  hold, slow   hold, fast
+   ========  ===========  ===========  ===========  ===========
+   base      18.176 ns    19.371 ns    20.729 ns    20.012 ns
+   xt        18.177 ns    19.371 ns    20.707 ns    19.991 ns
+   ========  ===========  ===========  ===========  ===========
+
 Unit bench
 ----------
 
