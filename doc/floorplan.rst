@@ -115,9 +115,10 @@ every run and prints them. Since release 1.2 it keeps the outline of release
 1.1 (``FLOORPLAN_DIE`` in ``flow/config.mk``), so that the block still fits
 the chip's floorplan as handed off, and stops if the derived strip is
 larger. The pin placer still orders the pins within their planned spans, so
-their offsets follow the layout (``views/bandaisan_mtr_pins.csv``). The synthesis of release 1.2 gives 2.049 mm2 of cells with 7,299
-plain followers, a derived strip of 1375.3 um, and 61.7% in the kept outline
-(build r12_6).
+their offsets follow the layout (``views/bandaisan_mtr_pins.csv``). The
+synthesis of release 1.3 gives 2.049 mm2 of cells with 7,315 plain
+followers, a derived strip of 1375.4 um, and 61.7% in the kept outline (run
+record_1_3); release 1.2's gave 2.049 mm2 with 7,299 (build r12_6).
 
 The requirements plan about 5.7 mm2 for the outline, from about 115,000
 placed cells and 2.07 mm2 of estimated macros. At 62% that leaves room for

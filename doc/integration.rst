@@ -9,16 +9,16 @@ revision, ``bandaisan_mtr_xt``, has the same outline and pins and differs
 for the chip only in its timing views and antenna figures.
 
 The figures below name the run or file they come from. They are those of
-release 1.2: ``record_1_2`` is the recording run of both revisions at commit
-``c68c484``, and ``release_1_2`` the release run, whose final layouts are the
+release 1.3: ``record_1_3`` is the recording run of both revisions at commit
+``165cfa4``, and ``release_1_3`` the release run, whose final layouts are the
 same to the cell and from which the hand-off views in ``build/views/base``
-and ``build/views/xt`` are built (``runs/release_1_2.rst``). The figures of
+and ``build/views/xt`` are built (``runs/release_1_3.rst``). The figures of
 earlier releases are in those releases' own copies of this file.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline of the base revision (``release_1_2``, LEF)
+.. table:: Outline of the base revision (``record_1_3``, LEF)
 
    ==============  ========================  ===============================
    item            size (um)                 note
@@ -49,7 +49,7 @@ It gives each pin's direction, edge, layer and offset (the centre of the
 pin along its edge, measured from the die's lower left corner). Sign-off
 compares it with the pin order that ``make views`` writes from the final
 layout. The pin placer orders the pins within their planned spans, so the
-offsets follow each release's layout: the table gives release 1.2's. Every
+offsets follow each release's layout: the table gives release 1.3's. Every
 pin is a 0.2 um by 0.72 um rectangle at the die edge.
 On the north and south edges two pins often share one offset, one on Metal2
 and one on Metal4.
@@ -63,7 +63,7 @@ and one on Metal4.
    ``clk_core``                                           south  Metal2          2282.40               1
    ``rst_core_n``                                         south  Metal4          2360.16               1
    ``smp1_*``                                             south  Metal2, Metal4  5349.60 to 5364.96    34
-   ``res_*``                                              north  Metal2, Metal4  2558.88 to 2946.72    67
+   ``res_*``                                              north  Metal2, Metal4  2558.88 to 2752.80    67
    ``scan_*``, ``test_mode``                              west   Metal3          231.42 to 544.74      34
    ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   west   Metal3          682.50 to 1147.86     93
    =====================================================  =====  ==============  ====================  =====
@@ -79,7 +79,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
 over the core, 2.2 um wide at a pitch of 30.24 um for each net
 (``flow/pdn.tcl``). The two nets alternate 15.12 um apart. In the LEF of
-``release_1_2``, ``VDD`` has 181 straps centred from x = 34.72 um to
+``record_1_3``, ``VDD`` has 181 straps centred from x = 34.72 um to
 5477.92 um and ``VSS`` has 182 from x = 19.60 um to 5493.04 um, each
 reaching from about y = 11 um to 1369 um. Inside the block the straps feed the Metal1 rails and the Metal5
 straps over the SRAMs. Every 40 um gap between macros holds at least one
@@ -94,11 +94,11 @@ to TopMetal2 connection, for example:
    define_pdn_grid -name mtr -macro -instances u_mtr -voltage_domains CORE
    add_pdn_connect -grid mtr -layers {TopMetal1 TopMetal2}
 
-The power of the workload run is 136.2 mW at the typical corner
-(``record_1_2``).
+The power of the workload run is 137.1 mW at the typical corner
+(``record_1_3``).
 
-The block's own static IR drop is 0.43 mV (0.036%) on ``VSS`` and
-0.41 mV (0.035%) on ``VDD`` against a limit of 3% (``release_1_2``). The
+The block's own static IR drop is 0.75 mV (0.062%) on ``VSS`` and
+0.57 mV (0.048%) on ``VDD`` against a limit of 3% (``record_1_3``). The
 analysis took ideal sources at the block's TopMetal1 pin shapes (181 for
 ``VDD`` and 182 for ``VSS``), so these figures are the block's share on top of
 whatever the chip's grid loses down to the straps. No share of a chip IR
@@ -112,27 +112,30 @@ mean clock arrival at the block's registers, which is the insertion delay
 to balance the chip's trees against, and the spread of the registers that
 face the ports. The ``shift`` mode gives the same arrivals.
 
-.. table:: Clock insertion (release 1.2, run ``release_1_2``, ``clock_arrival_*`` and ``port_skew``)
+.. table:: Clock insertion (release 1.3, run ``record_1_3``, ``clock_arrival_*`` and ``port_skew``)
 
    ==============  ==================  ===============  ================
    clock           corner              mean arrival     port registers
                                                         within
    ==============  ==================  ===============  ================
-   ``clk_core``    slow 1.08 V 125 C   2.288 ns         0.134 ns
-   ``clk_core``    typ 1.20 V 25 C     1.488 ns         0.114 ns
-   ``clk_core``    fast 1.32 V -40 C   1.030 ns         0.095 ns
-   ``clk_fabric``  slow 1.08 V 125 C   0.966 ns         0.024 ns
-   ``clk_fabric``  typ 1.20 V 25 C     0.636 ns         0.009 ns
-   ``clk_fabric``  fast 1.32 V -40 C   0.449 ns         0.004 ns
+   ``clk_core``    slow 1.08 V 125 C   2.973 ns         0.112 ns
+   ``clk_core``    typ 1.20 V 25 C     1.962 ns         0.117 ns
+   ``clk_core``    fast 1.32 V -40 C   1.364 ns         0.106 ns
+   ``clk_fabric``  slow 1.08 V 125 C   1.031 ns         0.020 ns
+   ``clk_fabric``  typ 1.20 V 25 C     0.664 ns         0.021 ns
+   ``clk_fabric``  fast 1.32 V -40 C   0.458 ns         0.020 ns
    ==============  ==================  ===============  ================
 
-The report gives a clock skew of 0.229 ns (``release_1_2``). The project's
-clock check puts every ``clk_core`` sink of the same tree within 0.362 ns at
-the slow corner, SRAM clock pins included, with an insertion delay of
-2.280 ns; the SRAM clock pins lead the registers by 0.212 to 0.289 ns,
-inside the planned 0.2 to 0.3 ns, and every register arrives within
--0.136 to +0.073 ns of the registers' mean, inside the planned 0.15 ns
-(``record_1_2``). The Liberty models carry
+The mean arrival of ``clk_core`` is 0.685 ns later at the slow corner than
+in release 1.2 (2.288 ns), because the new layout's tree reaches the lane
+clock gate one level further down (``runs/release_1_3.rst``); balance the
+chip's tree to the new figure. The report gives a clock skew of 0.295 ns
+(``record_1_3``). The project's clock check puts every ``clk_core`` sink of
+the same tree within 0.393 ns at the slow corner, SRAM clock pins included,
+with an insertion delay of 2.961 ns; the SRAM clock pins lead the registers
+by 0.224 to 0.283 ns, inside the planned 0.2 to 0.3 ns, and every register
+arrives within -0.127 to +0.111 ns of the registers' mean, inside the
+planned 0.15 ns (``record_1_3``). The Liberty models carry
 the tree as minimum and maximum clock tree paths from each clock pin, so the
 chip's clock tree tool can balance to them from the models.
 
@@ -301,13 +304,13 @@ Liberty file and its committed copy, with no allowance for any arc. The
 check also fails on a missing arc and on an arc of a kind that the block
 does not time, such as a recovery check written as setup.
 
-.. table:: Largest difference of each model from the routed block (base revision of release 1.2, run release_1_2, ps)
+.. table:: Largest difference of each model from the routed block (base revision of release 1.3, run record_1_3, ps)
 
    =========  ========  ========  ========
    mode       slow      typical   fast
    =========  ========  ========  ========
-   ``func``   5.04      5.29      3.92
-   ``shift``  9.85      5.29      3.93
+   ``func``   7.19      6.09      2.61
+   ``shift``  12.72     6.81      4.78
    =========  ========  ========  ========
 
 The arcs that differ by more than 5 ps lie within 1% of their value.
@@ -336,9 +339,9 @@ The LEF carries antenna figures for every signal pin except
 their gate area and the cumulative area ratio that the block's own wires
 already reach.
 
-In the base LEF of release 1.2 (``build/views/base/bandaisan_mtr.lef``,
-run ``release_1_2``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
-inputs with figures is 150 to 200 for 16 inputs and above 200 for 6, each
+In the base LEF of release 1.3 (``build/views/base/bandaisan_mtr.lef``,
+run ``record_1_3``), the largest ``ANTENNAMAXAREACAR`` of each of the 146
+inputs with figures is 150 to 200 for 11 inputs and above 200 for 14, each
 of which carries a diode inside the block (``ANTENNADIFFAREA``):
 
 .. table:: Inputs above an area ratio of 200 (base LEF, ``ANTENNAMAXAREACAR``)
@@ -346,9 +349,12 @@ of which carries a diode inside the block (``ANTENNADIFFAREA``):
    ===========================================================  ==========
    pins                                                         area ratio
    ===========================================================  ==========
-   ``ahb_hwdata[9]``, ``[8]``, ``[10]``                         520 to 500
-   ``ahb_haddr[10]``, ``[3]``                                   406 to 404
-   ``scan_in[2]``                                               333
+   ``ahb_haddr[2]``, ``[3]``, ``[4]``, ``[5]``, ``[7]``         498 to 480
+   ``ahb_hwdata[6]``                                            477
+   ``scan_in[2]``                                               449
+   ``ahb_haddr[6]``                                             334
+   ``res_tready``, ``ahb_hwrite``, ``ahb_hwdata[4]``, ``[27]``  274 to 246
+   ``scan_in[8]``, ``[5]``                                      230 to 227
    ===========================================================  ==========
 
 Release 1.0's LEF had three inputs above 200. On release 1.1's first
@@ -358,9 +364,10 @@ from the west edge, so the pin's own wire was long; the inputs of this
 layout were not examined one by one. The figures move from layout to layout
 with the routing of the pins' nets: ``record_1_1c`` had 19 inputs above 200
 with ``ahb_hwdata[19]`` highest at 651, and release 1.1's ``record_1_1d`` 18
-with ``res_tready`` highest at 516.
+with ``res_tready`` highest at 516. Release 1.2's base LEF (``release_1_2``)
+had 6 above 200, with ``ahb_hwdata[9]`` highest at 520.
 
-The block's own nets break no antenna rule (``release_1_2``). The chip's wire
+The block's own nets break no antenna rule (``record_1_3``). The chip's wire
 to a pin adds to the ratio, though. Run the chip's antenna check with this
 LEF, and put a diode or a layer jump close to the block on the chip nets of
 the inputs listed here and of those above 150.
@@ -404,7 +411,7 @@ Scan
 
 Every flip-flop is in one of 16 chains, with ``scan_in[c]`` and
 ``scan_out[c]`` at each end, and each chain holds 1,072 or 1,073 flops (run
-``record_1_2``). Most are scan flops. The 6,945 others are plain flops
+``record_1_3``). Most are scan flops. The 7,027 others are plain flops
 that copy another flop of their clock and shift right behind it in its
 chain, so a shift moves them exactly as a scan flop would be moved
 (``doc/plan.rst``, section Test). A test pattern generator must model them as
@@ -414,7 +421,7 @@ layout: one row for each element in shift order, with its instance, its
 cell, its kind (``scan``, ``follower`` or ``lockup``), the clock port and
 edge at its clock pin (``clk_core+``), and ``1`` where the value at its data
 pin is the inverse of what entered ``scan_in[c]`` (none is, in release
-1.1). Chain 0 starts with the 99 flops of the fabric domain
+1.1). Chain 0 starts with the 100 flops of the fabric domain
 and passes to core flops through the lockup latch ``scan_lockup_0``
 (``sg13g2_dllrq_1``), which is open while ``clk_fabric`` is low. The other
 chains lie in the core domain.
@@ -450,13 +457,13 @@ the time by which it may rise after:
    ===============  ==================  ==================
    revision         ``clk_core`` early  ``clk_core`` late
    ===============  ==================  ==================
-   base             18.133 ns           20.117 ns
-   xt               18.133 ns           20.097 ns
+   base             18.176 ns           20.012 ns
+   xt               18.177 ns           19.991 ns
    ===============  ==================  ==================
 
 The figures are the smaller of the slow and fast corners (the slow corner
 sets the early limit and the fast corner the late one), from the sign-off
-runs of ``record_1_2``. Keep ``clk_core`` within 18 ns of ``clk_fabric``
+runs of ``record_1_3``. Keep ``clk_core`` within 18 ns of ``clk_fabric``
 either way. Every other chain lies in one clock domain and does not depend
 on the offset.
 
@@ -494,18 +501,18 @@ Nothing changes for the chip at the pins. The revision has the same ports,
 pin order and outline, and the same supply straps. You need its new timing
 views (Liberty, SPEF, SDC and netlists) and its own LEF for the antenna
 check, because the nets that the ECO routes again can change the antenna
-figures of the pins they reach. In release 1.2 (run ``record_1_2``) its ECO
-added 1,402 cells, resized 62 (0.99% of the base) and moved 15, left no net
-over 0.7 ns and took hold cells to 1.62% of the cell area
-(``runs/eco_xt.rst``). Its clock tree is the base's.
+figures of the pins they reach. In release 1.3 (run ``record_1_3``) its ECO
+added 1,386 cells, resized 111 (1.01% of the base's 147,685 instances) and
+moved 37, left no net over 0.7 ns and took hold cells to 1.85% of the cell
+area (``runs/release_1_3.rst``). Its clock tree is the base's.
 
 Open items
 ----------
 
-Releases 1.0 and 1.1 are signed off in both revisions
-(``runs/release_1.rst``, ``runs/release_1_1.rst``), and so is release 1.2
-(commit ``5394a3e``, run ``release_1_2``, ``runs/release_1_2.rst``). The
-open items of release 1.2 are:
+Releases 1.0, 1.1 and 1.2 are signed off in both revisions
+(``runs/release_1.rst``, ``runs/release_1_1.rst``, ``runs/release_1_2.rst``),
+and so is release 1.3 (commit ``c2aa7a6``, run ``release_1_3``,
+``runs/release_1_3.rst``). The open items of release 1.3 are:
 
 * ``signoff/pending`` lists ``mutant_survivors``: four mutants of the
   sign-off draw survive the testbench (``tb/README.rst``).
@@ -516,9 +523,14 @@ open items of release 1.2 are:
   treated the SRAM macros as black boxes in DRC and LVS. The chip's own
   checks must cover these. The extra rules were run once on both final
   layouts of release 1.1 and found nothing (run drc_extra_1, README), and
-  not on those of release 1.2.
+  not on those of releases 1.2 and 1.3.
 * A core reset between the low and the high half of a memory word leaves
   ``STAGING`` at 0, so write both halves again after a core reset (interface
   specification, Requests that meet).
 * The block's share of a chip IR budget and the antenna ratios of the chip
   nets at the block's inputs are left to the chip.
+* The pins were not kept from release 1.2: 186 of the 264 signal pins moved
+  along their edges, by up to 313 um, and 32 changed between Metal2 and
+  Metal4, each within its edge and span. A chip built for release 1.2 must
+  take the new pin order and LEF, and balance its tree to the later
+  ``clk_core`` arrival (see Clocks).

@@ -158,6 +158,38 @@ crossing in the shift mode:
    xt        18.177 ns    19.371 ns    20.707 ns    19.991 ns
    ========  ===========  ===========  ===========  ===========
 
+Release run
+-----------
+
+Run ``release_1_3`` (``make signoff SIGNOFF_JOBS=1 SIGNOFF_THREADS=8
+THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone at ``c2aa7a6``, with CI
+run ci_24 beside it, 5,101 s) rebuilt the same layout, its final DEF the
+same file as ``record_1_3``'s, and applied the release bars:
+
+.. code-block:: text
+
+   own-checks: failed: none                 (base)
+   views-check: 48 passed, 0 failed
+   equiv: PASS, exit 0 after 75 s           (equiv-route-rtl)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr: 31 passed; not applicable: frozen, levels, faults
+   equiv: PASS, exit 0 after 246 s          (xt-equiv-rtl)
+   views-check: 48 passed, 0 failed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bandaisan_mtr_xt: 32 passed; not applicable: levels, faults
+
+Run ``ci_24`` (``.ci/run`` in a clean clone at ``d3c5262`` with an empty
+home folder, beside the release run) passed in 1,391 s:
+
+.. code-block:: text
+
+   2151 passed, 0 failed                    (unit bench measure_ctrl)
+   equiv: PASS, exit 0 after 75 s           (equiv-route-rtl)
+   equiv: PASS, exit 0 after 111 s          (xt-equiv-rtl)
+   views-check: 48 passed, 0 failed
+   views-check-bad: every planted fault was caught
+   ci: done
+
 Unit bench
 ----------
 
