@@ -79,9 +79,9 @@ the clock check, and the flow's crossing repair, which handles a tree cell
 moved to the side away from its driver, does not cover it.
 
 r13_3 keeps r13_1's placement and tree and changes only the repair after
-the global route, which now takes ``-few_cells``: with no setup end failing
-there it changes no cell for setup, and pads the hold ends as before (604
-delay cells). The routed cells came out at 2,225,196 um2, 1,472 um2 under
+the global route, which now takes ``GLOBAL_ROUTE_REPAIR_ARGS`` from the
+tool include: with no setup end failing there it changes no cell for setup,
+and pads the hold ends as before (604 delay cells). The routed cells came out at 2,225,196 um2, 1,472 um2 under
 the goal, and the clock check passed as on r13_1. ``signoff run --only
 slack,electrical,placement`` on that build (quick_a) passed with setup
 slack +0.379 ns and hold slack +0.022 ns.

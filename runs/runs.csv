@@ -103,7 +103,7 @@ r13_1,085eb5d,085eb5d,ECO,,,,,,2234711,first layout of the mended RTL (a recordi
 r12_6r,3dfe344,5394a3e,GDS,,,,,,,release 1.2's flow built again in a scratch worktree for comparison: the same tree (latency 1822.7 to 2186.0 ps); after the global route 223 hold ends missed and the repair resized 732 cells and inserted no buffer
 r13_1c,085eb5d,scratch,CTS,,,,,,,r13_1 with clock gate copies allowed in the tree builder: the same tree; not taken
 r13_2,085eb5d,scratch,ECO,,,,,,2220601,pins fixed at release 1.2's offsets (scratch change of the pin hook, not kept): tree latency 1961.6 to 2332.3 ps; clock check fails: 789 registers up to +0.281 ns behind tree nets routed round the middle macro row (one of 3093 um), 4 SRAM pins down to 0.008 ns ahead, a clock transition of 0.562 ns
-r13_3,085eb5d,7d75892,ECO,+0.379,,+0.022,,,2225196,setup repair after the global route held to failing paths (-few_cells): no cell changed for setup there and 604 hold cells; clock check passes (insertion 2.961 ns; registers -0.127 to +0.111 ns; SRAM pins 0.224 to 0.283 ns; hold cells 1.40%); signoff --only slack electrical placement (quick_a) passes: setup +0.379 and hold +0.022 ns; 1472 um2 under the area goal
+r13_3,085eb5d,7d75892,ECO,+0.379,,+0.022,,,2225196,setup repair after the global route held to failing paths (GLOBAL_ROUTE_REPAIR_ARGS): no cell changed for setup there and 604 hold cells; clock check passes (insertion 2.961 ns; registers -0.127 to +0.111 ns; SRAM pins 0.224 to 0.283 ns; hold cells 1.40%); signoff --only slack electrical placement (quick_a) passes: setup +0.379 and hold +0.022 ns; 1472 um2 under the area goal
 record_1_3,085eb5d,165cfa4,sign-off,+0.379,0.00,+0.022,,0,2225196,make signoff --record in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 4623 s; alone on the machine): base SIGNOFF PASS with 30 passed and revision SIGNOFF PASS with 31 passed (record not applicable while recording); every own check passed in both, the proofs against the RTL in 76 s and 296 s; views-check 48 of 48 in both; wire length 2.5% over release 1.2's record; revision ECO 1386 added, 111 resized, 37 moved, hold cells 1.85%; shift offset base 18.176/20.012 ns, xt 18.177/19.991 ns
 ci_24,085eb5d,d3c5262,CI,,,,,,,.ci/run in a clean clone with an empty home folder beside the release run of release 1.3: passed in 1391 s; every unit bench passed (measure_ctrl 2151 of 2151); proofs against the RTL 75 s (base) and 111 s (revision); views-check 48 of 48 and every planted fault caught; scan shift in both revisions
 release_1_3,085eb5d,c2aa7a6,sign-off,+0.379,0.00,+0.022,,0,2225196,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 5101 s; CI beside it): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both, the proofs against the RTL in 75 s and 246 s; views-check 48 of 48 in both; final DEF the same file as record_1_3's
