@@ -487,9 +487,9 @@ class Core:
             meas.phase = "warmup"
         elif meas and meas.phase == "next" and index >= meas.first_index:
             # A continuous measurement acquires and settles when REFSEL
-            # changed or a fault came after the readout before it began;
-            # one whose first frame is not warm waits for warm-up and
-            # acquires, as after a fault.
+            # changed or a fault came during the readout of the packet
+            # before it; one whose first frame is not warm waits for
+            # warm-up and acquires, as after a fault.
             if meas.refsel_changed or meas.read_faulted or not warm:
                 meas.phase = "warmup"
             else:
