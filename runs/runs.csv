@@ -107,3 +107,4 @@ r13_3,085eb5d,7d75892,ECO,+0.379,,+0.022,,,2225196,setup repair after the global
 record_1_3,085eb5d,165cfa4,sign-off,+0.379,0.00,+0.022,,0,2225196,make signoff --record in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 4623 s; alone on the machine): base SIGNOFF PASS with 30 passed and revision SIGNOFF PASS with 31 passed (record not applicable while recording); every own check passed in both, the proofs against the RTL in 76 s and 296 s; views-check 48 of 48 in both; wire length 2.5% over release 1.2's record; revision ECO 1386 added, 111 resized, 37 moved, hold cells 1.85%; shift offset base 18.176/20.012 ns, xt 18.177/19.991 ns
 ci_24,085eb5d,d3c5262,CI,,,,,,,.ci/run in a clean clone with an empty home folder beside the release run of release 1.3: passed in 1391 s; every unit bench passed (measure_ctrl 2151 of 2151); proofs against the RTL 75 s (base) and 111 s (revision); views-check 48 of 48 and every planted fault caught; scan shift in both revisions
 release_1_3,085eb5d,c2aa7a6,sign-off,+0.379,0.00,+0.022,,0,2225196,make signoff --release in a clean clone with the revisions one after the other (SIGNOFF_JOBS=1; 5101 s; CI beside it): base SIGNOFF PASS with 31 passed and record 17 of 17; revision SIGNOFF PASS with 32 passed and record 19 of 19; every own check passed in both, the proofs against the RTL in 75 s and 246 s; views-check 48 of 48 in both; final DEF the same file as record_1_3's
+ci_25,085eb5d,42fa5ad,CI,,,,,,,.ci/run in a clean clone with an empty home folder alone on the machine: passed in 1836 s; every unit bench passed; views-check 48 of 48; scan shift in both revisions
